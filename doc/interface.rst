@@ -245,7 +245,8 @@ Decode build
 DECODE_BUILD makes the destination slot T a decode slot for the failure mask F (bit j set for a failed strip j), from the encode slot
 S, for the current code geometry. Slot T becomes invalid when the build starts. The build fails, and T stays invalid, if F has no bit
 set, more bits set than m, a bit at an index of d+m or more, if T equals S, or if the submatrix to be inverted is singular (possible
-only if the source slot does not hold a Cauchy code). Otherwise T gets row count f (the number of failed strips) and becomes valid.
+only if the source slot does not hold a Cauchy code). The words of T are not defined after a failed build. Otherwise T gets row
+count f (the number of failed strips) and becomes valid. The source slot need not be valid.
 
 Row r of the decode slot recovers the r-th failed strip in ascending strip index. Its coefficients are those of the survivors: the
 failed data strips are found from the surviving data strips and the first f_d surviving parity strips in ascending order, where f_d is
