@@ -1,0 +1,122 @@
+Design review of ec_engine
+==========================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. Concrete cases were worked
+through it (traffic, limits and errors, resets and mode changes, area and pin counts, timing and power budgets), and each fault
+was reported with a case that fails. The table keeps every finding, the fix now in the plan and the specification, and the
+testbench run (``+test=NAME``) or the flow and sign-off check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - With m_axis_tready registered before use, ready high, low and high over three cycles made the scheduler receive b0, b2, b2
+       (or b0, b2, b1).
+     - serious
+     - m_axis_tready drives the load enable of the east port register and the queue read pointer directly through a buffer
+       tree (3.3 ns after its 2.6 ns budget). The hold chain and the queue writes use registered state only.
+     - ``+test=backpressure``, sign-off setup at slow on m_axis_tready to its loads
+   * - DR-02
+     - A core reset cleared the slot table while ring copies still read valid with eight rows, ring writes during a core reset
+       were dropped yet read back as written, and after a ring reset a stale answer was taken for a newer read.
+     - serious
+     - Datapath state lives only in the core domain and the ring reaches it by commands. Each domain's reset state crosses as a
+       synchronized level. A core reset aborts the command in flight and the ring refuses core commands until the core is out
+       of reset. Answers carry their command's tag.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, ``+test=ring``
+   * - DR-03
+     - A decode build for slot 5 started during a rebuild group on slot 5, so the rest of the group used the new matrix and a
+       new row count (27 beats for 24) with no error raised.
+     - serious
+     - A group latches slot, row count and operation at its first beat. A build or coefficient write to the slot of a group in
+       either bank sets that group's error bit, and new groups on that slot wait at ingest until the command ends.
+     - ``+test=inflight``, with m_axis_tready held low and the build time checked
+   * - DR-04
+     - core_rst_n asserted 0.5 ns after the edge of a coefficient write reset the address and data inside the macro's sampling
+       window, so a random word of the encode slot could be overwritten.
+     - moderate
+     - The registers that drive macro address, data, mask and write enable have no reset. A_MEN is cleared by a reset that is
+       synchronous on both edges.
+     - ``+test=reset_core`` (reset during a coefficient write, whole slot read back)
+   * - DR-05
+     - Eight row-count writes sent back to back over the one-deep command channel got about three across, and the rest were lost
+       without notice.
+     - moderate
+     - Every ring frame carries a status set by the addressed node (accepted, busy, error). A busy command is sent again by the
+       controller.
+     - ``+test=ring``
+   * - DR-06
+     - A failure mask of zero gave a slot of zero rows, so a rebuild group sent no beat and no TLAST.
+     - moderate
+     - A mask with no failure, more failures than parities or a strip beyond the code ends the build with an error and leaves the
+       slot invalid. A group on an invalid slot gives one row with the error bit.
+     - ``+test=decode``, ``+test=malformed``
+   * - DR-07
+     - With a single skid entry behind the hold chain a one-strip delta update (n = 10, k = 8) ran at 0.91 beat per cycle.
+     - moderate
+     - A queue of four entries between the hold chain and the east port register.
+     - ``+test=workload``, ``+test=delta``
+   * - DR-08
+     - The latency from the last buffer read cannot be seen at the ports, so a testbench could only time offset 7 from TLAST or
+       model the schedule silently.
+     - moderate
+     - The specification gives the read schedule in port terms. Latency runs keep the ring quiet and check each first result beat
+       at its exact cycle, and an RTL assertion checks the nine-edge bound.
+     - ``+test=encode``, ``+test=delta``, ``+test=rebuild``
+   * - DR-09
+     - Sizing the outline from the netlist before the scan swap leaves out 14.5 um2 per flop (0.16 mm2 over about 11,000 flops),
+       so placement would start at 67% instead of 62%.
+     - serious
+     - The outline is sized with every flop counted as sg13g2_sdfrbpq_1 and about 0.04 mm2 of clock and hold cells, at 62% of the
+       core. Planned 2,270 x 1,510 um.
+     - placed utilization check
+   * - DR-10
+     - Moving the coefficient macro to the north band when the die falls under 1,400 um left a centre band of 55 um for 0.23 mm2
+       of logic.
+     - moderate
+     - The fallback is dropped. The 1,393 um column needs a die at least 1,440 um tall, otherwise a new floorplan.
+     - floorplan check (macro column and die height)
+   * - DR-11
+     - With the macros clocked only 300 ps ahead, every A_DIN and A_ADDR pin missed hold, by up to 0.44 ns.
+     - moderate
+     - The macros are clocked about 1.0 ns ahead at slow (about 0.5 ns at fast) from a shorter branch, and the channels have room
+       for a delay cell on every macro input.
+     - skew script (macro clock advance at each corner), sign-off hold at slow and fast
+   * - DR-12
+     - The read path from A_DOUT kept about 0.23 ns after derate on the unshared clock path, so the early macro clock is needed,
+       not a bonus.
+     - moderate
+     - The budget is redone at the derated clock to DOUT. Macros 0.85 to 1.15 ns ahead of the registers and a clock slew of
+       at most 0.2 ns at the macro pins are clock-tree targets.
+     - skew script, sign-off setup at slow on the capture registers
+   * - DR-13
+     - A copy register drives eight lanes, so the scan chain made nine loads, and one clock gate per 64-bit register drove 64
+       clock pins. Both exceed the kit's fanout of 8.
+     - moderate
+     - One clock gate per eight registers everywhere, and a scan stitch that keeps every net within fanout 8.
+     - sign-off electrical (fanout)
+   * - DR-14
+     - The 2% IR-drop limit was taken of 1.2 V (24 mV), although the targets are at the slow corner.
+     - moderate
+     - The drop is judged at the slow corner, 21.6 mV. The chip's TopMetal2 grid keeps its own budget, stated in the integration
+       notes.
+     - sign-off ir, at the slow corner with sources at the assumed TopMetal2 crossings
+   * - DR-15
+     - An 8 + 8 encode (n = k = 8) runs at 8/9 beat per cycle, not the one beat claimed for n >= k, because the last read is
+       decided two edges before the macro samples it and its rows load three edges after, so five shift edges must fit in four
+       free queue entries.
+     - moderate
+     - None in the design. The specification states full rate for n >= k+1, and the workload (n = 24) and the one-strip delta
+       update (n = 10) are not affected.
+     - ``+test=workload``, ``+test=delta``
+
+Also checked and found sound: the address maps, the delta update by linearity with unit words for the parities, the decode
+arithmetic with lost parity rows, the alignment of data and coefficient at edge 2, the gapless bank swap of 24 + 8 groups, the
+four-edge latency, the pin counts per edge, routing capacity across the lane array, scan per domain and the macros disabled in
+test mode.

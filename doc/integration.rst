@@ -1,0 +1,157 @@
+Integration of ec_engine
+========================
+
+ec_engine is a flat hard block on IHP SG13G2, planned at 2,270 x 1,510 um with the long side east-west. It takes strip data from
+the module-channel staging logic on its west edge and sends results to the flash write scheduler on its east edge. Clocks,
+resets, the register ring and scan enter on the north edge, and the south edge has no pins. Signals use Metal1 to Metal5, the
+supply pins are TopMetal1 straps, and the block draws nothing on TopMetal2, which the chip may route over it. The behaviour at the
+ports is specified in the Interface specification of ec_engine.
+
+Figures marked planned come from the Design of ec_engine and are replaced by the hand-off reports once the layout is built. The LEF
+of the hand-off is the reference for every pin position.
+
+Pins
+----
+
+The pin script finds every port by name and places the buses in bit order. Positions below are measured from the south-west
+corner of the block.
+
+West edge
+~~~~~~~~~
+
+The four stripe-buffer macro pairs stand in a column along the west edge, and each pair takes 64 data bits through the channel
+between its two macros. The data pins of a pair are therefore grouped at the height of that channel, in bit order from north to
+south. The chip must bring each group of 64 bits to its window of about 57 um.
+
+=============================== ============================ =============================
+pins                            planned window (y, um)       order
+=============================== ============================ =============================
+s_axis_tdata[63:0]              1,276 to 1,332               bit 0 at the north end
+s_axis_tdata[127:64]            972 to 1,028                 bit 64 at the north end
+s_axis_tuser, s_axis_tvalid,    667 to 843                   as listed, north to south
+s_axis_tlast, s_axis_tready
+s_axis_tdata[191:128]           482 to 538                   bit 128 at the north end
+s_axis_tdata[255:192]           178 to 234                   bit 192 at the north end
+=============================== ============================ =============================
+
+East edge
+~~~~~~~~~
+
+Each bit of m_axis_tdata leaves beside its own bit-slice row of the lane array. The 64 slices of a macro pair fill the band of
+that pair, so the east data pins spread over four bands of about 294 um, again in bit order from north to south.
+
+=============================== ============================ =============================
+pins                            planned band (y, um)         order
+=============================== ============================ =============================
+m_axis_tdata[63:0]              1,157 to 1,451               bit 0 at the north end
+m_axis_tdata[127:64]            853 to 1,147                 bit 64 at the north end
+m_axis_tuser, m_axis_tvalid,    667 to 843                   as listed, north to south
+m_axis_tlast, m_axis_tready
+m_axis_tdata[191:128]           363 to 657                   bit 128 at the north end
+m_axis_tdata[255:192]           59 to 353                    bit 192 at the north end
+=============================== ============================ =============================
+
+North edge
+~~~~~~~~~~
+
+core_clk is near the middle of the north edge. The ring pins (ring_in_data, ring_in_frame, ring_out_data, ring_out_frame),
+ring_clk, both resets, scan_en, test_mode, scan_in[8:0] and scan_out[8:0] are on the same edge, 58 pins in all.
+
+Clocks and port budgets
+-----------------------
+
+========== =========== ======================================================
+clock      period      notes
+========== =========== ======================================================
+core_clk   6.451 ns    155 MHz, datapath and all nine SRAM macros
+ring_clk   20.0 ns     50 MHz, asynchronous to core_clk
+shift      40.0 ns     both clock ports during scan shift
+========== =========== ======================================================
+
+Port budgets are the delays outside the block, counted from the mean arrival of the block's clock at its own registers. The
+block's core clock insertion delay is planned at no more than 2.0 ns at the slow corner, and the Liberty model of the hand-off
+carries it, so the chip times these ports through that model. The block assumes a sg13g2_buf_4 driving each input and 20 fF on
+each output.
+
+================================================= ========== ==========
+ports                                             func       shift
+================================================= ========== ==========
+s_axis inputs and s_axis_tready                   2.9 ns     10 ns
+m_axis outputs and m_axis_tready                  2.6 ns     10 ns
+core_rst_n, scan_en, test_mode, chains 0 to 7     2.9 ns     10 ns
+ring ports, ring_rst_n, chain 8                   10 ns      10 ns
+================================================= ========== ==========
+
+The two clocks need no phase relation. Every path between them in the block is a handshake crossing.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the block, and both clocks must run during a reset. The
+resets may be asserted and released in any order and at any time.
+
+============ ============================== ===================================================================
+reset        minimum low time               ports held quiet
+============ ============================== ===================================================================
+core_rst_n   100 ns (16 core_clk cycles)    s_axis_tready and m_axis_tvalid low from assertion until the third
+                                            rising edge of core_clk after release
+ring_rst_n   60 ns (3 ring_clk cycles)      ring_out_data and ring_out_frame 0 until the second rising edge of
+                                            ring_clk after release
+============ ============================== ===================================================================
+
+A core reset clears both banks, the slot table and the geometry, and the coefficient memory keeps its contents. A ring reset
+leaves the core and its traffic alone. The interface specification gives the full behaviour of each reset alone and of both
+together.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with the SRAM array supply tied to VDD inside. Its supply pins are north-south
+TopMetal1 straps over the full height of the block, planned at 6 um wide with a VDD and VSS pair every 40 um. The planned power is
+about 200 mW at 1.08 V, about 185 mA per rail (estimate).
+
+The block's IR-drop limit is 2% of 1.08 V (21.6 mV) on each rail at the slow corner, counted from the crossings of an assumed
+chip grid on TopMetal2: one VDD and one VSS strap running east-west every 100 um over the block, with a TopVia2 array at every
+crossing with a block strap of the same net. The drop in the chip grid up to those crossings is the chip's own budget, and the
+chip's grid must be at least as dense as the assumed one over the block. Where chip TopMetal2 lines wider than 5 um run side by
+side for more than 50 um, the kit's rule TM2.bR asks for 5 um between them.
+
+Hand-off views
+--------------
+
+The views are built by ``make handoff`` from a routed database. The target is planned and has not yet been built.
+
+=============== ===============================================================================================
+view            contents
+=============== ===============================================================================================
+GDS             full layout, merged with the kit's cell and SRAM layouts
+LEF             outline, signal pins, TopMetal1 supply pins, obstruction of Metal1 to Metal5
+Liberty         timing model of the ports at the slow and fast corners, in func mode
+netlist         Verilog of the routed design, with the clock tree and the scan chains
+SPEF            parasitics of the routed design at the slow (max RC) and fast (min RC) corners
+SDC             one file per mode, func and shift
+reports         pin order, scan chains with their length and order, clock tree figures
+=============== ===============================================================================================
+
+Register ring
+-------------
+
+The block is one stage of the controller's 16-bit register ring on ring_clk and delays every ring word by one ring_clk cycle. Its
+registers, the frame format, the core commands and their answers are given in the Interface specification of ec_engine, section
+Ring register map and section Core commands.
+
+Scan and test mode
+------------------
+
+In functional operation scan_en and test_mode are held at 0. For scan shift both are 1 and both clocks run at up to 25 MHz. Test
+mode bypasses the reset synchronizers, so the reset ports act on the flip-flops directly, and disables the SRAM macros. The
+macros' BIST ports are tied off inside the block and cannot be reached from the chip.
+
+========== ================ ========== ==================================
+chain      scan_in/scan_out clock      planned length
+========== ================ ========== ==================================
+0 to 7     [0] to [7]       core_clk   about 1,350 flops each
+8          [8]              ring_clk   about 340 flops
+========== ================ ========== ==================================
+
+Each chain holds flops of one clock only. The exact lengths and the order of the flip-flops come with the hand-off reports.

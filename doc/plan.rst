@@ -1,0 +1,527 @@
+Design of ec_engine
+===================
+
+ec_engine is the striped erasure-coding engine of the mass-memory controller, hardened as one flat block on IHP SG13G2 at
+155 MHz. A group of up to 32 strips of 256 bytes arrives on the west edge as 256-bit AXI4-Stream beats and is written into one
+bank of a ping-pong stripe buffer, while the other bank is read back in offset-major order into 32 byte lanes. Each lane
+multiplies its byte by eight GF(2^8) coefficients per cycle and accumulates eight output rows. The results leave on the east
+edge, one 256-bit beat per cycle. Encode, delta update and rebuild are all linear combinations of the strips of a group, so they
+share one datapath and differ only in the matrix slot that the group names. A 16-bit register ring on its own clock loads
+coefficients, sets up slots and starts the sequential build of decode slots.
+
+What is seen at the ports is specified in the Interface specification of ec_engine, which is binding where this document
+summarizes it.
+
+Data flow
+---------
+
+The ingest unit takes each accepted beat into its input register and hands it to the write stage of the stripe buffer, which
+writes the 32 bytes into the four macros of the fill bank (macro pair k holds bytes 8k to 8k+7). A buffer word address is
+position x 8 + offset, where the position is the arrival order of the strip in the group. A descriptor table per bank keeps the
+strip index of each position, and the group's slot, row count and operation, all taken from its first beat.
+
+When a bank is full the read sequencer reads it offset by offset, one word per cycle, and fetches the coefficient word
+slot x 32 + strip index one cycle ahead from the coefficient macro. The lane array expands each coefficient byte into its 8x8
+bit matrix, multiplies every lane's data byte by it and accumulates the product. On the last strip of an offset the finished sums
+move into the hold registers. The hold registers of one bit form a chain from row 7 in the west to row 0 in the east, so each
+output beat shifts the chain by one row and no eight-way select is needed. The output unit passes the chain through a queue of
+four entries to the east port register.
+
+The decode builder takes the coefficient macro over for the length of a build. The ring node and its register file run on
+ring_clk, and every datapath value that the ring reaches (slot table, code geometry, coefficient words, decode builds) is
+reached by a command across ece_cdc.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - unit
+     - module
+     - instance
+     - main registers
+   * - ingest
+     - ece_ingest
+     - u_ingest
+     - input register in_q (268 bits, loads every cycle, qualified by a valid bit), two skid entries, strip and beat counters,
+       TUSER checks
+   * - stripe buffer
+     - ece_stripe_buffer
+     - u_stripe_buffer
+     - per pair wdata_q, addr_a_q, addr_b_q, enable and write registers, capture_a_q and capture_b_q, and a descriptor
+       table of 32 positions per bank
+   * - read sequencer
+     - ece_read_sequencer
+     - u_read_sequencer
+     - position and offset counters, throttle state, read flags (valid, first, last, bank, offset, rows, error)
+   * - coefficient memory
+     - ece_coef_memory
+     - u_coef_memory
+     - coef_capture_q, service_capture_q, slot table (valid, rows), code geometry, command executor
+   * - lane array
+     - ece_lane_array, ece_lane, ece_gf_mac
+     - u_lane_array
+     - coef_byte_q per row, copy_q per row and group of eight lanes, data_q per lane, acc_q and hold_q per lane and row,
+       control replicas per group
+   * - coefficient expansion
+     - ece_gf_expand
+     - inside u_lane_array
+     - none, logic between coef_byte_q and copy_q
+   * - output
+     - ece_output
+     - u_output
+     - chain bookkeeping, queue_q[0] to queue_q[3], port_data_q, port_user_q, port_valid_q, port_last_q
+   * - decode builder
+     - ece_decode_builder
+     - u_decode_builder
+     - working word, pivot rows, failure classification, step counter
+   * - ring node
+     - ece_ring_node
+     - u_ring_node
+     - ring register file, ring stage
+   * - crossing
+     - ece_cdc
+     - u_cdc
+     - command and answer payloads, request and acknowledge, synchronized reset levels
+   * - wrappers
+     - ece_sram_256x64, ece_clock_gate, ece_sync, ece_reset_sync
+     - u_core_reset_sync, u_core_reset_sync_mem, u_ring_reset_sync
+     - the only modules that instantiate kit cells
+
+In ece_stripe_buffer the macros are g_pair[p].u_sram_a and g_pair[p].u_sram_b (p = 0 to 3), and in ece_coef_memory the macro is
+u_sram, each with u_macro inside. The floorplan and placement scripts find every macro and lane register by these names.
+
+Pipeline
+--------
+
+Edges are counted from the one at which a buffer macro samples the address of the last read of an offset (edge L in the
+interface specification).
+
+==== ============================================================= ====================================================
+edge data path                                                     coefficient path
+==== ============================================================= ====================================================
+-2   sequencer state from which the read is decided
+-1   channel address register loads                                coefficient macro samples slot x 32 + strip
+0    buffer macro samples position x 8 + offset                    coef_capture_q beside the coefficient macro pins
+1    capture_a_q and capture_b_q beside the DOUT pins               coef_byte_q at the centre of accumulator column r
+2    bank select into data_q                                       expanded matrix into copy_q, one per eight lanes
+3    acc_q accumulates, on the last strip hold_q loads
+4    hold row 0 into port_data_q
+==== ============================================================= ====================================================
+
+coef_capture_q loads only after a datapath coefficient read and holds otherwise, so a read that is held back still finds its
+coefficient. The first result beat of an offset is in the east port register four edges after its last read, against the bound
+of nine. The five spare cycles are margin for the placed design and must not be spent on new stages.
+
+Read schedule and throttle
+--------------------------
+
+A group of n strips is read in offset-major order, read i = o x n + p, one read per cycle. Its first read is sampled three edges
+after the acceptance of its last beat, or one edge after the last read of the group before it, whichever is later. A bank is
+free for the next group from the edge after its last read, so equal groups swap banks without a gap.
+
+Let E be the edge at which the last read of an offset is sampled and E' the same edge of the offset before it. The read is
+decided from the registered state after E-2, and its rows enter the hold chain at E+3. The hold chain shifts and the queue is
+written on registered state only, and m_axis_tready acts only on the east port register and the queue read pointer. Since
+m_axis_tready can fall at any edge after the decision, the sequencer can count only on the queue entries that are already free.
+The earlier offset's k' rows enter the chain at E'+3 and, while the output flows, leave one per edge from E'+4. After E-2 there
+are therefore k' - (E - E' - 5) of them left, and these must fit in four entries. Five shift edges (E-1 to E+3) separate the
+decision from the load, but the queue absorbs only four rows, so E - E' >= k'+1. The sequencer applies the same gap for every row
+count, which keeps the schedule one rule at the ports. The last read of an offset is issued only when
+
+1. the rows owed to the chain plus the queue occupancy are at most four, and
+2. at least k'+1 edges have passed since the last read of the offset before it (across a group boundary too).
+
+With m_axis_tready high the second condition alone binds. Unthrottled last reads are n edges apart, so a group takes
+8 x max(n, k+1) read cycles, and ingest runs at one beat per cycle only for n >= k+1. This corrects the earlier statement of full
+rate for n >= k (Design review of ec_engine, DR-15). Full rate at n = k would need a fifth queue entry, which the design does not
+add because the workload and the one-strip delta update lie above the limit.
+
+=============================== ===== ===== ================== =====================
+group                           n     k     read cycles        ingest beats per cycle
+=============================== ===== ===== ================== =====================
+24 + 8 encode (workload)        24    8     192                1
+delta update of one strip       10    8     80                 1
+rebuild of 8 from 24 survivors  24    8     192                1
+8 + 8 encode                    8     8     72                 8/9
+=============================== ===== ===== ================== =====================
+
+A ring command that reads or writes the coefficient memory takes one macro cycle and delays the reads by one cycle. A decode
+build stops them for the whole build. Back-pressure on m_axis delays a last read only when the queue could otherwise overflow,
+and the datapath behind the sequencer never stalls.
+
+Decode build
+------------
+
+ece_decode_builder makes the destination slot a decode slot for a failure mask, from the encode slot, for the current code
+geometry. It checks the mask first (no failure, more failures than parities, a strip beyond the code, source equal to
+destination) and ends with an error and the slot invalid if any check fails. It then requests the coefficient macro and works on
+64-bit words with eight GF(2^8) multipliers that share the pivot row's byte as one operand.
+
+For each failed data strip, in ascending order, the builder reads that strip's word and picks as pivot the lowest row, among
+the first f_d surviving parity rows and not yet used, whose byte is nonzero. It inverts the pivot byte from a table and forms the
+eight row factors, then sweeps the 32 words of the slot, one read and one write every two cycles, scaling the pivot row and
+clearing the others. The first sweep reads from the source slot, so the copy costs no pass of its own. A final pass writes each
+output row from its source row, zeroes the words of failed strips and of strips beyond the code, and zeroes the bytes of unused
+rows.
+
+======================== ================================
+step                     core cycles
+======================== ================================
+setup, checks, row scan  about 10
+macro grant              1 or more
+pivot, per failed data   9
+sweep, per failed data   69
+final pass               69
+======================== ================================
+
+A build therefore takes about 80 + 78 f_d cycles for f_d failed data strips, about 700 at eight, against the bound of 4,000.
+The answer of DECODE_BUILD carries the measured count, and the decode runs of the testbench print it as
+FIGURE decode_build_cycles. A group that names the slot while the build runs waits at ingest, and a group already in a bank that
+names it is marked in error, so the build never waits on the output.
+
+Clocks, resets and modes
+------------------------
+
+======== ============ ========= ===============================================================
+clock    port         period    domain
+======== ============ ========= ===============================================================
+core     core_clk     6.451 ns  datapath, all nine macros, decode builder, core side of ece_cdc
+ring     ring_clk     20.0 ns   ring node, ring side of ece_cdc, asynchronous to core_clk
+shift    both ports   40.0 ns   scan shift at 25 MHz
+======== ============ ========= ===============================================================
+
+======== ======= ========= ==============================================================
+mode     scan_en test_mode use
+======== ======= ========= ==============================================================
+func     0       0         functional operation
+shift    1       1         scan shift, reset synchronizers bypassed, macros disabled
+======== ======= ========= ==============================================================
+
+Each domain has its reset behind ece_reset_sync, asserted asynchronously and released after two edges of its own clock. In
+test_mode the synchronizers are bypassed so that the reset ports act on the flip-flops directly. The registers that drive macro
+address, data, mask and write enable have no reset. A_MEN is cleared by a second core reset (u_core_reset_sync_mem) that is
+synchronous on both edges, so a reset asserted close to a clock edge cannot cut a write into a random word.
+
+The domains meet only in ece_cdc, a four-phase request and acknowledge channel in each direction whose payload is held while the
+request is high, and each domain's reset state crosses as a synchronized level. The minimum reset lengths (100 ns for
+core_rst_n, 60 ns for ring_rst_n) and the behaviour of each reset alone are given in the interface specification.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is sized so that the macros and the cells fill 62% of the core, with every flop counted as the scan flop
+sg13g2_sdfrbpq_1 and about 0.04 mm2 added for clock and hold cells. The cell count is the planned one from the Size section.
+
+======================================================= =============
+item                                                    mm2
+======================================================= =============
+nine macros, 784.48 x 118.78 um each                    0.839
+11,130 registers at 63.5 um2 (sg13g2_sdfrbpq_1)         0.707
+45,770 other cells at 12.3 um2                          0.563
+clock and hold cells                                    0.040
+total                                                   2.148
+core at 62%                                             3.47
+======================================================= =============
+
+The average of 12.3 um2 follows from the lane multipliers, which are nearly nine tenths of the other cells and map onto
+two-input AND and XOR gates (9.1 and 14.5 um2) with a multiplexer (18.1 um2) per accumulator and hold bit. At 1.5:1 the rule
+gives about 2,280 x 1,520 um. The plan keeps 2,270 x 1,510 um (3.43 mm2, 62.7% by the same count), because the difference is
+well inside the accuracy of a count made before synthesis. The outline is fixed at RTL freeze from the synthesized count by the
+same rule.
+
+Macro column
+~~~~~~~~~~~~
+
+The eight buffer macros stand in a column 40 um inside the west edge, in four pairs from pair 0 in the north to pair 3 in the
+south. In pair k the bank A macro (orientation N, pins facing south) and the bank B macro (FS, pins facing north) face one
+channel that feeds lanes 8k to 8k+7. The coefficient macro stands between pairs 1 and 2 with a channel of its own. The macros are
+never rotated by 90 degrees, because their supply pins run north-south on Metal4 and must be crossed by Metal5 straps.
+
+A pair channel holds the pair's write data, address and enable registers, both capture registers, the bank select, the pair's
+64 bits of both skid entries and room for a delay cell on every macro input. That is about 340 registers with their
+multiplexers, clock gates and delay cells, about 28,000 um2 or 62% of the 784.48 x 56.7 um channel, which is why the channel is
+15 rows of 3.78 um. The skid entries sit in the channels because the 40 um strip west of the column has room for the input
+register only. The strip holds in_q, spread over the height of each pair, and the vertical wiring from the pins to the channel,
+since no vertical layer crosses a macro.
+
+========================================= ============================= ===========
+part                                      count                         um
+========================================= ============================= ===========
+macros                                    9 x 118.78                    1,069.02
+channels (15 rows)                        5 x 56.7                      283.50
+gaps between back-to-back macros          4 x 10                        40.00
+column                                                                  1,392.52
+========================================= ============================= ===========
+
+With about 24 um at each end for the core inset and the macro halo, the die must be at least 1,440 um tall (3.1 mm2 at 1.5:1).
+The planned 1,510 um leaves about 59 um at each end. A smaller outline needs a new floorplan, because the centre band then has no
+room for its logic.
+
+Lane array and bands
+~~~~~~~~~~~~~~~~~~~~
+
+The lane array fills the area east of the column. Each of the 256 data bits has a bit-slice row, bit 0 in the north and bit 255
+in the south, and the 64 slices of pair k lie in the 294 um band of that pair (two macros and their channel). Along a slice,
+from west to east, stand data_q, then for rows 7 down to 0 the accumulator and hold register of that row, then the queue entries
+and the east port register beside its pin. The registers of one output row over all slices form accumulator column r, about
+170 um wide. The 64 wires of an expanded matrix run north-south only, inside their own column. The rows between the slice groups
+hold the copy registers and the control replicas of each group.
+
+The centre band, about 195 um tall at the height of the coefficient macro and its channel, holds coef_byte_q, the read
+sequencer, the output control, the coefficient memory logic and the decode builder. The north band holds the ring node, the
+crossing, the reset synchronizers and the clock entry. A slice-placement script places every lane register and copy register at
+its site, and a check of its own reports each register's distance from that site and fails at more than two rows.
+
+Pins
+~~~~
+
+The 256 bits of s_axis_tdata are on the west edge, the bits of pair k at the height of that pair's channel, in bit order north
+to south. The s_axis control pins (TUSER, TVALID, TLAST, TREADY) are at the centre of the west edge. Each bit of m_axis_tdata is on
+the east edge at the height of its slice, and the m_axis control pins are at the centre of the east edge. Clocks, resets, ring
+and scan are on the north edge, with core_clk near the middle. The pin script finds every port by name and orders the buses by
+bit index.
+
+Timing budgets
+--------------
+
+The targets are at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, 0.2 ns of setup uncertainty and 0.05 ns of hold
+uncertainty, and hold is also checked at the fast corner. The kit's fast Liberty for the cells is at 1.32 V and -40 C and for the
+SRAM at 1.32 V and -55 C, and the two are paired as the fast corner.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+The figures below are read from the kit's slow and fast Liberty of RM_IHPSG13_1P_256x64_c2_bm_bist and of sg13g2_sdfrbpq_1. The
+macro entries are taken at a clock slew of 0.192 ns (the slow row nearest the 0.2 ns limit at the macro pins) or 0.112 ns (fast),
+a data slew of 0.0616 ns (slow) or 0.0344 ns (fast), and a DOUT load of 0.0100 pF for one flop input and under 30 um of wire. The
+flop's clock to Q is taken at 0.0966 ns clock slew and about 0.007 pF, and its setup at the smallest slews. The unshared clock
+path between the macro branch and the register branch is taken as about 1.4 ns at slow, so its 5% derate costs 0.07 ns.
+
+====================================================== ========= ========================
+read path, macro DOUT to capture register (setup)      slow      source
+====================================================== ========= ========================
+clock to DOUT                                          5.240     cell_rise of A_DOUT
+with 5% derate                                         5.502
+capture flop setup                                     0.342     D setup, fall
+setup uncertainty                                      0.200
+derate on the unshared clock path                      0.070
+left for the wire, with no macro advance               0.337
+left with the macros clocked 1.0 ns ahead              1.337
+====================================================== ========= ========================
+
+The largest A_DOUT entry at or below 0.2 ns of clock slew (5.348 ns at 0.064 pF) would leave 0.22 ns on a balanced tree, so the
+read path does not close reliably without the early macro clock. The capture register stands within 30 um of its pin.
+
+====================================================== ========= =========
+macro input hold                                       slow      fast
+====================================================== ========= =========
+A_DIN and A_BM hold                                    1.054     0.408
+A_ADDR hold                                            0.970     0.404
+A_WEN, A_MEN and A_REN hold                            0.53      0.25
+flop clock to Q, early derate                          0.330     0.152
+hold uncertainty                                       0.050     0.050
+derate on the unshared clock path                      0.070     0.035
+A_DIN slack on a balanced tree                         -0.844    -0.341
+macro clock advance                                    1.0       about 0.5
+A_DIN slack with the advance                           0.156     0.159
+====================================================== ========= =========
+
+On a balanced tree every A_DIN and A_ADDR pin misses hold, so the macros are clocked ahead of the registers from a shorter branch
+of the tree. The advance shrinks with the tree delays at the fast corner, as does the macro's own hold. Across the target window
+of 0.85 to 1.15 ns the A_DIN slack at slow runs from about 0 to 0.31 ns. The tree therefore aims at 1.0 ns, and a delay cell goes
+on any A_DIN or A_BM pin that the hold check still finds short. The channels have room for one on every input.
+
+The advance costs the macro inputs setup margin, but the input setup is negative for A_DIN, A_BM and A_ADDR. The worst pins are
+A_WEN and A_MEN (0.33 ns setup at slow), which keep about 4.5 ns with the macros 1.0 ns ahead.
+
+Coefficient hop and lane fanout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+coef_byte_q[r] stands at the centre of accumulator column r, so its input comes from coef_capture_q beside the coefficient macro.
+DOUT byte 0 leaves the macro at its west end, and column 0 is at the east end of the slices, so the longest hop is about 2.1 mm.
+With repeaters it is planned at about 2.5 ns of 6.45 ns (estimate).
+
+Each data_q bit feeds 64 AND gates along its slice (eight output bits in each of eight columns) through a buffer tree within
+fanout 8. The path through the tree, the AND-XOR product, the accumulating XOR and the first-strip select into acc_q is planned at
+about 3.5 ns (estimate). Both paths are register to register and take no part in the nine-cycle bound.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers. Every port goes straight to or from a register, except
+m_axis_tready. Port registers are within 300 ps of the mean arrival, and that skew comes out of the time left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 56
+
+   * - port
+     - budget
+     - left in the block
+     - path
+   * - s_axis inputs
+     - 2.9 ns
+     - 3.01 ns
+     - pin to in_q in the west strip
+   * - s_axis_tready
+     - 2.9 ns
+     - 3.35 ns
+     - register at the centre of the west edge to its pin
+   * - m_axis outputs
+     - 2.6 ns
+     - 3.65 ns
+     - port_data_q and port_user_q beside their pins
+   * - m_axis_tready
+     - 2.6 ns
+     - 3.31 ns
+     - buffer tree to the load enable of port_data_q, port_user_q, port_valid_q and port_last_q (about 265 flops) and the
+       queue read pointer
+   * - ring ports
+     - 10 ns
+     - 9.5 ns
+     - ring stage registers in the north band
+   * - other core inputs
+     - 2.9 ns
+     - 3.01 ns
+     - core_rst_n, scan_en and test_mode into their first register or gate
+
+m_axis_tready must not be registered before use, because a registered ready can drop or repeat a beat. Crossings between
+core_clk and ring_clk are bounded by set_max_delay of one core period without a hold check, because the handshake keeps the
+payload stable. In shift mode every port has 10 ns of 40 ns.
+
+Clock tree
+----------
+
+The core clock enters on the north edge near the middle, runs on a trunk to the centre band and is balanced over the lane array
+and the channels. The nine macro clock pins hang on a shorter branch that leaves the trunk early. The ring clock has its own small
+tree in the north band. A script of the project measures the first four targets at each corner on the routed design.
+
+=============================================== ============================ ==========================================
+target                                          value                        judged by
+=============================================== ============================ ==========================================
+insertion delay to registers                    at most 2.0 ns at slow       skew script
+skew among registers                            at most 150 ps               skew script
+macros ahead of the mean register arrival       0.85 to 1.15 ns at slow      skew script
+clock slew at the macro clock pins              at most 0.2 ns at slow       skew script
+clock slew at every clock pin                   at most 150 ps at typical    sign-off timing (clocks)
+port registers from the mean arrival            at most 300 ps, every corner sign-off timing (clocks)
+fanout of any clock net                         at most 8                    sign-off electrical
+=============================================== ============================ ==========================================
+
+Clock gates (sg13g2_slgcp_1 behind ece_clock_gate) sit on every group of eight accumulator, hold, copy, write data or capture
+registers, so no gate drives more than the kit's fanout limit of eight. Their test enable is scan_en.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. The macros' VDD and VDDARRAY both join VDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - east-west
+     - cell rails (0.44 um) on every row boundary
+   * - Metal4
+     - north-south
+     - macro supply pins only (2.81 um stripes every 11.24 um, VDD near the pin edge, VDDARRAY beyond)
+   * - Metal5
+     - east-west
+     - straps 2.2 um wide over the core, a VDD and a VSS strap every 20 rows (75.6 um), each over a rail of its own net, and
+       over each macro, straps across its VDD band (within 38.8 um of the pin edge) and its VDDARRAY band (from 45.5 um) with
+       VSS straps between them
+   * - TopMetal1
+     - north-south
+     - VDD and VSS straps 6 um wide, a pair every 40 um, which are the block's supply pins
+   * - TopMetal2
+     -
+     - none, the layer is the chip's
+
+Metal1 rails run parallel to the Metal5 straps, so they are tied to the grid by via stacks where the TopMetal1 straps cross them.
+A Metal5 strap lies over a rail of its own net so that it never blocks a stack of the other net. Every crossing of a Metal5 strap
+with a macro supply stripe of the same net carries a via array. TopMetal1 has a minimum density of 25% in a 200 um window, and the
+planned straps give 30%.
+
+The static drop is judged at the slow corner, like the other targets, so the 2% limit of the specification is 21.6 mV on each
+rail. The analysis feeds the grid only at the crossings with an assumed chip TopMetal2 grid of one VDD and one VSS strap every
+100 um. The drop in the chip grid up to those crossings is the chip's own budget and is stated in the integration notes.
+
+The planned power is about 200 mW (estimate). By the slow Liberty of the macros a read costs 42.1 pJ and a write 53.3 pJ, so the
+sustained workload (one bank written, the other bank and the coefficient macro read every cycle) draws about 66 mW in the
+macros. The datasheet's typical figure of 72.6 uW/MHz puts nine macros active every cycle at about 100 mW. The first figure
+rests on the macro's power tables and the second on a typical-only figure, and the macro's share of the drop rests on its
+abstract, which has no internal grid, so all of them are estimates. For the logic, about 80 mW/mm2 in the lane array gives
+5.6e-4 mA per um of VDD rail and 22 uA at each stack. With two cuts per via level a stack drops about 1 mV, and the rails and
+straps add under 0.1 mV, so the logic is expected at a few mV of the 21.6 mV (estimate, to be measured by the sign-off ir check).
+
+A script of the project holds the current of each grid segment and cut to the technology LEF's DCCURRENTDENSITY. It reads the
+cut values per um2 of cut area, the LEF's unit for cut layers and the stricter reading.
+
+=========== ==================== ====================================== ===========================================
+layer       DCCURRENTDENSITY     limit on the planned shape             planned worst current (estimate)
+=========== ==================== ====================================== ===========================================
+Metal1      1 mA/um              0.44 mA per rail                       0.011 mA in a rail segment
+Metal4      2 mA/um              5.6 mA per macro stripe                0.3 mA per VDD stripe
+Metal5      2 mA/um              4.4 mA per 2.2 um strap                under 2 mA
+TopMetal1   15 mA/um             90 mA per 6 um strap                   about 4 mA
+Via1-Via4   0.4 mA/um2           14 uA per 0.19 um cut                  22 uA per stack level (at least 2 cuts),
+                                                                        80 uA per macro crossing (at least 6 cuts)
+TopVia1     1.4 mA/um2           0.25 mA per 0.42 um cut                22 uA per stack
+=========== ==================== ====================================== ===========================================
+
+Scan
+----
+
+Every flop is a scan flop. Flops are swapped after the floorplan and stitched by location after global placement into nine
+chains: chains 0 to 7 on core_clk, about 1,350 flops each, and chain 8 on ring_clk, about 340 flops. No chain mixes the domains
+and no chain ends on the first stage of a synchronizer. The stitch keeps every net within fanout 8, which matters for the copy
+registers, each of which already drives eight lanes. In test_mode the macros are disabled (A_MEN low). A_BIST_EN and the other
+BIST inputs are tied low and A_DLY high in every mode. A script of the project simulates a shift through every chain.
+
+Sign-off
+--------
+
+The block is one flat level, so its sign-off timing is already flat timing and no separate flat run is needed.
+``make signoff`` rebuilds it from a clean checkout, and ``signoff run signoff/ec_engine.toml`` checks it against the locked
+limits, in the modes func and shift, at the slow and fast corners with extracted parasitics. Scripts of the project cover what
+the command does not measure: utilization, skew, insertion delay and macro advance, slice placement, current density, the scan
+shift simulation and the four-state check that no control output is unknown after reset.
+
+The bench names its runs by plusargs. ``+test=workload`` sustains back-to-back 24 + 8 encode groups and prints
+FIGURE sustained_beats_per_cycle. The encode, delta and rebuild runs print FIGURE offset_latency_cycles, the largest latency seen
+at the ports from the last read of an offset to its first result beat, and the decode runs print FIGURE decode_build_cycles. An
+assertion in the RTL checks the nine-edge bound on the internal events in every run.
+
+Size
+----
+
+The planned figures count the registers of the units above and estimate their gates. The requirements estimate 92,000 cells.
+The lane count stays at 32, the maximum, and the design is neither padded nor cut to reach an estimate. The synthesized column is
+filled from the first synthesis at 32 lanes.
+
+==================== ============== ================== ==================
+unit                 planned cells  planned registers  synthesized cells
+==================== ============== ================== ==================
+ingest               1,600          850                to be measured
+stripe buffer        2,100          1,210              to be measured
+read sequencer       500            100                to be measured
+coefficient memory   1,000          400                to be measured
+lane array           46,700         6,500              to be measured
+output               2,100          1,360              to be measured
+decode builder       2,000          300                to be measured
+ring node            650            250                to be measured
+crossing             250            160                to be measured
+total                56,900         11,130             to be measured
+==================== ============== ================== ==================
+
+The lane array's figure includes about 2,300 buffers for the data fanout trees.
