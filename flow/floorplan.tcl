@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+
+# die, core and rows
+set core_rows [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
+set core_sites [expr {int(($die_width - 2 * $core_left) / $site_width)}]
+set core_right [expr {$core_left + $core_sites * $site_width}]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# tracks on the cell grid
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers
+
+# macro column
+set block [ord::get_db_block]
+set macro [find_master $macro_master]
+set macro_width [ord::dbu_to_microns [$macro getWidth]]
+set macro_height [ord::dbu_to_microns [$macro getHeight]]
+set channel_row_count [expr {round($channel_height / $row_height)}]
+set macro_span [expr {$macro_height + $rail_clearance}]
+set pair_gap_rows [expr {int(ceil((2 * $macro_span + $back_gap) / $row_height))}]
+set coef_gap_rows [expr {int(ceil(($macro_span + $back_gap) / $row_height))}]
+
+# Channels are counted in whole rows from the south, so that each one holds exactly the rows of
+# channel_height between the pin edges that face it and every back-to-back gap is at least back_gap.
+set span_rows [expr {5 * $channel_row_count + 3 * $pair_gap_rows + $coef_gap_rows}]
+set column_height [expr {$span_rows * $row_height + 2 * $macro_span}]
+set core_height [expr {$core_top - $core_bottom}]
+if {$column_height + 2 * $macro_halo > $core_height} {
+  error "macro column of $column_height um does not fit in a core of $core_height um"
+}
+set row [expr {int(ceil((($core_height - $column_height) / 2 + $macro_span) / $row_height))}]
+dict set channel_rows pair3 $row
+incr row [expr {$channel_row_count + $pair_gap_rows}]
+dict set channel_rows pair2 $row
+incr row [expr {$channel_row_count + $coef_gap_rows}]
+dict set channel_rows coef $row
+incr row [expr {$channel_row_count + $pair_gap_rows}]
+dict set channel_rows pair1 $row
+incr row [expr {$channel_row_count + $pair_gap_rows}]
+dict set channel_rows pair0 $row
+set column_top [expr {$core_bottom + ($row + $channel_row_count) * $row_height + $macro_span}]
+if {$column_top > $core_top - $macro_halo} {
+  error "macro column reaches $column_top um, the core ends at $core_top um"
+}
+
+# bank A faces its channel from the north (N), bank B from the south (FS), each clear of the
+# channel's outer rail
+proc place_column_macro {name channel orient} {
+  global core_bottom row_height channel_row_count macro_west macro_height rail_clearance
+  set inst [find_inst $name]
+  set channel_y [expr {$core_bottom + $channel * $row_height}]
+  if {$orient eq "N"} {
+    set y [expr {$channel_y + $channel_row_count * $row_height + $rail_clearance}]
+    $inst setOrient R0
+  } else {
+    set y [expr {$channel_y - $rail_clearance - $macro_height}]
+    $inst setOrient MX
+  }
+  $inst setLocation [ord::microns_to_dbu $macro_west] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  return $y
+}
+
+for {set pair 0} {$pair < $buffer_pairs} {incr pair} {
+  set channel [dict get $channel_rows pair$pair]
+  place_column_macro "u_stripe_buffer.g_pair\[$pair\].u_sram_a.u_macro" $channel N
+  place_column_macro "u_stripe_buffer.g_pair\[$pair\].u_sram_b.u_macro" $channel FS
+}
+place_column_macro u_coef_memory.u_sram.u_macro [dict get $channel_rows coef] N
+
+set macros [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+foreach inst $macros {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "macro [$inst getName] has no place in the column"
+  }
+}
+
+# keep-outs: rows clear of the macros, and no cells behind them
+cut_rows -halo_width_x $macro_halo -halo_width_y 0
+set column_west [ord::microns_to_dbu [expr {$macro_west - $macro_halo}]]
+set column_east [ord::microns_to_dbu [expr {$macro_west + $macro_width + $macro_halo}]]
+dict for {key channel} $channel_rows {
+  set channel_top [expr {$core_bottom + ($channel + $channel_row_count) * $row_height}]
+  set back [expr {$channel_top + $macro_span}]
+  set north [lsort -integer -index 1 -stride 2 [dict filter $channel_rows script {other_key other_row} {
+    expr {$other_row > $channel}
+  }]]
+  if {$north eq ""} {
+    continue
+  }
+  lassign $north next_key next_channel
+  set next_y [expr {$core_bottom + $next_channel * $row_height}]
+  if {$next_key eq "coef"} {
+    set front $next_y
+  } else {
+    set front [expr {$next_y - $macro_span}]
+  }
+  odb::dbBlockage_create $block $column_west [ord::microns_to_dbu $back] $column_east [ord::microns_to_dbu $front]
+}
+
+# channel rows for the later stages
+set channel_file [open $build_dir/channels.tcl w]
+puts $channel_file [list set channel_rows $channel_rows]
+puts $channel_file [list set channel_row_count $channel_row_count]
+close $channel_file
+
+source [file join [file dirname [info script]] pins.tcl]
+
+report_design_area
+write_db $build_dir/1_floorplan.odb

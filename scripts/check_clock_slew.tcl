@@ -1,0 +1,115 @@
+set odb_file $::env(CHECK_ODB)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set sdc_file $::env(CHECK_SDC)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+if {$corner eq "slow"} {
+  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+} elseif {$corner eq "fast"} {
+  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+} else {
+  puts "FAIL: unknown corner $corner"
+  exit 1
+}
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $odb_file
+
+# Record every clock-path limit while the mode's SDC is read, so that the value is the one the
+# SDC computes, whatever variables it uses.
+set clock_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  global clock_limits
+  if {"-clock_path" in $args} {
+    set values [lsearch -all -inline -not -regexp $args {^-}]
+    set names {}
+    foreach object [join [lrange $values 1 end]] {
+      if {[string match *_p_Clock $object]} {
+        lappend names [get_full_name $object]
+      } else {
+        lappend names {*}[lmap clock [get_clocks $object] { get_full_name $clock }]
+      }
+    }
+    lappend clock_limits [list [lindex $values 0] $names]
+  }
+  uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+read_sdc $sdc_file
+rename set_max_transition {}
+rename sdc_set_max_transition set_max_transition
+if {![llength $clock_limits]} {
+  puts "$corner $mode: $sdc_file sets no clock-path slew limit"
+  exit 0
+}
+
+# parasitics of the final layout where extraction has written them, else placement estimates
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne "" && [file exists $spef]} {
+  read_spef $spef
+  set source "extracted ($spef)"
+} else {
+  estimate_parasitics -placement
+  set source "placement estimates"
+}
+
+# limit of each clock, the tightest where several apply
+set limit_of [dict create]
+foreach clock [all_clocks] {
+  dict set limit_of [get_full_name $clock] {}
+}
+foreach entry $clock_limits {
+  lassign $entry value objects
+  foreach clock $objects {
+    set old [dict get $limit_of $clock]
+    dict set limit_of $clock [expr {$old eq "" ? $value : min($old, $value)}]
+  }
+}
+
+# every pin on a clock net: ports, buffers, gates and clock pins of registers and macros
+set checked 0
+set over {}
+set worst 0.0
+set worst_pin ""
+foreach net [sta::find_all_clk_nets] {
+  foreach pin [get_pins -of_objects $net] {
+    set limit ""
+    foreach clock [lmap object [get_property $pin clocks] { get_full_name $object }] {
+      if {[dict exists $limit_of $clock] && [dict get $limit_of $clock] ne ""} {
+        set value [dict get $limit_of $clock]
+        set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
+      }
+    }
+    if {$limit eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    incr checked
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $limit} {
+      lappend over [format "%s %.3f ns against %.3f ns" [get_full_name $pin] $slew $limit]
+    }
+  }
+}
+
+puts [format "%s %s: %d clock-tree pins, worst slew %.3f ns at %s, %d over the limit, %s" \
+  $corner $mode $checked $worst $worst_pin [llength $over] $source]
+foreach line [lrange $over 0 19] {
+  puts "FAIL: $line"
+}
+if {$checked == 0} {
+  puts "FAIL: $corner $mode: no clock-tree pin found under a clock-path limit"
+  exit 1
+}
+if {[llength $over]} {
+  exit 1
+}
