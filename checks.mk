@@ -1,0 +1,89 @@
+# checks of the layout and netlist that sign-off does not make
+
+CHECK_DIR ?= build/checks
+FINAL_ODB ?= $(BUILD)/7_placed.odb
+FINAL_GDS ?= $(BUILD)/6_final.gds
+STITCH_REPORT ?= $(BUILD)/reports/scan_chains.rpt
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+CHECK_SDC_DIR ?= constraints
+XCHECK_RTL_LIST ?= tests/xcheck/rtl.f
+KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CHECK_ENV = CHECK_ODB=$(abspath $(FINAL_ODB)) BUILD_DIR=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: checks xcheck scan_sim check_grid check_clock_slew check_slices check_netlist
+
+checks: xcheck scan_sim check_grid check_clock_slew check_slices
+
+xcheck scan_sim check_grid check_clock_slew check_slices check_netlist: PNR_THREADS = 4
+
+# netlist of the final database, with its scan chains
+check_netlist:
+	@test -f $(FINAL_ODB) || { echo "FAIL: $(FINAL_ODB) does not exist"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/netlist
+	@$(CHECK_ENV) CHECK_DIR=$(abspath $(CHECK_DIR))/netlist $(PNR) scripts/check_netlist.tcl \
+	  > $(CHECK_DIR)/netlist/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/netlist/netlist.log; exit 1; }
+
+SIM_MODEL_NOTE = $(if $(SIM_NETLIST_FLAGS),,@echo "note: SIM_NETLIST_FLAGS is not set, so the kit models keep their specify blocks")
+
+# four-state reset check on the RTL and on the netlist
+xcheck: check_netlist
+	$(SIM_MODEL_NOTE)
+	@mkdir -p $(CHECK_DIR)/xcheck/rtl $(CHECK_DIR)/xcheck/netlist
+	@cd $(CHECK_DIR)/xcheck/rtl && $(SIM) $(SIM_NETLIST_FLAGS) -F $(abspath $(XCHECK_RTL_LIST)) --top xcheck_tb > sim.log 2>&1; \
+	  echo $$? > status
+	@cd $(CHECK_DIR)/xcheck/netlist && $(SIM) $(SIM_NETLIST_FLAGS) -F $(CURDIR)/tests/xcheck/netlist.f \
+	  $(abspath $(CHECK_DIR))/netlist/ec_engine.v --top xcheck_tb > sim.log 2>&1; echo $$? > status
+	@failed=0; for view in rtl netlist; do \
+	  log=$(CHECK_DIR)/xcheck/$$view/sim.log; \
+	  grep -h "^xcheck:\|unknown, \|during reset$$" $$log | sed "s/^/$$view: /"; \
+	  if [ "`cat $(CHECK_DIR)/xcheck/$$view/status`" != 0 ] || ! grep -q "^xcheck: pass" $$log; then \
+	    echo "FAIL: xcheck on the $$view (see $$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# scan shift through every chain of the final netlist
+scan_sim: check_netlist
+	$(SIM_MODEL_NOTE)
+	@mkdir -p $(CHECK_DIR)/scan
+	@$(CHECK_ENV) CHECK_DIR=$(abspath $(CHECK_DIR))/scan STITCH_REPORT=$(abspath $(STITCH_REPORT)) \
+	  $(PNR) scripts/check_scan_chains.tcl > $(CHECK_DIR)/scan/chains.log 2>&1; \
+	  status=$$?; sed -n '/^chain\t/,$$p' $(CHECK_DIR)/scan/chains.log; exit $$status
+	@cd $(CHECK_DIR)/scan && $(SIM) $(SIM_NETLIST_FLAGS) $(CURDIR)/tests/scan/scan_shift_tb.sv -F $(CURDIR)/tests/xcheck/cells.f \
+	  $(abspath $(CHECK_DIR))/netlist/ec_engine.v --top scan_shift_tb +chains=scan_chains.txt +seed=1 > sim.log 2>&1; \
+	  status=$$?; grep "chain \|^scan shift" sim.log; \
+	  if [ $$status != 0 ] || ! grep -q "^scan shift: all 9 chains pass" sim.log; then \
+	    echo "FAIL: scan shift (see $(CHECK_DIR)/scan/sim.log)"; exit 1; fi
+
+# no TopMetal2, its spacing rule, and the current of every grid segment and via
+check_grid:
+	@test -f $(FINAL_ODB) || { echo "FAIL: $(FINAL_ODB) does not exist"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/grid
+	@$(CHECK_ENV) CHECK_DIR=$(abspath $(CHECK_DIR))/grid $(PNR) scripts/check_grid.tcl > $(CHECK_DIR)/grid/database.log 2>&1; \
+	  echo $$? > $(CHECK_DIR)/grid/status; grep "^TopMetal2\|^pass\|^FAIL" $(CHECK_DIR)/grid/database.log; \
+	  test -s $(CHECK_DIR)/grid/supply_shapes.tsv || { tail -5 $(CHECK_DIR)/grid/database.log; exit 1; }
+	@$(PYTHON) scripts/check_grid.py --shapes $(CHECK_DIR)/grid/supply_shapes.tsv --ir-dir $(SIGNOFF_DIR)/ir \
+	  --tech-lef $(KIT_TECH_LEF) --layer-map $(KIT_LAYER_MAP) --gds $(FINAL_GDS); \
+	  status=$$?; [ $$status = 0 ] && [ "`cat $(CHECK_DIR)/grid/status`" = 0 ]
+
+# slew at every clock-tree pin, at each corner and mode, where the SDC limits it
+check_clock_slew:
+	@if ! grep -Eq '^[^#]*set_max_transition.*-clock_path' $(CHECK_SDC_DIR)/*.sdc; then \
+	  echo "check_clock_slew: the SDC sets no clock-path slew limit (set_max_transition -clock_path), so the check does not apply"; \
+	  exit 0; fi; \
+	test -f $(FINAL_ODB) || { echo "FAIL: $(FINAL_ODB) does not exist"; exit 1; }; \
+	mkdir -p $(CHECK_DIR)/clock_slew; failed=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	  spef=`ls $(SIGNOFF_DIR)/parasitics/$$corner*.spef 2>/dev/null | head -1`; \
+	  log=$(CHECK_DIR)/clock_slew/$$corner.$$mode.log; \
+	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_SPEF=$$spef \
+	    $(PNR) scripts/check_clock_slew.tcl > $$log 2>&1 || failed=1; \
+	  grep "^$$corner $$mode\|^FAIL" $$log | head -6; \
+	done; done; exit $$failed
+
+# distance of every lane, copy and east port register from its scripted site
+check_slices:
+	@test -f $(FINAL_ODB) || { echo "FAIL: $(FINAL_ODB) does not exist"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/slices
+	@$(CHECK_ENV) CHECK_DIR=$(abspath $(CHECK_DIR))/slices $(PNR) scripts/check_slices.tcl > $(CHECK_DIR)/slices/slices.log 2>&1; \
+	  status=$$?; sed -n '/^slice placement/,$$p' $(CHECK_DIR)/slices/slices.log | tail -n +2; \
+	  grep "^FAIL\|Error" $(CHECK_DIR)/slices/slices.log | head -20; exit $$status

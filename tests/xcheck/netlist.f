@@ -1,0 +1,2 @@
+-F cells.f
+xcheck_tb.sv
