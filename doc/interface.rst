@@ -171,9 +171,10 @@ word contents
 ==== ======================================================================================================
 
 A node is addressed when the hop count that it receives is 0. Every node passes the header on with the hop count decremented by one
-(modulo 256), so the nodes after the addressed one are not addressed. The addressed node carries out the access when word 2 arrives
-and writes the status into word 3. Words that are not part of a frame pass unchanged. A frame that is cut short by a new
-ring_in_frame is abandoned without any access.
+(modulo 256), so the nodes after the addressed one are not addressed. For a read, the addressed node puts the register's value into
+word 2. The access takes effect when word 3 arrives, and the node writes the status into word 3. Words that are not part of a frame
+pass unchanged. A frame that is cut short by a new ring_in_frame is abandoned without any access. A read of an address that is not
+in the register map returns word 2 unchanged, with status error.
 
 Status accepted means that the write took effect or that word 2 holds the read value. Busy means that a command is already pending
 and nothing was done. Error means that the address is not in the register map, that a read-only register was written, or that a
@@ -209,14 +210,15 @@ CORE_IN_RESET is the core reset state seen in the ring domain. RESET_SEEN is set
 written with 1 after the core has left reset. CMD_PENDING is set when a command is accepted and cleared when its answer arrives or when
 it is aborted. ANS_VALID is cleared when a command is accepted and set when its answer arrives, with ANS_ERROR from the answer.
 CMD_ABORTED is set when a core reset aborts a pending command, and is cleared by writing 1 or by the next accepted command.
+ANS_ERROR is meaningful only while ANS_VALID is 1. COMMAND reads back the last accepted command.
 
 Core commands
 ~~~~~~~~~~~~~
 
 Writing COMMAND with a defined opcode, while CMD_PENDING is 0 and CORE_IN_RESET is 0, is accepted: the tag (a 4-bit counter) is
 incremented, the opcode, slot, strip index and the 64-bit argument ARG3:ARG0 are captured and sent to the core. The ARG registers may
-be written again at once. Writing COMMAND while CMD_PENDING is 1 gives busy, and while CORE_IN_RESET is 1 or with an undefined
-opcode gives error, and no command is sent in either case. Every command is answered once it has been carried out in the core: the
+be written again at once. Writing COMMAND with an undefined opcode gives error (also while a command is pending), while CORE_IN_RESET is 1 gives error,
+and otherwise while CMD_PENDING is 1 gives busy. No command is sent in these cases. Every command is answered once it has been carried out in the core: the
 answer carries the command's tag, an error bit and 64 bits of data, and is taken only if its tag equals TAG and CMD_PENDING is 1.
 Every command is idempotent, so a command whose fate is unknown (after a ring reset) may be sent again.
 
@@ -275,7 +277,8 @@ two core commands back to back                            the second is refused 
 ring read or write of a ring register during a command    carried out at once, never busy
 core reset with a command pending                         the command is aborted in the ring (CMD_PENDING 0, CMD_ABORTED 1); whether
                                                           it took effect before the reset is not defined, and a reset slot table is
-                                                          all invalid anyway
+                                                          all invalid anyway; a core reset that meets the arrival of the answer
+                                                          ends either as answered or as aborted
 ring reset with a command pending                         the core completes the command it has taken and drops its answer; the ring
                                                           restarts with nothing pending
 core and ring reset together                              both of the above; after both end the ring refuses core commands until
