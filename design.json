@@ -22,24 +22,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 6.451, "target_ns": 6.451},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 6.451,
+      "target_ns": 6.451
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ec_engine_tb",
-    "files": ["tb/ec_engine_tb.sv"],
+    "files": [
+      "tb/ece_tb_pkg.sv",
+      "tb/ece_tb_if.sv",
+      "tb/ece_tb_bench.sv",
+      "tb/ece_tb_runs.sv",
+      "tb/ec_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=encode",
+      "+test=delta",
+      "+test=rebuild",
+      "+test=decode",
+      "+test=collision",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=malformed",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_phase",
+      "+test=model"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/__init__.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sustained_beats_per_cycle", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_beats_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -29,21 +29,21 @@ testbench run (``+test=NAME``) or the flow and sign-off check that shows it.
      - Datapath state lives only in the core domain and the ring reaches it by commands. Each domain's reset state crosses as a
        synchronized level. A core reset aborts the command in flight and the ring refuses core commands until the core is out
        of reset. Answers carry their command's tag.
-     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``, ``+test=ring``
+     - ``+test=reset``, ``+test=reset_phase``, ``+test=ring``
    * - DR-03
      - A decode build for slot 5 started during a rebuild group on slot 5, so the rest of the group used the new matrix and a
        new row count (27 beats for 24) with no error raised.
      - serious
      - A group latches slot, row count and operation at its first beat. A build or coefficient write to the slot of a group in
        either bank sets that group's error bit, and new groups on that slot wait at ingest until the command ends.
-     - ``+test=inflight``, with m_axis_tready held low and the build time checked
+     - ``+test=collision``, with m_axis_tready held low and the build time checked
    * - DR-04
      - core_rst_n asserted 0.5 ns after the edge of a coefficient write reset the address and data inside the macro's sampling
        window, so a random word of the encode slot could be overwritten.
      - moderate
      - The registers that drive macro address, data, mask and write enable have no reset. A_MEN is cleared by a reset that is
        synchronous on both edges.
-     - ``+test=reset_core`` (reset during a coefficient write, whole slot read back)
+     - ``+test=reset_phase`` (a core reset in each cycle of a coefficient write, whole slot read back)
    * - DR-05
      - Eight row-count writes sent back to back over the one-deep command channel got about three across, and the rest were lost
        without notice.

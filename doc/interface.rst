@@ -296,11 +296,11 @@ d = 24, m = 8), the decode builder (a build in progress is abandoned) and the en
 contents, and no write into it can be started or cut short by the reset. s_axis_tready and m_axis_tvalid are low from the
 assertion of core_rst_n, and stay low until the third rising edge of core_clk after core_rst_n rises, at which s_axis_tready
 first rises. The ring domain sees the core reset as CORE_IN_RESET within three ring_clk cycles of its assertion and clears it
-within three ring_clk cycles of the core's release.
+within three ring_clk cycles of that third core_clk edge.
 
 ring_rst_n low clears the ring domain: every ring register, the tag, a pending command (its answer is dropped), and the ring stage.
-ring_out_frame and ring_out_data are 0 while ring_rst_n is low and until the second rising edge of ring_clk after it rises, so a frame
-that is in the node during the reset is lost. The core domain and its traffic are not affected.
+ring_out_frame and ring_out_data are 0 while ring_rst_n is low and until the third rising edge of ring_clk after it rises. The word
+on ring_in at that edge is the first to pass, one cycle later, so a frame that is in the node during the reset is lost. The core domain and its traffic are not affected.
 
 ============ ============================== ============================================================================
 reset        minimum low time               reason

@@ -1,0 +1,20 @@
+interface ece_tb_if;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic [255:0] s_axis_tdata = '0;
+  logic [9:0] s_axis_tuser = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [6:0] m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic m_axis_tready = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  logic [15:0] ring_out_data;
+  logic ring_out_frame;
+endinterface
