@@ -114,7 +114,8 @@ The following holds while the ring sends no core-bound command, no decode build 
 in offset-major order, one read per core cycle: read i = o*n + p reads offset o of the strip at position p, for a group of n strips.
 
 * The first read of a group is at edge A+3, where A is the edge that accepted its last beat, or one edge after the last read of the
-  group before it, whichever is later.
+  group before it, whichever is later. A group of a single beat, which is always in error, has its first read at A+4 at the
+  earliest.
 * Each later read follows the one before it by one edge, except that the last read of an offset (p = n-1) comes no earlier than k'+1
   edges after the last read of the offset before it, where k' is the row count of that earlier offset's group (it may be the last
   offset of the previous group).
