@@ -514,6 +514,11 @@ package ece_tb_bench_pkg;
     realtime pending_time = 0;
     int busy_answers = 0;
 
+    // last answer taken, which ANSWER0 to ANSWER3 and ANSWER_TAG hold until the next one is taken
+    logic [63:0] answer_model = '0;
+    int answer_tag_model = 0;
+    bit answer_known = 1'b1;
+
     function void ring_model_reset();
       for (int w = 0; w < 4; w++) begin
         arg_shadow[w] = 16'h0000;
@@ -521,6 +526,9 @@ package ece_tb_bench_pkg;
       end
       tag_model = 0;
       command_model = 16'h0000;
+      answer_model = '0;
+      answer_tag_model = 0;
+      answer_known = 1'b1;
     endfunction
 
     function logic [15:0] command_word(logic [3:0] opcode, int slot, int strip);
@@ -540,6 +548,7 @@ package ece_tb_bench_pkg;
       realtime start;
       start = $realtime;
       pending_time = command_time;
+      answer_known = 1'b0;
       forever begin
         ring_read(REG_STATUS, status_value);
         if (status_value[ST_CMD_PENDING] !== 1'b1)
@@ -590,6 +599,22 @@ package ece_tb_bench_pkg;
           ring_read(REG_ANSWER0 + 8'(w), value);
           answer[16 * w +: 16] = value;
         end
+
+      // the write commands answer with zero data
+      answer_model = read_answer ? answer : 64'h0;
+      answer_tag_model = tag_model;
+      answer_known = read_answer || opcode inside {CMD_COEF_WRITE, CMD_SLOT_WRITE, CMD_GEOMETRY_WRITE};
+    endtask
+
+    // an answer that is not taken must leave the answer registers alone
+    task answer_expect(input string what);
+      if (!answer_known) begin
+        fail($sformatf("%s: the bench does not know the last answer taken", what));
+        return;
+      end
+      for (int w = 0; w < 4; w++)
+        ring_expect(REG_ANSWER0 + 8'(w), answer_model[16 * w +: 16], what);
+      ring_expect(REG_ANSWER_TAG, 16'(answer_tag_model), what);
     endtask
 
     task coef_write(input int slot, input int strip, input logic [63:0] word);

@@ -893,6 +893,7 @@ package ece_tb_runs_pkg;
       end
       if (value[ST_RESET_SEEN] !== 1'b1 || value[ST_CMD_ABORTED] !== 1'b1)
         fail($sformatf("STATUS %h after the core left reset", value));
+      answer_expect("answer registers after a build aborted by a core reset");
       ring_write(REG_STATUS, 16'h0022);
       ring_read(REG_STATUS, value);
       if (value[ST_RESET_SEEN] !== 1'b0 || value[ST_CMD_ABORTED] !== 1'b0)
@@ -930,7 +931,7 @@ package ece_tb_runs_pkg;
       ring_read(REG_STATUS, value);
       if (value[ST_ANS_VALID] !== 1'b0 || value[ST_CMD_PENDING] !== 1'b0)
         fail($sformatf("STATUS %h: the answer of a command from before the ring reset arrived", value));
-      ring_expect(REG_ANSWER_TAG, 16'h0000, "ANSWER_TAG after a ring reset");
+      answer_expect("answer registers after a ring reset with a build pending");
       core_command(CMD_SLOT_READ, 3, 0, 64'h0, answer, error);
       note($sformatf("slot 3 after the build that the ring reset orphaned: %h", answer[4:0]));
       if (answer[4] === 1'b1 && answer[3:0] !== 4'd1)
@@ -978,6 +979,7 @@ package ece_tb_runs_pkg;
             fail($sformatf("STATUS %h after a ring reset inside a core reset", value));
           ring_write(REG_COMMAND, command_word(CMD_GEOMETRY_READ, 0, 0), RING_ERROR);
           ring_expect(REG_TAG, 16'h0000, "TAG after a refused command");
+          answer_expect("answer registers after a ring reset inside a core reset");
         end
       join
       wait_core_ready();
@@ -996,13 +998,19 @@ package ece_tb_runs_pkg;
       logic [63:0] word;
       int answered;
       int aborted;
+      int aborted_after_data;
       int refused;
       bit error;
+      logic [63:0] kept_word;
+      logic [63:0] sent_word;
+      logic [63:0] later_word;
+      logic [31:0] mask;
       strict_release = 1'b1;
       start_run(1'b0);
       load_encode_slot(0, 24, 8, 32);
       answered = 0;
       aborted = 0;
+      aborted_after_data = 0;
       refused = 0;
 
       // core reset, swept from three cycles before the command word to well after its answer
@@ -1041,9 +1049,15 @@ package ece_tb_runs_pkg;
                            delta - 3, value));
           if (value[ST_ANS_VALID] === 1'b1) begin
             answered++;
-            ring_expect(REG_ANSWER_TAG, 16'(tag_model), "answer before the reset");
-          end else
+            answer_model = 64'h0;
+            answer_tag_model = tag_model;
+            answer_expect("answer before the reset");
+          end else begin
             aborted++;
+            if (answer_model !== 64'h0)
+              aborted_after_data++;
+            answer_expect($sformatf("answer registers after a core reset %0d cycles into a command", delta - 3));
+          end
         end else if (status === RING_ERROR)
           refused++;
         else
@@ -1055,9 +1069,14 @@ package ece_tb_runs_pkg;
                          old_word, new_word));
         coef_model[strip] = word;
       end
-      note($sformatf("core reset sweep: %0d answered, %0d aborted, %0d refused", answered, aborted, refused));
+      note($sformatf("core reset sweep: %0d answered, %0d aborted (%0d after a read), %0d refused", answered, aborted,
+                     aborted_after_data, refused));
       if (aborted == 0 || answered == 0)
         fail("the core reset sweep did not reach both outcomes");
+
+      // the aborted write answers zero, so only an abort after a read with other data shows a wrong load
+      if (aborted_after_data == 0)
+        fail("no aborted command followed an answer with data other than its own");
       for (int j = 0; j < 32; j++) begin
         coef_read(0, j, word);
         if (word !== coef_model[j])
@@ -1086,11 +1105,47 @@ package ece_tb_runs_pkg;
         join
         while (ring_post < 3)
           @(posedge vif.ring_clk);
+        answer_expect($sformatf("answer registers after a ring reset %0d cycles into a read", delta - 3));
         core_command(CMD_COEF_READ, 0, other, 64'h0, answer, error);
         if (answer !== coef_model[other])
           fail($sformatf("ring reset %0d cycles into a read: the next read of strip %0d gives %h, expected %h",
                          delta - 3, other, answer, coef_model[other]));
       end
+
+      // ring reset in a decode build, then a coefficient write that the core can take only when the build ends
+      kept_word = rng.next();
+      sent_word = rng.next();
+      later_word = ~sent_word;
+      coef_write(1, 9, kept_word);
+      mask = random_mask(8, 0, 24, 8);
+      issue_command(CMD_DECODE_BUILD, 6, 0, {29'h0, 3'd0, mask});
+      repeat (2)
+        @(posedge vif.ring_clk);
+      #(0.5);
+      ring_reset(ring_reset_minimum);
+      repeat (2)
+        @(posedge vif.ring_clk);
+      issue_command(CMD_COEF_WRITE, 1, 9, sent_word);
+      write_arguments(later_word);
+      ring_read(REG_STATUS, value);
+      if (value[ST_CMD_PENDING] !== 1'b1)
+        fail($sformatf("STATUS %h: the write was answered before its arguments changed, so it was not taken late",
+                       value));
+      wait_answer(value);
+      if (value[ST_ANS_VALID] !== 1'b1 || value[ST_ANS_ERROR] !== 1'b0)
+        fail($sformatf("STATUS %h after a coefficient write sent in a build that a ring reset orphaned", value));
+      answer_model = 64'h0;
+      answer_tag_model = tag_model;
+      answer_known = 1'b1;
+      answer_expect("answer of the write sent after the ring reset");
+      coef_model[32 + 9] = sent_word;
+      coef_read(1, 9, word);
+      if (word !== sent_word)
+        fail($sformatf("coefficient write taken late gives %h, sent %h, arguments later %h, before %h", word,
+                       sent_word, later_word, kept_word));
+      core_command(CMD_SLOT_READ, 6, 0, 64'h0, answer, error);
+      if (answer[4] === 1'b1 && answer[3:0] !== 4'd8)
+        fail($sformatf("slot 6 after the build that the ring reset orphaned: %h", answer[4:0]));
     endtask
 
     // vectors from the reference model
