@@ -11,23 +11,27 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 # layout stages: one Tcl script of OpenROAD commands, run in the router's shell
 PNR_THREADS ?= 8
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
+PNR_ENV = PNR_HOOKS=tools/pnr_hooks.tcl
 
 # four-state simulation: a file list, the C model and the top module follow
 SIM = $(SIM_TOOL) sim
+SIM_NETLIST_FLAGS = -nospecify
 
-# equivalence of the placed netlist with the RTL, scan held off and the scan outputs left out
+# equivalence of the final netlist (or EQUIV_STAGE) with the RTL, scan held off and the scan
+# outputs left out
 # (the checker refuses paths through links, so it runs in the resolved build folder)
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-equiv: $(BUILD)/7_placed.odb
+EQUIV_STAGE ?= 11_final
+equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	perl -0pe 's/,\s*scan_out\);/);/; s/output \[8:0\] scan_out;/wire [8:0] scan_out;/' \
-	  $(BUILD)/7_placed.v > $(EQUIV_DIR)/in/net.v
+	  $(BUILD)/$(EQUIV_STAGE).v > $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@STDCELL_LIB@|$(word 1,$(EQUIV_LIBS))|; s|@SRAM_LIB@|$(word 2,$(EQUIV_LIBS))|' \
 	  -e 's|@CONSTANTS@|{scan_en: 0}|' tools/eqcheck_job.yml > $(EQUIV_DIR)/job.yml
