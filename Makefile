@@ -9,12 +9,12 @@ STAMP = $(PYTHON) scripts/stamp.py
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(SDC_BODY)
 FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(BUILD))/synth/$(DESIGN).v \
-  SDC_FILE=$(abspath $(SDC)) FLOW_HOME=$(FLOW_HOME)
+  SDC_FILE=$(abspath $(SDC)) FLOW_HOME=$(FLOW_HOME) $(PNR_ENV)
 TIME = /usr/bin/time -f "%e s, %M KB"
 
 include tools/tools.mk
 
-.PHONY: equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
+.PHONY: check_clock check_routed gds image congestion route flow flow_ci cts groute droute final equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
 FORCE:
 
 # synthesis
@@ -52,6 +52,10 @@ $(eval $(call stage,place,$(BUILD)/3_pdn.odb,4_place.odb))
 $(eval $(call stage,slice_place,$(BUILD)/4_place.odb flow/slice_sites.tcl,5_slice.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/5_slice.odb,6_stitch.odb))
 $(eval $(call stage,placed,$(BUILD)/6_stitch.odb flow/slice_sites.tcl,7_placed.odb))
+$(eval $(call stage,cts,$(BUILD)/7_placed.odb flow/slice_sites.tcl,8_cts.odb))
+$(eval $(call stage,groute,$(BUILD)/8_cts.odb,9_groute.odb))
+$(eval $(call stage,droute,$(BUILD)/9_groute.odb,10_droute.odb))
+$(eval $(call stage,final,$(BUILD)/10_droute.odb,11_final.odb))
 
 # placed timing in the sign-off modes
 placed_reports: $(BUILD)/7_placed.odb
@@ -62,24 +66,91 @@ placed_reports: $(BUILD)/7_placed.odb
 	  tail -1 $(BUILD)/logs/placed_$$mode.log; \
 	done
 
+# insertion, register skew, macro lead and port registers of the clock tree at both corners, on
+# the extracted final layout (or CLOCK_ODB=$(BUILD)/8_cts.odb CLOCK_PARASITICS=placement)
+CLOCK_ODB ?= $(BUILD)/11_final.odb
+CLOCK_PARASITICS ?= extract
+check_clock: $(CLOCK_ODB)
+	@mkdir -p $(BUILD)/checks/clock
+	@$(FLOW_ENV) CHECK_ODB=$(abspath $(CLOCK_ODB)) CHECK_DIR=$(abspath $(BUILD))/checks/clock \
+	  CHECK_PARASITICS=$(CLOCK_PARASITICS) $(PNR) scripts/check_clock.tcl > $(BUILD)/checks/clock/clock.log 2>&1; \
+	  status=$$?; grep "^corner\|^slow\|^fast\|^FAIL\|^clock tree\|Error" $(BUILD)/checks/clock/clock.log; exit $$status
+
 slice: slice_place
 stitch: scan_stitch
 
-# floorplan and scan targets of the placed design
-PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-check_floorplan: $(BUILD)/7_placed.odb
+# floorplan and scan targets of the placed design, or of another given as FLOORPLAN_STAGE
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_LEF = $(PLATFORM_DIR)/lef
+MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+FLOORPLAN_STAGE ?= 7_placed
+check_floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
-	  --start $(BUILD)/4_place.def --placed $(BUILD)/7_placed.def \
-	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+	  --start $(BUILD)/4_place.def --placed $(BUILD)/$(FLOORPLAN_STAGE).def \
+	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/$(MACRO).lef
 
-# mode constraints on the placed netlist: every endpoint constrained, every name found
-check_sdc: $(BUILD)/7_placed.odb
+# mode constraints on a netlist of the flow: every endpoint constrained, every name found
+SDC_STAGE ?= 7_placed
+check_sdc: $(BUILD)/$(SDC_STAGE).odb
 	for mode in func shift; do \
-	  CHECK_MODE=$$mode NETLIST=$(BUILD)/7_placed.v FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_MODE=$$mode NETLIST=$(BUILD)/$(SDC_STAGE).v FLOW_HOME=$(FLOW_HOME) \
 	    sta -no_init -no_splash -exit scripts/check_sdc.tcl > $(BUILD)/logs/check_sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/check_sdc_$$mode.log; exit 1; }; \
 	  tail -1 $(BUILD)/logs/check_sdc_$$mode.log; \
 	done
+
+# routed layout: supplies, wiring, router rules and antennas once, then slack in each mode and
+# corner; rule violations and slack may stand as open items in signoff/pending
+ROUTED_STAGE ?= 10_droute
+check_routed: $(BUILD)/$(ROUTED_STAGE).odb
+	@mkdir -p $(BUILD)/checks/routed
+	@failed=0; layout=1; for mode in func shift; do for corner in slow fast; do \
+	  log=$(BUILD)/checks/routed/$$mode.$$corner.log; \
+	  $(FLOW_ENV) CHECK_ODB=$(abspath $(BUILD))/$(ROUTED_STAGE).odb CHECK_DIR=$(abspath $(BUILD))/checks/routed \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LAYOUT=$$layout $(PNR) scripts/check_routed.tcl > $$log 2>&1 \
+	    || failed=1; layout=0; \
+	  grep "^$$mode $$corner\|^pending\|^FAIL\|^Error" $$log || { echo "FAIL: $$mode $$corner did not run (see $$log)"; failed=1; }; \
+	done; done; exit $$failed
+
+# GDS: the final DEF with the layouts of the kit's cells and of the SRAM
+$(BUILD)/11_final.gds: $(BUILD)/11_final.odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(abspath $(BUILD))/11_final.def \
+	  -rd gds_out=$(abspath $@) -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/$(MACRO).lef" \
+	  -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO).gds" \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/11_final.gds
+
+# a small picture of the final layout
+runs/layout.png: $(BUILD)/11_final.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(BUILD)/11_final.def IMAGE_RESOLUTION=3.5 \
+	  IMAGE_PNG=$@ openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/image.log; exit 1; }
+
+image: runs/layout.png
+
+# demand of the global routes against the tracks of each gcell
+ROUTE_ADJUSTMENTS = $(shell sed -n 's/^set route_adjustments {\(.*\)}/\1/p' flow/settings.tcl)
+MACRO_SIZE = $(shell awk '/^MACRO $(MACRO)/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(PLATFORM_LEF)/$(MACRO).lef)
+runs/groute_congestion.png: $(BUILD)/9_groute.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --guide $(BUILD)/9_groute.guide --def $(BUILD)/9_groute.def \
+	  --macro-size $(MACRO_SIZE) --adjustments $(ROUTE_ADJUSTMENTS) --png $@
+
+congestion: runs/groute_congestion.png
+
+route: groute
+
+flow: gds
+
+# the flow through detailed routing, held to its constraints, floorplan and routed checks
+flow_ci: $(BUILD)/10_droute.odb
+	@failed=0; \
+	$(MAKE) --no-print-directory check_sdc SDC_STAGE=10_droute || failed=1; \
+	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_STAGE=10_droute || failed=1; \
+	$(MAKE) --no-print-directory check_routed ROUTED_STAGE=10_droute || failed=1; \
+	if [ $$failed = 0 ]; then echo "flow_ci: pass"; else echo "flow_ci: FAIL"; fi; exit $$failed
 
 # constraints and taps of the placed design, in every mode and corner
 signoff_early: $(BUILD)/7_placed.odb
@@ -87,3 +158,6 @@ signoff_early: $(BUILD)/7_placed.odb
 
 flow_clean:
 	rm -rf $(BUILD)
+
+include checks.mk
+include ci.mk

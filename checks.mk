@@ -1,8 +1,8 @@
 # checks of the layout and netlist that sign-off does not make
 
 CHECK_DIR ?= build/checks
-FINAL_ODB ?= $(BUILD)/7_placed.odb
-FINAL_GDS ?= $(BUILD)/6_final.gds
+FINAL_ODB ?= $(BUILD)/11_final.odb
+FINAL_GDS ?= $(BUILD)/11_final.gds
 STITCH_REPORT ?= $(BUILD)/reports/scan_chains.rpt
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 CHECK_SDC_DIR ?= constraints

@@ -34,7 +34,7 @@ set macro [find_master $macro_master]
 set macro_width [ord::dbu_to_microns [$macro getWidth]]
 set macro_height [ord::dbu_to_microns [$macro getHeight]]
 set channel_row_count [expr {round($channel_height / $row_height)}]
-set macro_span [expr {$macro_height + $rail_clearance}]
+set macro_span [expr {$macro_height + max($rail_clearance, $nwell_clearance)}]
 set pair_gap_rows [expr {int(ceil((2 * $macro_span + $back_gap) / $row_height))}]
 set coef_gap_rows [expr {int(ceil(($macro_span + $back_gap) / $row_height))}]
 
@@ -61,17 +61,38 @@ if {$column_top > $core_top - $macro_halo} {
   error "macro column reaches $column_top um, the core ends at $core_top um"
 }
 
-# bank A faces its channel from the north (N), bank B from the south (FS), each clear of the
-# channel's outer rail
+# The pin edge of each macro stands rail_clearance from the channel's outer rail, which leaves
+# room for pin access beside the via stacks of the TopMetal1 straps. Where the outer row turns its
+# n-well towards the macro (VDD at that edge, as in odd MX rows at the bottom or even R0 rows at the
+# top), the gap widens to nwell_clearance, since the macro's own n-well reaches past its edge.
+proc pin_clearance {row side} {
+  global rail_clearance nwell_clearance
+  set nwell_edge [expr {$side eq "bottom" ? $row % 2 == 1 : $row % 2 == 0}]
+  return [expr {$nwell_edge ? $nwell_clearance : $rail_clearance}]
+}
+
+# The back edge must also clear the rail of the nearest row line, or that rail shorts to the
+# macro's Metal1.
+foreach clearance [list $rail_clearance $nwell_clearance] {
+  set back_offset [expr {fmod($clearance + $macro_height, $row_height)}]
+  set back_clearance [expr {min($back_offset, $row_height - $back_offset) - $rail_width / 2}]
+  if {$back_clearance < 0.2} {
+    error "at a clearance of $clearance um the back edge of a macro comes within [format %.2f $back_clearance] um of a rail"
+  }
+}
+
+# bank A faces its channel from the north (N), bank B from the south (FS)
 proc place_column_macro {name channel orient} {
-  global core_bottom row_height channel_row_count macro_west macro_height rail_clearance
+  global core_bottom row_height channel_row_count macro_west macro_height
   set inst [find_inst $name]
   set channel_y [expr {$core_bottom + $channel * $row_height}]
   if {$orient eq "N"} {
-    set y [expr {$channel_y + $channel_row_count * $row_height + $rail_clearance}]
+    set clearance [pin_clearance [expr {$channel + $channel_row_count - 1}] top]
+    set y [expr {$channel_y + $channel_row_count * $row_height + $clearance}]
     $inst setOrient R0
   } else {
-    set y [expr {$channel_y - $rail_clearance - $macro_height}]
+    set clearance [pin_clearance $channel bottom]
+    set y [expr {$channel_y - $clearance - $macro_height}]
     $inst setOrient MX
   }
   $inst setLocation [ord::microns_to_dbu $macro_west] [ord::microns_to_dbu $y]
@@ -95,28 +116,35 @@ foreach inst $macros {
   }
 }
 
-# keep-outs: rows clear of the macros, and no cells behind them
+# keep-outs: rows clear of the macros, and no cells behind them. Every gap of the column that is
+# wider than a pin-side clearance lies behind a macro, and the band beyond the first and last
+# macro is kept clear by half a back gap too.
 cut_rows -halo_width_x $macro_halo -halo_width_y 0
 set column_west [ord::microns_to_dbu [expr {$macro_west - $macro_halo}]]
 set column_east [ord::microns_to_dbu [expr {$macro_west + $macro_width + $macro_halo}]]
+set spans [lmap inst $macros {
+  list [ord::dbu_to_microns [[$inst getBBox] yMin]] [ord::dbu_to_microns [[$inst getBBox] yMax]]
+}]
 dict for {key channel} $channel_rows {
-  set channel_top [expr {$core_bottom + ($channel + $channel_row_count) * $row_height}]
-  set back [expr {$channel_top + $macro_span}]
-  set north [lsort -integer -index 1 -stride 2 [dict filter $channel_rows script {other_key other_row} {
-    expr {$other_row > $channel}
-  }]]
-  if {$north eq ""} {
-    continue
-  }
-  lassign $north next_key next_channel
-  set next_y [expr {$core_bottom + $next_channel * $row_height}]
-  if {$next_key eq "coef"} {
-    set front $next_y
-  } else {
-    set front [expr {$next_y - $macro_span}]
-  }
-  odb::dbBlockage_create $block $column_west [ord::microns_to_dbu $back] $column_east [ord::microns_to_dbu $front]
+  lappend spans [list [row_bottom $channel] [row_bottom [expr {$channel + $channel_row_count}]]]
 }
+set spans [lsort -real -index 0 $spans]
+set band_bottom [expr {[lindex $spans 0 0] - $back_gap / 2}]
+set band_top [expr {[lindex $spans end 1] + $back_gap / 2}]
+set edges [concat $band_bottom {*}$spans $band_top]
+foreach {gap_bottom gap_top} $edges {
+  if {$gap_top - $gap_bottom > max($rail_clearance, $nwell_clearance) + 0.5} {
+    odb::dbBlockage_create $block $column_west [ord::microns_to_dbu $gap_bottom] $column_east [ord::microns_to_dbu $gap_top]
+  }
+}
+
+# Every wire of the coefficient channel leaves at its east end, and logic placed inside would
+# cross that mouth twice, so global placement keeps out all but what repair and the slice
+# script put there.
+set coef_bottom [expr {$core_bottom + [dict get $channel_rows coef] * $row_height}]
+set coef_top [expr {$coef_bottom + $channel_row_count * $row_height}]
+set blockage [odb::dbBlockage_create $block $column_west [ord::microns_to_dbu $coef_bottom] $column_east [ord::microns_to_dbu $coef_top]]
+$blockage setSoft
 
 # channel rows for the later stages
 set channel_file [open $build_dir/channels.tcl w]

@@ -151,11 +151,118 @@ proc with_followers {order} {
   return $full
 }
 
-# core flops in stripes of equal count from west to east, ring flops in one chain
+# A chain must end on a flop that is known once the resets are released, or scan_out stays
+# unknown after reset. Unknowns start at flops without a reset and at the macro outputs, and
+# run forward through logic, clock gates included. A flop with a reset is known only while its
+# data, reset and clock inputs are, so each flop that takes an unknown passes it on in turn.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return [llength [$net getBTerms]]
+  }
+  return [expr {![regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]}]
+}
+
+set unknown_nets [dict create]
+set unknown_flops [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  } elseif {[dict exists $domain_of $inst] && ![has_reset $inst]} {
+    dict set unknown_flops $inst 1
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net ne "NULL"} {
+      lappend pending $q_net
+    }
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lreplace $pending[set pending {}] end end]
+  if {[dict exists $unknown_nets $net] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set unknown_nets $net 1
+  foreach iterm [sinks_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $domain_of $inst]} {
+      if {[[$iterm getMTerm] getName] in {SCD SCE} || [dict exists $unknown_flops $inst]} {
+        continue
+      }
+      dict set unknown_flops $inst 1
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+
+# The analysis above cannot see an enable that stays low, so it finds few known flops in the
+# core. The registers of the control outputs, which the four-state reset check holds known after
+# reset, count as known too.
+foreach pattern $known_outputs {
+  foreach port [get_ports $pattern] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [dict exists $domain_of [$driver getInst]] && [has_reset [$driver getInst]]} {
+      dict unset unknown_flops [$driver getInst]
+    }
+  }
+}
+
+# the known flop nearest each scan_out pin ends that chain; no synchronizer stage qualifies
+proc pin_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set chain_ends {}
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+  set clock [expr {$chain == $ring_chain ? "ring_clk" : "core_clk"}]
+  lassign [pin_centre "scan_out\[$chain\]"] pin_x pin_y
+  set best ""
+  foreach inst $flops {
+    if {[dict get $domain_of $inst] ne $clock || [dict exists $unknown_flops $inst] || ![has_reset $inst]
+        || $inst in $chain_ends || [dict exists $follower $inst] || $inst in $followers
+        || [regexp $sync_first_stage [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop with a known state after reset can end chain $chain"
+  }
+  lappend chain_ends $best
+}
+puts "flops known after reset: [expr {[llength $flops] - [dict size $unknown_flops]}] of [llength $flops]"
+
+# core flops in stripes of equal count from west to east, ring flops in one chain, each chain
+# closed by its end flop
 set core_entries {}
 set ring_entries {}
 foreach inst $flops {
-  if {$inst in $followers} {
+  if {$inst in $followers || $inst in $chain_ends} {
     continue
   }
   if {[dict get $domain_of $inst] eq "core_clk"} {
@@ -170,9 +277,9 @@ set total [llength $core_entries]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [with_followers [chain_order [lrange $core_entries $first $last]]]
+  lappend chains [concat [with_followers [chain_order [lrange $core_entries $first $last]]] [lindex $chain_ends $chain]]
 }
-lappend chains [with_followers [chain_order $ring_entries]]
+lappend chains [concat [with_followers [chain_order $ring_entries]] [lindex $chain_ends $ring_chain]]
 
 # one buffer takes the scan path where a flop output already has the fanout limit
 proc scan_net {inst} {
@@ -234,6 +341,10 @@ foreach order $chains {
     }
     if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
       odb::dbNet_destroy $tied
+    } elseif {[$tied getName] eq [$out_port getName]} {
+      # synthesis may share the port's constant with other pins; the net keeps them under a name
+      # of its own, so that no netlist reads it as the port
+      $tied rename "[string map {[ _ ] {}} [$tied getName]]_constant"
     }
   }
   $out_port connect $previous

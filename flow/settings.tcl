@@ -10,6 +10,10 @@ set macro_lef $platform/lef/$macro_master.lef
 set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform/lib/${macro_master}_slow_1p08V_125C.lib]
+set stdcell_libs {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib}
+set macro_libs [list slow ${macro_master}_slow_1p08V_125C.lib fast ${macro_master}_fast_1p32V_m55C.lib]
+set extraction_rules $platform/rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}
 set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
 # floorplan
@@ -29,7 +33,8 @@ set macro_west 40.0
 set channel_height 56.7
 set back_gap 10.0
 set macro_halo 4.8
-set rail_clearance 0.5
+set rail_clearance 1.5
+set nwell_clearance 2.7
 set buffer_pairs 4
 set scan_flop sg13g2_sdfrbpq_1
 
@@ -46,9 +51,11 @@ set north_pin_pitch 6.0
 set rail_width 0.44
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+set core_strap_width 2.0
+set core_strap_rows 20
 set top_strap_width 4.0
 set top_strap_pitch 100.0
-set top_strap_offset 25.0
+set top_strap_spacing 10.0
 
 # placement
 set target_density 0.70
@@ -67,4 +74,34 @@ set copies_per_row 6
 set core_chains 8
 set ring_chain 8
 set scan_max_fanout 8
+set known_outputs {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tuser[*] ring_out_frame ring_out_data[*]}
 set sync_first_stage {\.stage1_q(\$|$)}
+
+# clock tree and its repair
+set clock_max_fanout 8
+set clock_tree_skew 0.050
+set macro_lead_target {0.95 1.10}
+set macro_trunk_cell sg13g2_inv_16
+set macro_branch_cell sg13g2_buf_16
+set macro_leaf_cell sg13g2_buf_8
+set macro_delay_cell sg13g2_buf_2
+set register_delay_cell sg13g2_buf_8
+set lead_delay_limit 12
+set macro_spine_offset 15.0
+set hold_margin 0.1
+
+# clock tree limits as planned, at the slow corner
+set clock_max_insertion 2.0
+set clock_max_skew 0.150
+set macro_lead {0.85 1.15}
+set macro_clock_slew 0.2
+set port_register_spread 0.300
+
+# routing
+set route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_time_limit 5400
+set routed_setup_margin 0.4
+set routed_hold_margin 0.05

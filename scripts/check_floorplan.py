@@ -100,7 +100,7 @@ def read_def(path):
                 }
             elif section == "BLOCKAGES":
                 match = re.search(r"PLACEMENT.*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-                if match:
+                if match and not re.search(r"\+ (SOFT|PARTIAL)", text):
                     design["blockages"].append([int(value) / DBU for value in match.groups()])
             elif section == "NETS":
                 name = unescape(text.split()[1])
@@ -167,7 +167,9 @@ def check_macros(check, design, sizes, settings):
         check.expect(abs(x0 - settings["macro_west"]) < 0.01, f"{name} {settings['macro_west']} um inside the west edge",
                      f"x {x0:.2f}")
         check.expect(die[0] <= x0 and x1 <= die[2] and die[1] <= y0 and y1 <= die[3], f"{name} inside the die")
-    channel = settings["channel_height"] + 2 * settings["rail_clearance"]
+    # each pin edge stands one of the two clearances from the channel, by the well at that edge
+    clearances = (settings["rail_clearance"], settings["nwell_clearance"])
+    channels = {settings["channel_height"] + a + b for a in clearances for b in clearances}
     for pair in range(int(settings["buffer_pairs"])):
         bank_a = boxes.get(f"u_stripe_buffer.g_pair[{pair}].u_sram_a.u_macro")
         bank_b = boxes.get(f"u_stripe_buffer.g_pair[{pair}].u_sram_b.u_macro")
@@ -175,7 +177,8 @@ def check_macros(check, design, sizes, settings):
             check.expect(False, f"pair {pair} macros present")
             continue
         gap = bank_a[1] - bank_b[3]
-        check.expect(abs(gap - channel) < 0.01, f"pair {pair} channel", f"{gap:.2f} um between pin edges")
+        check.expect(any(abs(gap - channel) < 0.01 for channel in channels), f"pair {pair} channel",
+                     f"{gap:.2f} um between pin edges")
     ordered = sorted(boxes.items(), key=lambda item: -item[1][1])
     expected = []
     for pair in range(int(settings["buffer_pairs"])):

@@ -1,11 +1,11 @@
-include = "signoff/ec_engine.limits.toml"
+include = ["signoff/ec_engine.limits.toml", "signoff/ec_engine.power.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/ec_engine/1_synth.v"
-def = "build/ec_engine/6_final.def"
-gds = "build/ec_engine/6_final.gds"
+def = "build/ec_engine/11_final.def"
+gds = "build/ec_engine/11_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,37 @@
+# continuous integration and sign-off entry points
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_GROUPS ?= lock,design,bench,coverage,mutants
+CI_STEPS := model_test signoff_function flow_ci signoff_early check_floorplan equiv xcheck scan_sim check_slices
+
+.PHONY: ci model_test signoff_function signoff signoff_checks power_sources
+
+# reference model known-answer and property tests
+model_test:
+	$(PYTHON) -m unittest discover -s tests/cases
+
+# bench, coverage and mutants on the RTL
+signoff_function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS)
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+# feed points of the assumed chip grid, from the routed DEF
+power_sources: $(BUILD)/11_final.def
+	$(PYTHON) scripts/power_sources.py $< signoff/$(DESIGN).power.toml
+
+# clean rebuild to GDS, the whole sign-off run and the own checks
+signoff:
+	rm -rf $(BUILD) build/signoff/$(DESIGN) build/checks
+	$(MAKE) --no-print-directory flow
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff_checks || status=1; \
+	exit $$status
+
+signoff_checks: check_floorplan check_clock equiv checks

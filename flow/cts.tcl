@@ -1,0 +1,165 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+load_corners $build_dir/7_placed.odb 0
+set_dont_use $dont_use_cells
+source [file join [file dirname [info script]] slice_sites.tcl]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+# The macros leave the register tree, which would balance them with the registers, and get a
+# shorter branch of their own after it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    [$inst findITerm A_CLK] disconnect
+  }
+}
+
+# register trees of both clocks, leaves within the fanout limit
+set_cts_config -sink_clustering_size $clock_max_fanout
+clock_tree_synthesis -max_skew $clock_tree_skew
+set_propagated_clock [all_clocks]
+
+# Macro branch: a driver at the clock pin and one at the mouth of the coefficient channel, then
+# one driver north, one south and one beside it, and a leaf under the pins of each channel. The
+# first two form a pair, so the trunk cell may be an inverter.
+proc branch_cell {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block [find_master $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    }
+  }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $output connect $net
+  return $net
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc channel_middle {key} {
+  global channel_rows channel_row_count
+  row_bottom [expr {[dict get $channel_rows $key] + $channel_row_count / 2}]
+}
+
+proc channel_macros {key} {
+  if {$key eq "coef"} {
+    return [list [find_inst u_coef_memory.u_sram.u_macro]]
+  }
+  regexp {\d} $key pair
+  list [find_inst "u_stripe_buffer.g_pair\[$pair\].u_sram_a.u_macro"] [find_inst "u_stripe_buffer.g_pair\[$pair\].u_sram_b.u_macro"]
+}
+
+set spine_x [expr {$lane_west + $macro_spine_offset}]
+lassign [pin_point [lindex [[$block findBTerm core_clk] getBPins] 0]] entry_x entry_y
+set entry_y [expr {$entry_y - 2 * $row_height}]
+
+set trunk [branch_cell macro_clock_root $macro_trunk_cell $entry_x $entry_y $clock_net]
+set spine [branch_cell macro_clock_spine $macro_trunk_cell $spine_x [channel_middle coef] $trunk]
+foreach {side channels} {north {pair0 pair1} coef coef south {pair2 pair3}} {
+  set y [expr {([channel_middle [lindex $channels 0]] + [channel_middle [lindex $channels end]]) / 2}]
+  set feed [branch_cell macro_clock_$side $macro_branch_cell $spine_x $y $spine]
+  foreach channel $channels {
+    set pins [lmap inst [channel_macros $channel] { $inst findITerm A_CLK }]
+    set leaf [branch_cell macro_clock_leaf_$channel $macro_leaf_cell [lindex [pin_point [lindex $pins 0]] 0] \
+      [channel_middle $channel] $feed]
+    foreach pin $pins {
+      $pin connect $leaf
+    }
+  }
+}
+global_connect
+detailed_placement
+
+# The lead is brought to its target at the slow corner by delay cells, at the root of the
+# macro branch where it is too long and ahead of the register tree where it is too short. The
+# register mean is the one that the constraints count port budgets from.
+proc measure_macro_lead {} {
+  global macro_master
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set at [string first "(core_clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text $at+15 end] %f:%f early late] != 2} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $macro_master} {
+      lappend macros [expr {($early + $late) / 2}]
+    } elseif {1 ni [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+      lappend registers [expr {($early + $late) / 2}]
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+  set macro_mean [expr {[tcl::mathop::+ {*}$macros] / double([llength $macros])}]
+  return [expr {$register_mean - $macro_mean}]
+}
+
+# a delay cell between a net and all its loads but the one named
+proc delay_loads {net keep name master x y} {
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $keep ? $iterm : [continue]}
+  }]
+  set delayed [branch_cell $name $master $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+}
+
+estimate_parasitics -placement
+set lead [measure_macro_lead]
+puts [format "macro lead at the slow corner: %.3f ns" $lead]
+lassign $macro_lead_target lead_low lead_high
+set macro_delays 0
+set register_delays 0
+while {$macro_delays + $register_delays < $lead_delay_limit} {
+  if {$lead > $lead_high && !$register_delays} {
+    set root_net [$block findNet macro_clock_root]
+    delay_loads $root_net "" macro_clock_delay_[incr macro_delays] $macro_delay_cell $entry_x $entry_y
+  } elseif {$lead < $lead_low && !$macro_delays} {
+    delay_loads $clock_net macro_clock_root register_clock_delay_[incr register_delays] $register_delay_cell $entry_x $entry_y
+  } else {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set lead [measure_macro_lead]
+  puts [format "macro lead at the slow corner with %d macro and %d register delay cells: %.3f ns" \
+    $macro_delays $register_delays $lead]
+}
+if {$lead < $lead_low || $lead > $lead_high} {
+  puts [format "WARNING: macro lead %.3f ns is outside its target of %.2f to %.2f ns" $lead $lead_low $lead_high]
+}
+
+keep_clock_branch
+
+# port budgets now count from the mean register arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup, then hold at both corners with a margin for the macro inputs
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_slack cts
+report_clock_latency > $build_dir/reports/cts_latency.rpt
+report_design_area
+
+write_db $build_dir/8_cts.odb

@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+load_corners $build_dir/9_groute.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Fill goes in before the route, so that the router sees it. Decap cells are left out because
+# they break the kit's Metal1 spacing rule (M1.b).
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set reports $build_dir/reports
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] end] \
+  -output_drc $reports/droute_drc.rpt -droute_time_limit $droute_time_limit -verbose 1
+
+# antennas left by the route, then opens and faults of the wiring
+check_antennas -report_file $reports/droute_antennas.rpt
+check_wiring
+
+write_db $build_dir/10_droute.odb
+write_def $build_dir/10_droute.def
+write_verilog -remove_cells $fill_cells $build_dir/10_droute.v

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+load_corners $build_dir/10_droute.odb
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+
+# timing on extracted wires, each corner with its own capacitance
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/11_final.spef
+read_corner_parasitics $build_dir/11_final.spef {slow fast}
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+
+# Repair extracts with the nominal rules, so it aims past zero by the setup lost to the slow
+# corner's wider capacitance.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+    -route_args [list -droute_time_limit $droute_time_limit] -extract_args [list -ext_model_file $extraction_rules]
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/11_final.spef
+  read_corner_parasitics $build_dir/11_final.spef {slow fast}
+}
+
+# checks of the routed layout, then the hand-off files
+check_placement -verbose
+check_antennas -report_file $reports/final_antennas.rpt
+check_wiring
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+write_db $build_dir/11_final.odb
+write_def $build_dir/11_final.def
+write_verilog -remove_cells $fill_cells $build_dir/11_final.v
+
+report_slack final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+check_setup -verbose > $reports/final_check_setup.rpt
+report_design_area

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each run that decided something has a record here. Slack is in ns at the stage named, setup at
+the slow corner and hold at the fast one (with ideal clocks before the clock tree). Overflow
+counts gcell edges over the adjusted capacity of the global route. Area is the design area of
+the last stage that ran.
+
+============================  ==============  ======  =====  ======  ========  ===  ===============
+Run                           Stage reached   WNS     TNS    Hold    Overflow  DRC  Area (um2)
+============================  ==============  ======  =====  ======  ========  ===  ===============
+01_grid_metal5_straps         power grid      -       -      -       -         -    no grid
+02_scan_chain_ends            placed          +0.353  0      -0.665  -         -    2,234,884 (66%)
+03_macro_clock_branch         clock tree      +0.454  0      +0.101  -         -    2,272,387 (67%)
+04_global_route_congestion    global route    -0.345  -0.98  +0.101  726       -    not recorded
+05_detailed_route_pin_access  detailed route  +0.715  0      +0.100  0         10   not recorded
+06_routed_clock_skew          final           +1.080  0      +0.089  0         0    not recorded
+07_routed_flow                GDS             +1.035  0      +0.095  0         0    2,271,409 (67%)
+08_corner_capacitance         GDS             +0.651  0      +0.090  0         0    2,271,409 (67%)
+09_well_spacing               GDS             +0.931  0      +0.088  0         0    2,264,850 (67%)
+============================  ==============  ======  =====  ======  ========  ===  ===============
+
+Run 04 shows the figures after repair on the first global route; its later settings reached no
+overflow at +0.678 ns. Run 05's ten violations were Metal1 rail shorts at a clearance of 2.0 um,
+cleared at 1.5 um. Run 07 is the layout that was signed off on the checks that were run (setup
++0.654 ns at slow, hold +0.067 ns at fast). Run 08 times that same layout with the capacitance of
+each corner, as the flow now does. Run 09 is the kept flow, whose GDS passes the kit's DRC (main
+rules) and LVS.
+
+``layout.png`` is the final layout, made by ``make image``, and ``groute_congestion.png`` the
+demand of its global routes against their tracks, made by ``make congestion``.
