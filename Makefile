@@ -14,7 +14,7 @@ TIME = /usr/bin/time -f "%e s, %M KB"
 
 include tools/tools.mk
 
-.PHONY: check_clock check_routed gds image congestion route flow flow_ci cts groute droute final equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
+.PHONY: count check_clock check_routed gds image congestion route flow flow_ci cts groute droute final equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
 FORCE:
 
 # synthesis
@@ -154,7 +154,7 @@ flow_ci: $(BUILD)/10_droute.odb
 
 # constraints and taps of the placed design, in every mode and corner
 signoff_early: $(BUILD)/7_placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_placed.def --out build/signoff/early
 
 flow_clean:
 	rm -rf $(BUILD)

@@ -71,7 +71,7 @@ proc keep_clock_branch {} {
     set name [$inst getName]
     if {[string match macro_clock_* $name] || [string match register_clock_delay_* $name]} {
       set_dont_touch [get_cells $name]
-      set_dont_touch [get_nets $name]
+      set_dont_touch [get_nets ${name}_out]
     }
   }
 }

@@ -35,7 +35,7 @@ proc branch_cell {name master x y input} {
       $iterm connect $input
     }
   }
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   $output connect $net
   return $net
@@ -125,7 +125,7 @@ set macro_delays 0
 set register_delays 0
 while {$macro_delays + $register_delays < $lead_delay_limit} {
   if {$lead > $lead_high && !$register_delays} {
-    set root_net [$block findNet macro_clock_root]
+    set root_net [$block findNet macro_clock_root_out]
     delay_loads $root_net "" macro_clock_delay_[incr macro_delays] $macro_delay_cell $entry_x $entry_y
   } elseif {$lead < $lead_low && !$macro_delays} {
     delay_loads $clock_net macro_clock_root register_clock_delay_[incr register_delays] $register_delay_cell $entry_x $entry_y
