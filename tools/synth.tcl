@@ -21,6 +21,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top {*}$::env(SYNTH_RTL)
+
+# a count run keeps the units apart so that their cells can be counted
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
+
 link_design $top
 
 # the instantiated clock gates stay, enabled or not

@@ -38,3 +38,13 @@ equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	cd $(EQUIV_DIR) && $(TIME) -o time.txt $(EQUIV_TOOL) --config job.yml > run.log 2>&1 \
 	  || { tail -5 run.log; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/run.log
+
+# cells by unit, from a synthesis that keeps the units as modules
+UNITS := ece_ingest ece_stripe_buffer ece_read_sequencer ece_coef_memory ece_lane_array ece_output \
+  ece_decode_builder ece_ring_node ece_cdc
+
+count: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/count $(BUILD)/logs
+	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(BUILD)/count SYNTH_SDC=$(SDC) SYNTH_RTL="$(RTL)" SYNTH_KEEP_UNITS="$(UNITS)" \
+	  $(SYNTH) > $(BUILD)/logs/count.log 2>&1 || { tail -20 $(BUILD)/logs/count.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $(BUILD)/count/$(DESIGN).v | tee $(BUILD)/count/cells_by_unit.txt
