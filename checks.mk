@@ -87,3 +87,25 @@ check_slices:
 	@$(CHECK_ENV) CHECK_DIR=$(abspath $(CHECK_DIR))/slices $(PNR) scripts/check_slices.tcl > $(CHECK_DIR)/slices/slices.log 2>&1; \
 	  status=$$?; sed -n '/^slice placement/,$$p' $(CHECK_DIR)/slices/slices.log | tail -n +2; \
 	  grep "^FAIL\|Error" $(CHECK_DIR)/slices/slices.log | head -20; exit $$status
+
+# every bench run on the final netlist in the four-state simulator, beside the sign-off gate simulation
+NETLIST_BENCH_DIR := $(CHECK_DIR)/netlist_bench
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: netlist_bench
+netlist_bench:
+	@test -f $(BUILD)/11_final.v || { echo "FAIL: $(BUILD)/11_final.v does not exist"; exit 1; }
+	@mkdir -p $(NETLIST_BENCH_DIR)
+	@{ echo "+define+FUNCTIONAL"; echo "-F $(CURDIR)/tests/xcheck/cells.f"; echo "$(abspath $(BUILD))/11_final.v"; \
+	  for file in $(BENCH_FILES); do echo "$(CURDIR)/$$file"; done; } > $(NETLIST_BENCH_DIR)/files.f
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(NETLIST_BENCH_DIR)/runs.txt
+	@failed=0; count=0; while read -r run; do \
+	  count=$$((count + 1)); \
+	  log=$(NETLIST_BENCH_DIR)/run$$count.log; \
+	  $(SIM) $(SIM_NETLIST_FLAGS) -F $(NETLIST_BENCH_DIR)/files.f --top ec_engine_tb $$run +period_ns=6.451 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status = 0 ] && [ "`grep '^BENCH' $$log | tail -1`" = "BENCH PASS" ]; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run (see $$log)"; failed=$$((failed + 1)); fi; \
+	done < $(NETLIST_BENCH_DIR)/runs.txt; \
+	echo "netlist_bench: $$((count - failed)) of $$count runs pass on the final netlist"; \
+	[ $$failed = 0 ] && [ $$count -gt 0 ]

@@ -163,13 +163,17 @@ def check_currents(shapes_path, ir_dir, lef_path, failures):
                     if low not in limits:
                         unmatched[low] += 1
                         continue
-                    ends = shapes.containing(low, x0, y0)
-                    ends = [rect for rect, _ in ends
+                    first = [rect for rect, _ in shapes.containing(low, x0, y0)]
+                    ends = [rect for rect in first
                             if rect[0] - TOLERANCE_UM <= x1 <= rect[2] + TOLERANCE_UM and rect[1] - TOLERANCE_UM <= y1 <= rect[3] + TOLERANCE_UM]
-                    if not ends:
+                    second = [rect for rect, _ in shapes.containing(low, x1, y1)]
+                    if not ends and first and second:
+                        # a link from a rail into a cell pin joins two shapes: the narrower one carries it
+                        width = min(min(rect[2] - rect[0], rect[3] - rect[1]) for rect in first + second)
+                    elif not ends:
                         unmatched[low] += 1
                         continue
-                    if abs(y1 - y0) < TOLERANCE_UM and abs(x1 - x0) >= TOLERANCE_UM:
+                    elif abs(y1 - y0) < TOLERANCE_UM and abs(x1 - x0) >= TOLERANCE_UM:
                         width = max(rect[3] - rect[1] for rect in ends)
                     elif abs(x1 - x0) < TOLERANCE_UM and abs(y1 - y0) >= TOLERANCE_UM:
                         width = max(rect[2] - rect[0] for rect in ends)

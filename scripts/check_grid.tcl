@@ -74,12 +74,9 @@ foreach net [$block getNets] {
     }
   }
 
-  # supply pins of macros carry grid current too
+  # supply pins of macros and cells carry grid current too
   if {$supply} {
     foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
       foreach shape [$iterm getGeometries] {
         lassign $shape layer rect
         puts $geometry [join [list [$net getName] pin [$layer getName] [um [$rect xMin]] [um [$rect yMin]] \
