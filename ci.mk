@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_GROUPS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model_test signoff_function flow_ci signoff_early check_floorplan equiv xcheck scan_sim check_slices
+CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices
 
 .PHONY: ci model_test signoff_function signoff signoff_checks power_sources
 
@@ -12,7 +12,7 @@ model_test:
 
 # bench, coverage and mutants on the RTL
 signoff_function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff/function
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -34,4 +34,4 @@ signoff:
 	$(MAKE) --no-print-directory signoff_checks || status=1; \
 	exit $$status
 
-signoff_checks: check_floorplan check_clock equiv checks
+signoff_checks: check_floorplan check_clock equiv checks netlist_bench
