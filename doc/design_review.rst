@@ -74,7 +74,7 @@ testbench run (``+test=NAME``) or the flow and sign-off check that shows it.
        so placement would start at 67% instead of 62%.
      - serious
      - The outline is sized with every flop counted as sg13g2_sdfrbpq_1 and about 0.04 mm2 of clock and hold cells, at 62% of the
-       core. Planned 2,270 x 1,510 um.
+       core. At RTL freeze the rule gives 2,300 x 1,535 um (``make outline``).
      - placed utilization check
    * - DR-10
      - Moving the coefficient macro to the north band when the die falls under 1,400 um left a centre band of 55 um for 0.23 mm2

@@ -1,7 +1,7 @@
 Integration of ec_engine
 ========================
 
-ec_engine is a flat hard block on IHP SG13G2, planned at 2,270 x 1,510 um with the long side east-west. It takes strip data from
+ec_engine is a flat hard block on IHP SG13G2, 2,300 x 1,535 um with the long side east-west. It takes strip data from
 the module-channel staging logic on its west edge and sends results to the flash write scheduler on its east edge. Clocks,
 resets, the register ring and scan enter on the north edge, and the south edge has no pins. Signals use Metal1 to Metal5, the
 supply pins are TopMetal1 straps, and the block draws nothing on TopMetal2, which the chip may route over it. The behaviour at the
@@ -21,40 +21,41 @@ West edge
 
 The four stripe-buffer macro pairs stand in a column along the west edge, and each pair takes 64 data bits through the channel
 between its two macros. The data pins of a pair are therefore grouped at the height of that channel, in bit order from north to
-south. The chip must bring each group of 64 bits to its window of about 57 um.
+south. The chip must bring each group of 64 bits to its window of about 53 um. The windows below are those of the layout
+that ``make flow`` builds, as ``scripts/pin_windows.py`` reads them from its DEF.
 
 =============================== ============================ =============================
-pins                            planned window (y, um)       order
+pins                            window (y, um)               order
 =============================== ============================ =============================
-s_axis_tdata[63:0]              1,276 to 1,332               bit 0 at the north end
-s_axis_tdata[127:64]            972 to 1,028                 bit 64 at the north end
-s_axis_tuser, s_axis_tvalid,    667 to 843                   as listed, north to south
+s_axis_tdata[63:0]              1,302.8 to 1,355.8              bit 0 at the north end
+s_axis_tdata[127:64]            992.9 to 1,045.8                bit 64 at the north end
+s_axis_tuser, s_axis_tvalid,    757.3 to 777.4                  as listed, north to south
 s_axis_tlast, s_axis_tready
-s_axis_tdata[191:128]           482 to 538                   bit 128 at the north end
-s_axis_tdata[255:192]           178 to 234                   bit 192 at the north end
+s_axis_tdata[191:128]           493.9 to 546.8                  bit 128 at the north end
+s_axis_tdata[255:192]           184.0 to 236.9                  bit 192 at the north end
 =============================== ============================ =============================
 
 East edge
 ~~~~~~~~~
 
 Each bit of m_axis_tdata leaves beside its own bit-slice row of the lane array. The 64 slices of a macro pair fill the band of
-that pair, so the east data pins spread over four bands of about 294 um, again in bit order from north to south.
+that pair, so the east data pins spread over four bands of about 238 um, again in bit order from north to south.
 
 =============================== ============================ =============================
-pins                            planned band (y, um)         order
+pins                            band (y, um)                 order
 =============================== ============================ =============================
-m_axis_tdata[63:0]              1,157 to 1,451               bit 0 at the north end
-m_axis_tdata[127:64]            853 to 1,147                 bit 64 at the north end
-m_axis_tuser, m_axis_tvalid,    667 to 843                   as listed, north to south
+m_axis_tdata[63:0]              1,211.3 to 1,449.4              bit 0 at the north end
+m_axis_tdata[127:64]            901.3 to 1,139.5                bit 64 at the north end
+m_axis_tuser, m_axis_tvalid,    760.6 to 775.7                  as listed, north to south
 m_axis_tlast, m_axis_tready
-m_axis_tdata[191:128]           363 to 657                   bit 128 at the north end
-m_axis_tdata[255:192]           59 to 353                    bit 192 at the north end
+m_axis_tdata[191:128]           402.4 to 640.5                  bit 128 at the north end
+m_axis_tdata[255:192]           92.4 to 330.5                   bit 192 at the north end
 =============================== ============================ =============================
 
 North edge
 ~~~~~~~~~~
 
-core_clk is near the middle of the north edge. The ring pins (ring_in_data, ring_in_frame, ring_out_data, ring_out_frame),
+core_clk is near the middle of the north edge (x = 1,149.8 um). The ring pins (ring_in_data, ring_in_frame, ring_out_data, ring_out_frame),
 ring_clk, both resets, scan_en, test_mode, scan_in[8:0] and scan_out[8:0] are on the same edge, 58 pins in all.
 
 Clocks and port budgets

@@ -231,9 +231,13 @@ core at 62%                                             3.47
 
 The average of 12.3 um2 follows from the lane multipliers, which are nearly nine tenths of the other cells and map onto
 two-input AND and XOR gates (9.1 and 14.5 um2) with a multiplexer (18.1 um2) per accumulator and hold bit. At 1.5:1 the rule
-gives about 2,280 x 1,520 um. The plan keeps 2,270 x 1,510 um (3.43 mm2, 62.7% by the same count), because the difference is
-well inside the accuracy of a count made before synthesis. The outline is fixed at RTL freeze from the synthesized count by the
-same rule.
+gives about 2,280 x 1,520 um before synthesis.
+
+The outline was fixed at RTL freeze by the same rule applied to the synthesized netlist (``make outline``, which leaves out the
+4,901 synthesis buffers that placement rebuilds). The cells come to 1.275 mm2 with every flop counted as sg13g2_sdfrbpq_1, the
+macros to 0.839 mm2 and the clock and hold allowance to 0.04 mm2, 2.154 mm2 in all, so the core must hold 3.473 mm2. The die is
+2,300 x 1,535 um (die_area_um2 3,530,500) with a core of 2,290.08 x 1,519.56 um, which the rule fills to 61.9%. The floorplan
+check measures 60.7% at the start without the allowance (``make check_floorplan``).
 
 Macro column
 ~~~~~~~~~~~~
@@ -260,7 +264,7 @@ column                                                                  1,392.52
 ========================================= ============================= ===========
 
 With about 24 um at each end for the core inset and the macro halo, the die must be at least 1,440 um tall (3.1 mm2 at 1.5:1).
-The planned 1,510 um leaves about 59 um at each end. A smaller outline needs a new floorplan, because the centre band then has no
+The die's 1,535 um leaves about 71 um at each end. A smaller outline needs a new floorplan, because the centre band then has no
 room for its logic.
 
 Lane array and bands
@@ -502,26 +506,37 @@ FIGURE sustained_beats_per_cycle. The encode, delta and rebuild runs print FIGUR
 at the ports from the last read of an offset to its first result beat, and the decode runs print FIGURE decode_build_cycles. An
 assertion in the RTL checks the nine-edge bound on the internal events in every run.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2cd9fca, the last commit that changed rtl/, after the bench, coverage, mutants, equivalence and the
+first full sign-off run had been run on it. The outline of the frozen design is 2,300 x 1,535 um (Floorplan). A later change of
+behaviour is made as an ECO on the routed database, with its own sign-off configuration.
+
 Size
 ----
 
 The planned figures count the registers of the units above and estimate their gates. The requirements estimate 92,000 cells.
-The lane count stays at 32, the maximum, and the design is neither padded nor cut to reach an estimate. The synthesized column is
-filled from the first synthesis at 32 lanes.
+The lane count stays at 32, the maximum, and the design is neither padded nor cut to reach an estimate. The synthesized figures
+come from ``make count`` at commit 170b396, a synthesis at the slow corner that keeps each unit as a module; the flat synthesis of
+the flow (``make synth``) gives 70,292 cells and 11,352 registers, and the final netlist holds 65,380 cells after buffers and ties
+are set aside (sign-off size check). The planned size is therefore about 70,000 cells, not 92,000: every unit is at full size,
+and the lanes are at their maximum.
 
-==================== ============== ================== ==================
-unit                 planned cells  planned registers  synthesized cells
-==================== ============== ================== ==================
-ingest               1,600          850                to be measured
-stripe buffer        2,100          1,210              to be measured
-read sequencer       500            100                to be measured
-coefficient memory   1,000          400                to be measured
-lane array           46,700         6,500              to be measured
-output               2,100          1,360              to be measured
-decode builder       2,000          300                to be measured
-ring node            650            250                to be measured
-crossing             250            160                to be measured
-total                56,900         11,130             to be measured
-==================== ============== ================== ==================
+==================== ============== ================== ================== ====================
+unit                 planned cells  planned registers  synthesized cells  synthesized registers
+==================== ============== ================== ================== ====================
+ingest               1,600          850                3,185              827
+stripe buffer        2,100          1,210              2,618              1,204
+read sequencer       500            100                543                64
+coefficient memory   1,000          400                1,490              421
+lane array           46,700         6,500              50,555             6,564
+output               2,100          1,360              5,751              1,346
+decode builder       2,000          300                4,806              385
+ring node            650            250                967                215
+crossing             250            160                960                320
+top and resets       0              0                  58                 6
+total                56,900         11,130             70,933             11,352
+==================== ============== ================== ================== ====================
 
-The lane array's figure includes about 2,300 buffers for the data fanout trees.
+The planned lane array figure included about 2,300 buffers for the data fanout trees.

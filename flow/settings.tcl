@@ -17,8 +17,8 @@ set corner_capacitance {slow 1.12 fast 0.88}
 set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
 # floorplan
-set die_width 2270.0
-set die_height 1510.0
+set die_width 2300.0
+set die_height 1535.0
 set core_left 4.8
 set core_bottom 7.56
 set site_name CoreSite
