@@ -48,7 +48,3 @@ count: $(BUILD)/stamps/synth
 	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(BUILD)/count SYNTH_SDC=$(SDC) SYNTH_RTL="$(RTL)" SYNTH_KEEP_UNITS="$(UNITS)" \
 	  $(SYNTH) > $(BUILD)/logs/count.log 2>&1 || { tail -20 $(BUILD)/logs/count.log; exit 1; }
 	$(PYTHON) scripts/count_cells.py $(BUILD)/count/$(DESIGN).v | tee $(BUILD)/count/cells_by_unit.txt
-
-# the outline by the plan's rule, from the synthesized netlist
-outline: $(BUILD)/synth/$(DESIGN).v
-	$(PYTHON) scripts/outline.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
