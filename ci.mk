@@ -35,3 +35,7 @@ signoff:
 	exit $$status
 
 signoff_checks: check_floorplan check_clock equiv checks netlist_bench
+
+# the outline by the plan's rule, from the synthesized netlist
+outline: $(BUILD)/synth/$(DESIGN).v
+	$(PYTHON) scripts/outline.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
