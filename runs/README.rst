@@ -18,6 +18,8 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 07_routed_flow                GDS             +1.035  0      +0.095  0         0    2,271,409 (67%)
 08_corner_capacitance         GDS             +0.651  0      +0.090  0         0    2,271,409 (67%)
 09_well_spacing               GDS             +0.931  0      +0.088  0         0    2,264,850 (67%)
+10_outline_at_freeze          GDS             +0.830  0      +0.098  0         0    2,260,124 (65%)
+11_signoff_whole              sign-off        +0.856  0      +0.035  0         0    1,421,499 (65%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -29,3 +31,7 @@ rules) and LVS.
 
 ``layout.png`` is the final layout, made by ``make image``, and ``groute_congestion.png`` the
 demand of its global routes against their tracks, made by ``make congestion``.
+
+Run 10 resized the outline to 2,300 x 1,535 um by the plan's rule at RTL freeze. Run 11 is the whole sign-off run on that layout
+(SIGNOFF OPEN, 28 checks passed, gate simulation open on a fault of the command's simulation). Its area column is the sign-off
+cell area without fill, whereas the earlier rows give the flow's design area.

@@ -12,30 +12,54 @@ on IHP SG13G2 at 155 MHz.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row says otherwise: the testbench and sign-off run `signoff run
-signoff/ec_engine.toml` on the layout of `make flow`, and the project's own scripts named in the row.
+Figures come from commit `9e91508`: the whole sign-off run `signoff run signoff/ec_engine.toml --record` on the layout that
+`make flow` builds there (run 11 in [runs/](runs/README.rst)), and the project's own scripts named in the row, run on the same
+layout. The RTL is frozen at commit `2cd9fca`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV | 6.451 ns (155 MHz) | setup slack SETUP_SLOW ns | sign-off slack |
-| hold, slow and fast corners | >= 0 | HOLD_FAST ns (fast) | sign-off slack |
+| core clock, slow corner 1.08 V 125 C, 5% OCV | 6.451 ns (155 MHz) | setup slack +0.856 ns | sign-off slack |
+| hold, slow and fast corners | >= 0 | +0.035 ns (fast), +0.240 ns (slow) | sign-off slack |
 | ring clock / scan shift | 20 ns / 40 ns | met in both modes | sign-off slack |
 | sustained throughput, 24+8 encode | 1 beat per cycle | 1.000 | bench `+test=workload` |
 | latency, last read of an offset to its first beat | <= 9 cycles | 4 | bench encode, delta, rebuild, model |
 | decode build, eight failures | <= 4,000 cycles | 706 | bench `+test=decode` |
-| cells | about 92,000 planned | 70,292 synthesized, SIZE_CELLS in the final netlist | `make synth`, sign-off size |
-| die | 1.5:1, long side east-west | 2,270 x 1,510 um (3.43 mm2) | floorplan |
-| starting utilization | 62% | 62.7% | `make check_floorplan` |
-| clock insertion / register skew | <= 2.0 ns / <= 150 ps | 1.848 ns / 132 ps | `make check_clock` |
-| SRAM clock lead | 0.85 to 1.15 ns | 1.032 to 1.114 ns | `make check_clock` |
+| cells | about 92,000 estimated | 70,283 synthesized at 32 lanes (the maximum), 65,380 logic cells in the final netlist | sign-off size |
+| die | 1.5:1, long side east-west | 2,300 x 1,535 um (3.53 mm2), by the plan's rule at RTL freeze | `make outline` |
+| starting utilization | 62% | 61.9% with the 0.04 mm2 clock and hold allowance, 60.7% placed at the start | `make outline`, `make check_floorplan` |
+| clock insertion / register skew | <= 2.0 ns / <= 150 ps | 1.865 ns / 147 ps at slow | `make check_clock` |
+| SRAM clock lead | 0.85 to 1.15 ns | 1.029 to 1.102 ns at slow | `make check_clock` |
 | slice placement | no register over two rows | 0 rows | `make check_slices` |
-| static IR drop per rail | <= 2% (21.6 mV) | IR_DROP | sign-off ir |
+| static IR drop per rail | <= 2% (21.6 mV) | 1.69 mV (0.16%) at 98.96 mW (estimate) | sign-off ir, power |
+| DC current per grid segment | technology LEF limits | 33% of the Metal1 limit at worst | `make check_grid` |
 | routing | Metal1 to Metal5, no violation | 0 violations | sign-off routing |
-| DRC and LVS | clean | DRC_LVS | sign-off drc, lvs |
+| DRC and LVS | clean | clean (the kit's extra and density rules not run) | sign-off drc, lvs |
 
 ## Status
 
-STATUS_TEXT
+The full design is built and laid out: 32 lanes, nine SRAM macros, every unit of the plan, to a routed GDS. The whole sign-off
+run ends in SIGNOFF OPEN, so the block is **not signed off**. 28 checks pass, among them the bench, coverage and mutants, equivalence
+and the RTL check, crossings, timing in both modes at every corner, electrical, clocks, power, IR drop, routing, antennas, DRC
+and LVS.
+
+Open, as listed in [signoff/pending](signoff/pending):
+
+- The sign-off gate simulation fails the bench's ring run on both netlists. Probes show that simulation leaving one gate of
+  the ring node at an old value, while the RTL check proves the netlist equal to the RTL. The row is a fault of the command
+  (`tool:`), and `make netlist_bench`, which runs all twelve bench runs on the final netlist in the four-state simulator, stands
+  in and passes (run 11).
+
+Not run or not met, and written down here:
+
+- The kit's extra DRC rules and its density rules were not run (`[decks] extra_rules = false`, as at a release of a block of
+  this size). TopMetal1 covers about 8% of the block, under the kit's 25% minimum, which is left to the chip's fill.
+- One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
+- The register skew at slow is 147 ps against the plan's 150 ps, the smallest margin of the clock figures.
+- The design is about 70,000 cells, not the estimated 92,000, with every unit at full size and the lanes at their maximum.
+- Full rate needs n >= k+1 strips per group, not the plan's n >= k (design review DR-15). The 24+8 encode and one-strip delta
+  update run at one beat per cycle.
+
+The hand-off views other than GDS, netlist and constraints (LEF, Liberty, SPEF by make target) are not built yet.
 
 ## Using it
 
