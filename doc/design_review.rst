@@ -120,3 +120,48 @@ Also checked and found sound: the address maps, the delta update by linearity wi
 arithmetic with lost parity rows, the alignment of data and coefficient at edge 2, the gapless bank swap of 24 + 8 groups, the
 four-edge latency, the pin counts per edge, routing capacity across the lane array, scan per domain and the macros disabled in
 test mode.
+
+Findings after the review
+-------------------------
+
+Working the plan's budgets against the kit data, and the first layouts, showed five more faults. They change figures or the
+layout, not the architecture, and each has its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-16
+     - At the 0.85 ns lower edge of the macro lead window, A_DIN hold at the slow corner has about 0 ns of slack after derate.
+     - moderate
+     - The tree aims at 1.0 ns and its check holds the lead at 0.95 ns or more. Delay cells on the macro inputs stay the
+       fallback.
+     - ``make check_clock`` (1.029 to 1.102 ns at slow), sign-off hold at slow and fast
+   * - DR-17
+     - The 40 um strip west of the column cannot hold the input register and both skid entries (804 scan flops, about
+       51,000 um2 against 55,000 um2 gross).
+     - moderate
+     - Each pair's 64 bits of the skid entries stand in that pair's channel, which comes to about 62% full.
+     - placed utilization check, sign-off placement
+   * - DR-18
+     - Metal5 straps laid along the Metal1 rails take every via stack of the rails under them, so the grid tool left rails
+       unconnected.
+     - serious
+     - The Metal5 straps stand centred in a row, every 20 rows (75.6 um), and TopMetal1 straps stand in VDD and VSS pairs.
+     - run 01, sign-off grid
+   * - DR-19
+     - The technology LEF sets a minimum TopMetal1 density of 25% per window, and the block's straps cover about 8%.
+     - moderate
+     - None in the block: the density is left to the chip's fill, as the integration notes say, and the kit's density rules were
+       not run.
+     - not covered: open in the README
+   * - DR-20
+     - The fast corner pairs the cells' Liberty at -40 C with the SRAM's at -55 C, so it is not one temperature.
+     - minor
+     - None: the kit ships no SRAM view at -40 C. Sign-off times the two together as its fast corner.
+     - sign-off corners
