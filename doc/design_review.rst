@@ -139,8 +139,8 @@ layout, not the architecture, and each has its run.
    * - DR-16
      - At the 0.85 ns lower edge of the macro lead window, A_DIN hold at the slow corner has about 0 ns of slack after derate.
      - moderate
-     - The tree aims at 1.0 ns and its check holds the lead at 0.95 ns or more. Delay cells on the macro inputs stay the
-       fallback.
+     - The clock-tree stage aims the lead at 0.95 to 1.10 ns, inside the plan's window of 0.85 to 1.15 ns that the clock
+       check holds. Delay cells on the macro inputs stay the fallback.
      - ``make check_clock`` (1.029 to 1.102 ns at slow), sign-off hold at slow and fast
    * - DR-17
      - The 40 um strip west of the column cannot hold the input register and both skid entries (804 scan flops, about
