@@ -9,6 +9,7 @@ the last stage that ran.
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 Run                           Stage reached   WNS     TNS    Hold    Overflow  DRC  Area (um2)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
+00_first_synthesis            synthesis       -       -      -       -         -    2.00 mm2 with macros
 01_grid_metal5_straps         power grid      -       -      -       -         -    no grid
 02_scan_chain_ends            placed          +0.353  0      -0.665  -         -    2,234,884 (66%)
 03_macro_clock_branch         clock tree      +0.454  0      +0.101  -         -    2,272,387 (67%)
