@@ -161,3 +161,4 @@ flow_clean:
 
 include checks.mk
 include ci.mk
+include handoff.mk

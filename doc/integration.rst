@@ -7,8 +7,8 @@ resets, the register ring and scan enter on the north edge, and the south edge h
 supply pins are TopMetal1 straps, and the block draws nothing on TopMetal2, which the chip may route over it. The behaviour at the
 ports is specified in the Interface specification of ec_engine.
 
-Figures marked planned come from the Design of ec_engine and are replaced by the hand-off reports once the layout is built. The LEF
-of the hand-off is the reference for every pin position.
+Figures marked planned come from the Design of ec_engine. The others come from the layout that ``make flow`` builds. The LEF of
+the hand-off views is the reference for every pin position.
 
 Pins
 ----
@@ -120,19 +120,36 @@ side for more than 50 um, the kit's rule TM2.bR asks for 5 um between them.
 Hand-off views
 --------------
 
-The views are built by ``make handoff`` from a routed database. The target is planned and has not yet been built.
+``make handoff`` writes the views into ``build/ec_engine/handoff`` from the final routed database, in about a minute. Each
+timing corner is written in a router session of its own with only that corner's libraries loaded, because a session with
+several corners gives every model the clock-to-output delay of the slow corner. The views are then read back in fresh
+OpenROAD sessions, and the target fails when one is missing or does not read.
 
-=============== ===============================================================================================
-view            contents
-=============== ===============================================================================================
-GDS             full layout, merged with the kit's cell and SRAM layouts
-LEF             outline, signal pins, TopMetal1 supply pins, obstruction of Metal1 to Metal5
-Liberty         timing model of the ports at the slow and fast corners, in func mode
-netlist         Verilog of the routed design, with the clock tree and the scan chains
-SPEF            parasitics of the routed design at the slow (max RC) and fast (min RC) corners
-SDC             one file per mode, func and shift
-reports         pin order, scan chains with their length and order, clock tree figures
-=============== ===============================================================================================
+=============================== =========================================================================================
+file                            contents and how it is made
+=============================== =========================================================================================
+ec_engine.gds                   copy of the final GDS, merged with the kit's cell and SRAM layouts
+ec_engine.lef                   abstract of the routed block (write_abstract_lef -bloat_occupied_layers) with the outline,
+                                593 signal pins on the layers of their edges, VDD and VSS on TopMetal1, and Metal1 to
+                                TopMetal1 obstructed over the whole block
+ec_engine.v                     copy of the final netlist, with the clock tree and the scan chains, without fill cells
+ec_engine_CORNER.spef           the final extraction for the corners slow, typ and fast, its capacitance scaled by 1.12,
+                                1.0 and 0.88 as the flow times the routed layout (the extraction rules are nominal)
+ec_engine_CORNER.lib            timing model of the ports in func mode (write_timing_model) for slow_1p08V_125C,
+                                typ_1p20V_25C and fast_1p32V_m40C, each from its own libraries and SPEF
+ec_engine_MODE.sdc              constraints of func and shift as read at the slow corner (write_sdc), with the port
+                                budgets referenced to a register clock pin near the mean clock arrival
+ec_engine_pins.txt              the window of each pin group on its edge, read from the final DEF
+ec_engine_scan_chains.tsv       every scan chain with the position and name of each flip-flop, from the scan stitch
+=============================== =========================================================================================
+
+The models are written from a copy of the func constraints without the set_driving_cell line, since the model would
+otherwise count that cell on the clock ports into every arc. They carry the clock insertion delay as clock tree path arcs,
+and their delays have no OCV derate, so the chip applies its own. scan_en and test_mode are held at 0 in func mode and
+therefore have no arcs. Each model and the abstract must have the same 593 signal ports as the netlist, every other input
+must have a setup arc and every output a clock-to-output arc. The check also links each model into a small probe design
+and requires the clock-to-output delay of m_axis_tdata[0] (20 fF, a clock edge of zero slew at core_clk) to be lower at
+the fast corner than at the slow one. Every pin and port that the two SDC files name must exist in the netlist.
 
 Register ring
 -------------
@@ -149,10 +166,11 @@ mode bypasses the reset synchronizers, so the reset ports act on the flip-flops 
 macros' BIST ports are tied off inside the block and cannot be reached from the chip.
 
 ========== ================ ========== ==================================
-chain      scan_in/scan_out clock      planned length
+chain      scan_in/scan_out clock      length
 ========== ================ ========== ==================================
-0 to 7     [0] to [7]       core_clk   about 1,350 flops each
-8          [8]              ring_clk   about 340 flops
+0 to 7     [0] to [7]       core_clk   1,371 to 1,375 flops each
+8          [8]              ring_clk   376 flops
 ========== ================ ========== ==================================
 
-Each chain holds flops of one clock only. The exact lengths and the order of the flip-flops come with the hand-off reports.
+Each chain holds flops of one clock only and ends on a register that is known after reset. The order of the flip-flops is in
+``ec_engine_scan_chains.tsv`` of the hand-off views.

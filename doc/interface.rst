@@ -320,4 +320,4 @@ Test mode
 
 With test_mode = 1 the reset synchronizers are bypassed, so the reset ports act on the flip-flops directly, and the SRAMs are
 disabled. With scan_en = 1 the nine scan chains shift: chains 0 to 7 on core_clk and chain 8 on ring_clk, at up to 25 MHz. Chain
-lengths and the order of flip-flops are given in the hand-off reports of the layout. Scan is not used in functional operation.
+lengths and the order of flip-flops are given with the hand-off views of the layout (ec_engine_scan_chains.tsv). Scan is not used in functional operation.

@@ -59,7 +59,8 @@ Not run or not met, and written down here:
 - Full rate needs n >= k+1 strips per group, not the plan's n >= k (design review DR-15). The 24+8 encode and one-strip delta
   update run at one beat per cycle.
 
-The hand-off views other than GDS, netlist and constraints (LEF, Liberty, SPEF by make target) are not built yet.
+`make handoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, pin
+windows and scan chains) and reads each back. The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Using it
 
