@@ -12,9 +12,9 @@ on IHP SG13G2 at 155 MHz.
 
 ## Targets and results
 
-Figures come from commit `9e91508`: the whole sign-off run `signoff run signoff/ec_engine.toml --record` on the layout that
-`make flow` builds there (run 11 in [runs/](runs/README.rst)), and the project's own scripts named in the row, run on the same
-layout. The RTL is frozen at commit `2cd9fca`.
+Figures come from `make signoff` at commit `a369625`: a clean rebuild to GDS, the whole sign-off run (SIGNOFF OPEN, 29 checks
+passed) and the project's own scripts named in the rows, on one layout, in 13.7 minutes. The same figures were recorded in
+runs/signoff.csv by the run at commit `9e91508` (run 11 in [runs/](runs/README.rst)). The RTL is frozen at commit `2cd9fca`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ layout. The RTL is frozen at commit `2cd9fca`.
 ## Status
 
 The full design is built and laid out: 32 lanes, nine SRAM macros, every unit of the plan, to a routed GDS. The whole sign-off
-run ends in SIGNOFF OPEN, so the block is **not signed off**. 28 checks pass, among them the bench, coverage and mutants, equivalence
+run ends in SIGNOFF OPEN, so the block is **not signed off**. 29 checks pass, among them the bench, coverage and mutants, equivalence
 and the RTL check, crossings, timing in both modes at every corner, electrical, clocks, power, IR drop, routing, antennas, DRC
 and LVS.
 
@@ -55,7 +55,9 @@ Not run or not met, and written down here:
   this size). TopMetal1 covers about 8% of the block, under the kit's 25% minimum, which is left to the chip's fill.
 - One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
 - The register skew at slow is 147 ps against the plan's 150 ps, the smallest margin of the clock figures.
-- The design is about 70,000 cells, not the estimated 92,000, with every unit at full size and the lanes at their maximum.
+- The design is about 70,000 cells, not the estimated 92,000, with every unit at full size and the lanes at their maximum. The
+  locked limit `cells = 184000` is twice the requirements' estimate; it stands as an own row in signoff/pending, and the size
+  check passes at either figure.
 - Full rate needs n >= k+1 strips per group, not the plan's n >= k (design review DR-15). The 24+8 encode and one-strip delta
   update run at one beat per cycle.
 
