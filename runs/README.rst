@@ -21,6 +21,7 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 09_well_spacing               GDS             +0.931  0      +0.088  0         0    2,264,850 (67%)
 10_outline_at_freeze          GDS             +0.830  0      +0.098  0         0    2,260,124 (65%)
 11_signoff_whole              sign-off        +0.856  0      +0.035  0         0    1,421,499 (65%)
+12_drc_extra_rules            sign-off DRC    -       -      -       -         0    same layout as 11
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no

@@ -63,7 +63,3 @@ reason = "each domain's reset state crosses to the other domain as a level throu
 [[goal]]
 figure = "die_area_um2"
 max = 3530500
-
-# the kit's extra DRC rules are left out, as at a release of a block over 10,000 cells
-[decks]
-extra_rules = false
