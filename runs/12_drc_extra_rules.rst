@@ -13,3 +13,6 @@ Every deck, the main rules and the six parts of the extra rules, gave no marker.
 one part that runs on a single core. The configuration now runs them in every whole run, so ``make signoff`` takes about
 45 minutes. The density rules were not run, and TopMetal1 covers about 8% of the block against the kit's minimum of 25%, which
 is left to the chip's fill.
+
+``make signoff`` at commit 8227fd5 then ran the whole sign-off with the extra rules from a clean build folder in 39 minutes:
+SIGNOFF OPEN with 29 checks passed and the drc check clean (2,185 s), gate simulation open as in run 11.

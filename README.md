@@ -12,9 +12,10 @@ on IHP SG13G2 at 155 MHz.
 
 ## Targets and results
 
-Figures come from `make signoff` at commit `a369625`: a clean rebuild to GDS, the whole sign-off run (SIGNOFF OPEN, 29 checks
-passed) and the project's own scripts named in the rows, on one layout, in 13.7 minutes. The same figures were recorded in
-runs/signoff.csv by the run at commit `9e91508` (run 11 in [runs/](runs/README.rst)). The RTL is frozen at commit `2cd9fca`.
+Figures come from `make signoff` at commit `8227fd5`: a clean rebuild to GDS, the whole sign-off run with the kit's extra DRC
+rules (SIGNOFF OPEN, 29 checks passed) and the project's own scripts named in the rows, on one layout, in 39 minutes. The same
+figures were recorded in runs/signoff.csv by the run at commit `9e91508` (run 11 in [runs/](runs/README.rst)). The RTL is
+frozen at commit `2cd9fca`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -33,7 +34,7 @@ runs/signoff.csv by the run at commit `9e91508` (run 11 in [runs/](runs/README.r
 | static IR drop per rail | <= 2% (21.6 mV) | 1.69 mV (0.16%) at 98.96 mW (estimate) | sign-off ir, power |
 | DC current per grid segment | technology LEF limits | 33% of the Metal1 limit at worst | `make check_grid` |
 | routing | Metal1 to Metal5, no violation | 0 violations | sign-off routing |
-| DRC and LVS | clean | clean; the kit's extra rules clean in a DRC-only run on the same layout (run 12), density rules not run | sign-off drc, lvs |
+| DRC and LVS | clean | clean, with the kit's extra rules; density rules not run | sign-off drc, lvs |
 
 ## Status
 
@@ -51,9 +52,8 @@ Open, as listed in [signoff/pending](signoff/pending):
 
 Not run or not met, and written down here:
 
-- The whole run above left the kit's extra DRC rules out; they were run alone on the same layout and gave no marker (run 12),
-  and the configuration now includes them. The density rules were not run. TopMetal1 covers about 8% of the block, under the
-  kit's 25% minimum, which is left to the chip's fill.
+- The kit's density rules were not run. TopMetal1 covers about 8% of the block, under the kit's 25% minimum, which is left to
+  the chip's fill.
 - One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
 - The register skew at slow is 147 ps against the plan's 150 ps, the smallest margin of the clock figures.
 - The design is about 70,000 cells, not the estimated 92,000, with every unit at full size and the lanes at their maximum. The
