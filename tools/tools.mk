@@ -14,7 +14,8 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_ENV = PNR_HOOKS=tools/pnr_hooks.tcl
 
 # four-state simulation: a file list, the C model and the top module follow
-SIM = $(SIM_TOOL) sim
+SIM_THREADS ?= 4
+SIM = $(SIM_TOOL) sim --threads $(SIM_THREADS)
 SIM_NETLIST_FLAGS = -nospecify
 
 # equivalence of the final netlist (or EQUIV_STAGE) with the RTL, scan held off and the scan
