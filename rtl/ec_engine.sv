@@ -138,7 +138,8 @@ module ec_engine
     .rst_out_n(rst_n)
   );
 
-  // the macro enables take a reset that is synchronous on both edges
+  // the macro enables and the logic that can write the coefficient macro take a reset that is
+  // synchronous on both edges
   ece_reset_sync #(
     .ASYNC_ASSERT(1'b0)
   ) u_core_reset_sync_mem (
@@ -252,7 +253,6 @@ module ec_engine
 
   ece_coef_memory u_coef_memory (
     .clk(core_clk),
-    .rst_n(rst_n),
     .rst_sync_n(rst_sync_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -333,7 +333,7 @@ module ec_engine
 
   ece_decode_builder u_decode_builder (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_sync_n(rst_sync_n),
     .start(build_start),
     .src_slot(build_source),
     .dst_slot(build_target),
@@ -377,6 +377,7 @@ module ec_engine
   ece_cdc u_cdc (
     .core_clk(core_clk),
     .core_rst_n(rst_n),
+    .core_rst_sync_n(rst_sync_n),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_opcode(cmd_opcode),
@@ -403,5 +404,9 @@ module ec_engine
     .ring_ans_data(ring_ans_data),
     .ring_core_in_reset(ring_core_in_reset)
   );
+
+  // the builder owns the macro from grant to done
+  // the synchronous reset is not yet in force at the first edges, so the immediate reset disables the check too
+  builder_grant : assert property (@(posedge core_clk) disable iff (!rst_n || !rst_sync_n) mem_valid |-> mem_grant);
 
 endmodule

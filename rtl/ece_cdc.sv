@@ -1,6 +1,7 @@
 module ece_cdc (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_rst_sync_n,
   output logic        cmd_valid,
   input  logic        cmd_ready,
   output logic [3:0]  cmd_opcode,
@@ -100,16 +101,18 @@ module ece_cdc (
     .q(ring_running)
   );
 
+  // the core side resets synchronously, like the command executor behind it, and its synchronizers
+  // have no reset, so that a core reset near an edge can never change what the core side samples
   ece_sync u_cmd_req_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d(cmd_req_q),
     .q(cmd_req_core)
   );
 
   ece_sync u_ans_ack_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d(ans_ack_q),
     .q(ans_ack_core)
   );
@@ -187,8 +190,8 @@ module ece_cdc (
   assign answer_take = ans_send && ans_ready;
   assign ans_ready = cmd_busy_q && !ans_full_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
       cmd_ack_q <= 1'b0;
       cmd_held_q <= 1'b0;
       cmd_busy_q <= 1'b0;
@@ -226,8 +229,8 @@ module ece_cdc (
   assign cmd_tag = cmd_tag_q;
 
   // answers of commands taken before a ring reset
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
       drop_q <= 1'b0;
     end else if (answer_take) begin
       drop_q <= 1'b0;
@@ -238,8 +241,8 @@ module ece_cdc (
 
   // answer request, core side
   // a ring reset abandons an answer that the ring has not acknowledged
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
       ans_full_q <= 1'b0;
       ans_req_q <= 1'b0;
     end else if (!ring_running) begin

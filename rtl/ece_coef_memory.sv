@@ -2,7 +2,6 @@ module ece_coef_memory
   import ece_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_n,
   input  logic                rst_sync_n,
   input  logic                test_mode,
   input  logic                scan_en,
@@ -119,9 +118,13 @@ module ece_coef_memory
   assign geometry_argument_bad = (argument_q[11:8] == 4'd0) | (argument_q[11:8] > 4'd8) |
                                  (argument_q[5:0] == 6'd0) | (geometry_total > 7'd32);
 
+  // the whole unit resets synchronously, at the edge that clears the macro enable, because an
+  // asynchronous clear near an edge could hand the unreset macro input registers a mix of old and
+  // cleared state while the enable still samples 1, and so write a random word
+
   // command executor
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       state_q <= IDLE;
       opcode_q <= '0;
       slot_q <= '0;
@@ -231,8 +234,8 @@ module ece_coef_memory
   assign build_mask = argument_q[31:0];
 
   // slot table and geometry
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       slot_valid_q <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_rows_q[s] <= '0;
@@ -269,8 +272,8 @@ module ece_coef_memory
   assign parity_strips = parity_strips_q;
 
   // engine counters
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       completed_q <= '0;
       failed_q <= '0;
     end else if (group_done) begin
@@ -280,8 +283,8 @@ module ece_coef_memory
   end
 
   // arbitration: builder, then ring command, then sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       grant_q <= 1'b0;
     end else begin
       grant_q <= mem_request;
@@ -300,7 +303,7 @@ module ece_coef_memory
   assign macro_wdata = grant_q ? mem_wdata : argument_q;
   assign service_read = (builder_access & ~mem_write) | (ring_access & (opcode_q == OPCODE_COEF_READ));
 
-  // memory enable, cleared by the synchronous reset only
+  // memory enable
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       macro_enable_q <= 1'b0;
@@ -314,8 +317,8 @@ module ece_coef_memory
     macro_addr_q <= macro_addr;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       datapath_read_q <= 1'b0;
       service_read_q <= 1'b0;
       datapath_sample_q <= 1'b0;

@@ -1,6 +1,6 @@
 module ece_decode_builder (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_sync_n,
   input  logic        start,
   input  logic [2:0]  src_slot,
   input  logic [2:0]  dst_slot,
@@ -227,8 +227,8 @@ module ece_decode_builder (
   assign read_index = (state_q == PIVOT) ? column_q : step_q[5:1];
 
   // control
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
       state_q <= IDLE;
       step_q <= '0;
       busy_q <= 1'b0;
@@ -403,8 +403,5 @@ module ece_decode_builder (
       mem_wdata_q <= (state_q == FINAL) ? final_word : eliminated_word;
     end
   end
-
-  // the builder owns the macro from grant to done
-  assert property (@(posedge clk) disable iff (!rst_n) mem_valid_q |-> mem_grant);
 
 endmodule
