@@ -68,6 +68,7 @@ set slices_per_pair 64
 set acc_columns 8
 set data_column_width 40.0
 set output_column_width 110.0
+set queue_entries 5
 set copies_per_row 6
 
 # scan

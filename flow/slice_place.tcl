@@ -19,7 +19,7 @@ puts "scripted registers: $counts"
 set lanes [expr {$slice_bits / 8}]
 foreach {kind expected} [list data $slice_bits acc [expr {$slice_bits * $acc_columns}] \
     hold [expr {$slice_bits * $acc_columns}] copy [expr {$acc_columns * $lanes / 8 * 64}] \
-    queue [expr {4 * $slice_bits}] port_data $slice_bits capture_a_byte $slice_bits capture_b_byte $slice_bits \
+    queue [expr {$queue_entries * $slice_bits}] port_data $slice_bits capture_a_byte $slice_bits capture_b_byte $slice_bits \
     wdata_byte [expr {$slice_bits + 64}]] {
   if {[dict get $counts $kind] != $expected} {
     error "found [dict get $counts $kind] $kind registers, expected $expected"

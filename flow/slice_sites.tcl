@@ -58,7 +58,7 @@ proc channel_site {macro pin channel offset} {
 
 # name -> {x row}, from the register's own indices
 proc scripted_site {name} {
-  global lane_west site_width slot_width output_west copies_per_row channel_rows channel_row_count slice_bits
+  global lane_west site_width slot_width output_west copies_per_row channel_rows channel_row_count slice_bits queue_entries
   set name [string map {\\[ [ \\] ]} $name]
   if {[regexp {^u_lane_array\.g_lane\[(\d+)\]\.u_lane\.data_q\[(\d+)\]} $name -> lane bit]} {
     return [list [site_x [expr {$lane_west + 2 * $site_width}]] [slice_row [expr {8 * $lane + $bit}]]]
@@ -82,7 +82,7 @@ proc scripted_site {name} {
     return [list [site_x [expr {$output_west + $site_width + $entry * $slot_width}]] [slice_row $bit]]
   }
   if {[regexp {^u_output\.port_data_q\[(\d+)\]} $name -> bit]} {
-    return [list [site_x [expr {$output_west + $site_width + 4 * $slot_width}]] [slice_row $bit]]
+    return [list [site_x [expr {$output_west + $site_width + $queue_entries * $slot_width}]] [slice_row $bit]]
   }
   if {[regexp {^u_stripe_buffer\.g_pair\[(\d+)\]\.g_byte\[(\d+)\]\.(capture_a|capture_b|wdata)_byte_q\[(\d+)\]} $name -> pair byte kind bit]} {
     set data [expr {8 * $byte + $bit}]

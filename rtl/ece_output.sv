@@ -33,8 +33,8 @@ module ece_output
   logic                   chain_group_last_q;
 
   logic [ENTRY_WIDTH-1:0] queue_q [QUEUE_DEPTH];
-  logic [1:0]             write_pointer_q;
-  logic [1:0]             read_pointer_q;
+  logic [QUEUE_DEPTH-1:0] write_select_q;
+  logic [QUEUE_DEPTH-1:0] read_select_q;
   logic [2:0]             count_q;
 
   logic [BEAT_BITS-1:0]   port_data_q;
@@ -54,7 +54,7 @@ module ece_output
   logic [ENTRY_WIDTH-1:0] port_entry;
 
   // hold chain moves on registered state only
-  assign shift = (chain_count_q != 4'd0) & (count_q != 3'd4);
+  assign shift = (chain_count_q != 4'd0) & (count_q != 3'(QUEUE_DEPTH));
   assign chain_last = chain_group_last_q & ({1'b0, chain_row_q} == chain_rows_q - 4'd1);
   assign chain_entry = {chain_last, chain_error_q, chain_offset_q, chain_row_q, hold_row0};
 
@@ -81,28 +81,41 @@ module ece_output
 
   assign hold_shift = shift;
 
-  // four-entry queue, written on every shift
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      queue_q[write_pointer_q] <= chain_entry;
+  // queue, written on every shift
+  // the pointers are one-hot rings, so that every register state selects a defined entry
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (shift && write_select_q[e]) begin
+        queue_q[e] <= chain_entry;
+      end
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      head_entry = head_entry | ({ENTRY_WIDTH{read_select_q[e]}} & queue_q[e]);
     end
   end
 
   // east port register, loaded straight from m_axis_tready
   assign from_queue = count_q != 3'd0;
-  assign head_entry = queue_q[read_pointer_q];
   assign port_load = m_axis_tready | ~port_valid_q;
   assign port_take = port_load & (from_queue | shift);
   assign port_entry = from_queue ? head_entry : chain_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
+      write_select_q <= QUEUE_DEPTH'(1);
+      read_select_q <= QUEUE_DEPTH'(1);
       count_q <= '0;
     end else begin
-      write_pointer_q <= write_pointer_q + {1'b0, shift};
-      read_pointer_q <= read_pointer_q + {1'b0, port_take};
+      if (shift) begin
+        write_select_q <= {write_select_q[QUEUE_DEPTH-2:0], write_select_q[QUEUE_DEPTH-1]};
+      end
+      if (port_take) begin
+        read_select_q <= {read_select_q[QUEUE_DEPTH-2:0], read_select_q[QUEUE_DEPTH-1]};
+      end
       count_q <= count_q + {2'b00, shift} - {2'b00, port_take};
     end
   end

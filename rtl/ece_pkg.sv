@@ -7,7 +7,7 @@ package ece_pkg;
   localparam int ROWS = 8;
   localparam int SLOTS = 8;
   localparam int OFFSETS = 8;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 5;
 
   // operations in s_axis_tuser[9:8]
   localparam logic [1:0] OP_ENCODE = 2'd0;

@@ -97,7 +97,7 @@ module ece_read_sequencer
 
   // throttle on the last read of an offset
   assign owed_total = {1'b0, rows_owed_q} + {2'b00, queue_count};
-  assign throttle_open = ~last_position | ((gap_q == 4'd0) & (owed_total <= 5'd4));
+  assign throttle_open = ~last_position | ((gap_q == 4'd0) & (owed_total <= 5'(QUEUE_DEPTH)));
 
   assign issue = bank_full[bank_q] & coef_ready_q & seq_grant & throttle_open;
 
@@ -155,7 +155,7 @@ module ece_read_sequencer
       rows_owed_q <= '0;
     end else begin
       if (issue && last_position) begin
-        gap_q <= rows;
+        gap_q <= rows - 4'd1;
       end else if (gap_q != 4'd0) begin
         gap_q <= gap_q - 4'd1;
       end
