@@ -160,5 +160,6 @@ flow_clean:
 	rm -rf $(BUILD)
 
 include checks.mk
+include race.mk
 include ci.mk
 include handoff.mk

@@ -2,7 +2,8 @@
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_GROUPS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices
+CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices \
+  reset_race
 
 .PHONY: ci model_test signoff_function signoff signoff_checks power_sources
 
@@ -34,7 +35,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff_checks || status=1; \
 	exit $$status
 
-signoff_checks: check_floorplan check_clock equiv checks netlist_bench
+signoff_checks: check_floorplan check_clock equiv checks netlist_bench reset_race
 
 # the outline by the plan's rule, from the synthesized netlist
 outline: $(BUILD)/synth/$(DESIGN).v
