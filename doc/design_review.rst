@@ -112,9 +112,8 @@ testbench run (``+test=NAME``) or the flow and sign-off check that shows it.
        decided two edges before the macro samples it and its rows load three edges after, so five shift edges must fit in four
        free queue entries.
      - moderate
-     - None in the design. The specification states full rate for n >= k+1, and the workload (n = 24) and the one-strip delta
-       update (n = 10) are not affected.
-     - ``+test=workload``, ``+test=delta``
+     - First none, with full rate stated for n >= k+1 only. Fixed since by a fifth queue entry (DR-25).
+     - ``+test=workload``, ``+test=delta``, ``+test=encode``
 
 Also checked and found sound: the address maps, the delta update by linearity with unit words for the parities, the decode
 arithmetic with lost parity rows, the alignment of data and coefficient at edge 2, the gapless bank swap of 24 + 8 groups, the
@@ -165,3 +164,63 @@ layout, not the architecture, and each has its run.
      - minor
      - None: the kit ships no SRAM view at -40 C. Sign-off times the two together as its fast corner.
      - sign-off corners
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more cases through it. Each was checked on the design as it
+then stood, with the test named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-21
+     - core_rst_n falls just before an edge while the decode builder writes a word. The builder's flip-flops clear at once, so the
+       unreset address, data and write-enable registers of the coefficient macro sample a mix of old and cleared bits, while
+       A_MEN, cleared only by the synchronized reset two edges later, still samples 1. The macro writes a random word, possibly
+       into the encode slot, and the reset does not clear the macro.
+     - serious
+     - ece_coef_memory, the decode builder and the core side of ece_cdc reset synchronously from the same synchronized reset as
+       A_MEN, at the same edge, and the crossing's synchronizers into the core carry no reset. The port handshakes still drop
+       at once.
+     - ``make reset_race`` (gate level, each flip-flop cleared before or after the edge at random). Before the fix it found
+       no fault during the builder's writes, whose address and data registers load an edge ahead, but 10 of 640 trials in a
+       ring COEF_WRITE and 5 of 1,280 at the build's answer wrote wrong words, slot 0 included. After it, none.
+   * - DR-22
+     - ring_rst_n falls while a command request crosses. The synchronizer still delivers the request, and if the payload
+       registers cleared with the request the core would execute a zeroed or half-cleared command. A core reset could corrupt an
+       answer the same way.
+     - serious
+     - Already in the design: the payload registers of both channels carry no reset and load only for a new command or answer,
+       which neither side issues while a request of its own can still be sampled. A command frame is accepted at most once in
+       four ring cycles, and the core captures a request within four core cycles. The core side now resets synchronously
+       (DR-21).
+     - ``make reset_race`` checks c and d, ``+test=reset_phase`` with resets in 1 and 2 ns steps between clock edges
+   * - DR-23
+     - A ring reset during a decode build restarts the ring's tags. A coefficient read sent after it carries the build's tag, and
+       the build's answer arriving while the read is pending would be taken as the read data.
+     - serious
+     - Already in the design: the core marks a command that it holds or runs when it sees the ring reset level and drops its
+       answer, and a ring reset abandons an answer that is crossing. The minimum ring reset of 60 ns covers the three core
+       cycles that the core needs to see it.
+     - ``+test=reset_phase`` (ring reset in a build, then a read with the same tag)
+   * - DR-24
+     - A group names a slot that is invalid, after a failed build or a core reset. The plan says neither whether the group waits
+       nor how many beats it gives, and the write scheduler must know both.
+     - moderate
+     - The specification settles it: the group never waits for validity, and gives exactly eight beats (k = 1), every one with
+       the error bit and TLAST on the offset-7 beat. The reference model follows it.
+     - ``+test=decode``, ``+test=reset``, ``+test=malformed``, model tests
+   * - DR-25
+     - With n = k (an 8 + 8 encode) the last read of an offset needs five free queue entries and the queue has four, so an offset
+       takes nine cycles and ingest runs at 8/9 beat per cycle.
+     - moderate
+     - A fifth queue entry with scripted sites, and the last reads of offsets k' edges apart instead of k'+1. Five shift edges
+       lie between the decision and the load, so a sixth entry would gain nothing. Every n >= k runs at one beat per cycle.
+     - ``+test=encode`` (FIGURE equal_beats_per_cycle, also 5+5, 3+3 and 1+1 codes)

@@ -116,18 +116,18 @@ in offset-major order, one read per core cycle: read i = o*n + p reads offset o 
 * The first read of a group is at edge A+3, where A is the edge that accepted its last beat, or one edge after the last read of the
   group before it, whichever is later. A group of a single beat, which is always in error, has its first read at A+4 at the
   earliest.
-* Each later read follows the one before it by one edge, except that the last read of an offset (p = n-1) comes no earlier than k'+1
+* Each later read follows the one before it by one edge, except that the last read of an offset (p = n-1) comes no earlier than k'
   edges after the last read of the offset before it, where k' is the row count of that earlier offset's group (it may be the last
   offset of the previous group).
 * Row 0 of offset o is on m_axis at edge L+4, where L is the edge of the last read of offset o, and rows 1 to k-1 follow on the next
   k-1 edges. "On m_axis at edge t" means that m_axis_tvalid is high with that beat just after edge t, so it is taken at edge t+1.
 
 The latency from the last read of an offset to its first result beat is therefore 4 core cycles. The bound is 9. A group with n strips
-and k rows takes 8*max(n, k+1) read cycles, so a stream of groups is accepted at one beat per cycle whenever n >= k+1 (a 24+8 encode,
-n = 24, k = 8, takes 192 cycles). Where n <= k the output sets the pace.
+and k rows takes 8*max(n, k) read cycles, so a stream of groups is accepted at one beat per cycle whenever n >= k (a 24+8 encode,
+n = 24, k = 8, takes 192 cycles, and an 8+8 encode 64). Where n < k the output sets the pace.
 
 The banks alternate. The first beat of a group may enter a bank one edge after the last read of the group that the bank held, so a
-stream of equal groups with n >= k+1 is accepted without a gap.
+stream of equal groups with n >= k is accepted without a gap.
 
 A ring command that reads or writes the coefficient memory delays the reads by one cycle, and a decode build delays them for the whole
 build. Back-pressure on m_axis delays reads only when the output would otherwise overflow. Neither changes any result.
@@ -154,6 +154,11 @@ core between the group's first beat and its last read                  read afte
 ====================================================================== ===================================================
 
 The data of a beat with the error bit set are not defined. The beats of other groups are not affected by an error group.
+
+Every slot is invalid after a core reset, and the destination slot of a failed decode build stays invalid. A group that names
+an invalid slot is never held for that reason. It is accepted to its TLAST like any other group and gives exactly eight beats
+(row 0 of offsets 0 to 7), each with the error bit set and TLAST on the offset-7 beat, so the receiver can count its beats from
+the slot state alone. Only a command that is working on the slot holds the group at ingest (see Ingest).
 
 Ring
 ----
@@ -292,7 +297,7 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside the block. Both clocks must run during a reset.
 
 core_rst_n low clears the core domain: both banks and all groups in them (a group whose beats had begun to leave ends without its
-remaining beats and without TLAST), the output queue and port register, the slot table (every slot invalid), the geometry (back to
+remaining beats and without TLAST), the output queue and port register, the slot table (every slot invalid with row count 0, so SLOT_READ answers 0), the geometry (back to
 d = 24, m = 8), the decode builder (a build in progress is abandoned) and the engine counters. The coefficient memory keeps its
 contents, and no write into it can be started or cut short by the reset. s_axis_tready and m_axis_tvalid are low from the
 assertion of core_rst_n, and stay low until the third rising edge of core_clk after core_rst_n rises, at which s_axis_tready

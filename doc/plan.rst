@@ -25,7 +25,7 @@ slot x 32 + strip index one cycle ahead from the coefficient macro. The lane arr
 bit matrix, multiplies every lane's data byte by it and accumulates the product. On the last strip of an offset the finished sums
 move into the hold registers. The hold registers of one bit form a chain from row 7 in the west to row 0 in the east, so each
 output beat shifts the chain by one row and no eight-way select is needed. The output unit passes the chain through a queue of
-four entries to the east port register.
+five entries to the east port register.
 
 The decode builder takes the coefficient macro over for the length of a build. The ring node and its register file run on
 ring_clk, and every datapath value that the ring reaches (slot table, code geometry, coefficient words, decode builds) is
@@ -72,7 +72,7 @@ Units
    * - output
      - ece_output
      - u_output
-     - chain bookkeeping, queue_q[0] to queue_q[3], port_data_q, port_user_q, port_valid_q, port_last_q
+     - chain bookkeeping, queue_q[0] to queue_q[4], port_data_q, port_user_q, port_valid_q, port_last_q
    * - decode builder
      - ece_decode_builder
      - u_decode_builder
@@ -127,17 +127,19 @@ decided from the registered state after E-2, and its rows enter the hold chain a
 written on registered state only, and m_axis_tready acts only on the east port register and the queue read pointer. Since
 m_axis_tready can fall at any edge after the decision, the sequencer can count only on the queue entries that are already free.
 The earlier offset's k' rows enter the chain at E'+3 and, while the output flows, leave one per edge from E'+4. After E-2 there
-are therefore k' - (E - E' - 5) of them left, and these must fit in four entries. Five shift edges (E-1 to E+3) separate the
-decision from the load, but the queue absorbs only four rows, so E - E' >= k'+1. The sequencer applies the same gap for every row
-count, which keeps the schedule one rule at the ports. The last read of an offset is issued only when
+are therefore k' - (E - E' - 5) of them left, and these must fit in the queue. Five shift edges (E-1 to E+3) separate the decision
+from the load, so a queue of five entries takes every row that can be left, and E - E' >= k' is enough. A sixth entry would
+gain nothing, since no more than five rows can leave the chain before the load. The coefficient of the last read does not move
+the decision earlier: it is fetched with the read before it and coef_capture_q holds it while the last read waits. The sequencer
+applies the same gap for every row count, which keeps the schedule one rule at the ports. The last read of an offset is issued
+only when
 
-1. the rows owed to the chain plus the queue occupancy are at most four, and
-2. at least k'+1 edges have passed since the last read of the offset before it (across a group boundary too).
+1. the rows owed to the chain plus the queue occupancy are at most five, and
+2. at least k' edges have passed since the last read of the offset before it (across a group boundary too).
 
 With m_axis_tready high the second condition alone binds. Unthrottled last reads are n edges apart, so a group takes
-8 x max(n, k+1) read cycles, and ingest runs at one beat per cycle only for n >= k+1. This corrects the earlier statement of full
-rate for n >= k (Design review of ec_engine, DR-15). Full rate at n = k would need a fifth queue entry, which the design does not
-add because the workload and the one-strip delta update lie above the limit.
+8 x max(n, k) read cycles, and ingest runs at one beat per cycle for every n >= k. The first design had four entries and a gap
+of k'+1, which left an 8 + 8 encode at 8/9 beat per cycle (Design review of ec_engine, DR-15 and DR-25).
 
 =============================== ===== ===== ================== =====================
 group                           n     k     read cycles        ingest beats per cycle
@@ -145,7 +147,7 @@ group                           n     k     read cycles        ingest beats per 
 24 + 8 encode (workload)        24    8     192                1
 delta update of one strip       10    8     80                 1
 rebuild of 8 from 24 survivors  24    8     192                1
-8 + 8 encode                    8     8     72                 8/9
+8 + 8 encode                    8     8     64                 1
 =============================== ===== ===== ================== =====================
 
 A ring command that reads or writes the coefficient memory takes one macro cycle and delays the reads by one cycle. A decode
@@ -203,7 +205,15 @@ shift    1       1         scan shift, reset synchronizers bypassed, macros disa
 Each domain has its reset behind ece_reset_sync, asserted asynchronously and released after two edges of its own clock. In
 test_mode the synchronizers are bypassed so that the reset ports act on the flip-flops directly. The registers that drive macro
 address, data, mask and write enable have no reset. A_MEN is cleared by a second core reset (u_core_reset_sync_mem) that is
-synchronous on both edges, so a reset asserted close to a clock edge cannot cut a write into a random word.
+synchronous on both edges.
+
+Everything that can start a write into the coefficient macro takes that synchronous reset as well: ece_coef_memory, the decode
+builder and the core side of ece_cdc, whose two synchronizers from the ring carry no reset. The command path therefore clears at
+the same edge as A_MEN, two or three core edges after core_rst_n falls, and the macro input registers never sample a mix of
+cleared and uncleared state. An asynchronous clear there would let a reset that falls just before an edge clear some of the
+builder's address bits while its write enable and A_MEN still sample 1, which writes a random word, possibly into the encode slot
+(Design review of ec_engine, DR-21). The port handshakes (s_axis_tready, m_axis_tvalid) and the rest of the datapath still clear
+at once. The stripe buffer macros are left on the immediate reset, because a core reset discards every group in the banks.
 
 The domains meet only in ece_cdc, a four-phase request and acknowledge channel in each direction whose payload is held while the
 request is high, and each domain's reset state crosses as a synchronized level. The minimum reset lengths (100 ns for
@@ -499,7 +509,9 @@ The block is one flat level, so its sign-off timing is already flat timing and n
 ``make signoff`` rebuilds it from a clean checkout, and ``signoff run signoff/ec_engine.toml`` checks it against the locked
 limits, in the modes func and shift, at the slow and fast corners with extracted parasitics. Scripts of the project cover what
 the command does not measure: utilization, skew, insertion delay and macro advance, slice placement, current density, the scan
-shift simulation and the four-state check that no control output is unknown after reset.
+shift simulation, the four-state check that no control output is unknown after reset, and a gate-level reset race
+(``make reset_race``) in which a random half of each reset's flip-flops sees the reset just after an edge and the rest just
+before it, while the coefficient memory is written or a command or answer crosses.
 
 The bench names its runs by plusargs. ``+test=workload`` sustains back-to-back 24 + 8 encode groups and prints
 FIGURE sustained_beats_per_cycle. The encode, delta and rebuild runs print FIGURE offset_latency_cycles, the largest latency seen

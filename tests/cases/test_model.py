@@ -109,6 +109,24 @@ class StreamKnownAnswers(unittest.TestCase):
         self.assertEqual([beat.last for beat in beats], [False] * 7 + [True])
         self.assertTrue(all(beat.data is None for beat in beats))
 
+    # source: Interface specification of ec_engine, sections Errors and Decode build (a failed build leaves the slot invalid)
+    def test_group_after_failed_build(self):
+        self.memory.write_slot(0, encode_slot(24, 8), 8)
+        self.memory.write_slot(5, encode_slot(24, 8), 8)
+        self.assertTrue(self.memory.build_decode(0, 5, (1 << 9) - 1).error)
+        beats = group_beats(Group(REBUILD, 5, [0, 1], [self.block, self.block]), self.memory)
+        self.assertEqual([beat.user for beat in beats], [0x40, 0x48, 0x50, 0x58, 0x60, 0x68, 0x70, 0x78])
+        self.assertEqual([beat.last for beat in beats], [False] * 7 + [True])
+
+    # source: Interface specification of ec_engine, sections Resets and Errors (a core reset leaves every slot invalid)
+    def test_group_after_core_reset(self):
+        self.memory.write_slot(1, encode_slot(24, 8), 8)
+        self.memory.reset()
+        beats = group_beats(Group(ENCODE, 1, [0], [self.block]), self.memory)
+        self.assertEqual(len(beats), 8)
+        self.assertTrue(all(beat.error for beat in beats))
+        self.assertEqual([beat.last for beat in beats], [False] * 7 + [True])
+
     # source: Interface specification of ec_engine, sections Output and Errors (k is the row count of a valid slot)
     def test_invalid_operation(self):
         self.memory.write_slot(1, encode_slot(24, 8), 8)
