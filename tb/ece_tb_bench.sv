@@ -108,8 +108,10 @@ package ece_tb_bench_pkg;
     int group_n [MAX_GROUPS];
     int group_k [MAX_GROUPS];
     bit group_timed [MAX_GROUPS];
+    int group_offer_edge [MAX_GROUPS];
     int group_first_edge [MAX_GROUPS];
     int group_last_edge [MAX_GROUPS];
+    int group_beats_in [MAX_GROUPS];
     int group_read [MAX_GROUPS][OFFSETS];
     int group_error_offset [MAX_GROUPS];
     int group_offset_error [MAX_GROUPS];
@@ -138,8 +140,8 @@ package ece_tb_bench_pkg;
         for (int p = 0; p < n; p++) begin
           read++;
           if (p == n - 1) begin
-            if (read < schedule_last_read + schedule_last_k + 1)
-              read = schedule_last_read + schedule_last_k + 1;
+            if (read < schedule_last_read + schedule_last_k)
+              read = schedule_last_read + schedule_last_k;
             group_read[g][o] = read;
             schedule_last_read = read;
             schedule_last_k = group_k[g];
@@ -161,6 +163,7 @@ package ece_tb_bench_pkg;
       if (g == watch_group)
         watch_accept_times.push_back($realtime);
       if (g >= 0) begin
+        group_beats_in[g]++;
         if (group_first_edge[g] < 0)
           group_first_edge[g] = edge_number;
         if (source_beat.last) begin
@@ -186,6 +189,8 @@ package ece_tb_bench_pkg;
           else begin
             source_beat = source_queue.pop_front();
             source_presenting = 1'b1;
+            if (source_beat.group >= 0 && group_offer_edge[source_beat.group] < 0)
+              group_offer_edge[source_beat.group] = core_edge + 1;
           end
         end
         if (source_presenting) begin
@@ -360,6 +365,7 @@ package ece_tb_bench_pkg;
     bit ring_previous_valid = 1'b0;
     bit ring_previous_frame_word = 1'b0;
     realtime ring_mark_time = 0;
+    int ring_mark_count = 0;
     bit ring_lock = 1'b0;
 
     task ring_controller();
@@ -391,8 +397,10 @@ package ece_tb_bench_pkg;
         if (ring_tx.size() > 0) begin
           next = ring_tx.pop_front();
           ring_previous_frame_word = 1'b1;
-          if (next.mark)
+          if (next.mark) begin
             ring_mark_time = $realtime + ring_period / 2.0;
+            ring_mark_count++;
+          end
         end else begin
           next.frame = 1'b0;
           next.data = 16'(ring_rng.next());
@@ -748,8 +756,10 @@ package ece_tb_bench_pkg;
       group_n[g] = n;
       group_k[g] = k;
       group_timed[g] = timed;
+      group_offer_edge[g] = -1;
       group_first_edge[g] = -1;
       group_last_edge[g] = -1;
+      group_beats_in[g] = 0;
       group_error_offset[g] = OFFSETS;
       group_offset_error[g] = 0;
       group_beats_out[g] = 0;
@@ -827,6 +837,16 @@ package ece_tb_bench_pkg;
         end
       end
     endtask
+
+    // cycles in which the source held a beat that was not taken, from the first offer of one group to the last beat
+    // of another
+    function int ingest_wait(int first, int last);
+      int beats;
+      beats = 0;
+      for (int g = first; g <= last; g++)
+        beats += group_beats_in[g];
+      return group_last_edge[last] - group_offer_edge[first] + 1 - beats;
+    endfunction
 
     // stripe of a code kept by the bench: data strips, then parities that the bench computes
     logic [2047:0] stripe [STRIPS];

@@ -85,8 +85,70 @@ package ece_tb_runs_pkg;
         wait_idle();
       end
       geometry_expect("geometry after the last code");
+      run_equal_codes();
       print_latency();
       engine_expect("after the encode groups");
+    endtask
+
+    // groups with as many strips as rows, taken at one beat per cycle
+    task run_equal_codes();
+      int sizes [3] = '{5, 3, 1};
+      int first;
+      int last;
+      real rate;
+
+      // 8 + 8 at full rate
+      geometry_write(8, 8);
+      load_encode_slot(1, 8, 8, 8);
+      slot_write(1, 8, 1'b1);
+      repeat (40)
+        @(posedge vif.core_clk);
+      schedule_restart();
+      first = group_count;
+      for (int i = 0; i < 10; i++) begin
+        build_data_strips(8);
+        void'(queue_group(OP_ENCODE, 1, 1'b1));
+      end
+      last = group_count - 1;
+      wait_idle();
+      rate = group_rate(first, last);
+      $display("FIGURE equal_beats_per_cycle %0.4f", rate);
+      if (rate < 1.0)
+        fail($sformatf("8 + 8 encode groups ran at %0.4f beats per cycle", rate));
+
+      // smaller codes with as many strips as rows
+      foreach (sizes[i]) begin
+        int d;
+        d = sizes[i];
+        geometry_write(d, d);
+        load_encode_slot(2 + i, d, d, d);
+        slot_write(2 + i, d, 1'b1);
+        repeat (40)
+          @(posedge vif.core_clk);
+        schedule_restart();
+        first = group_count;
+        for (int g = 0; g < 10; g++) begin
+          build_data_strips(d);
+          void'(queue_group(OP_ENCODE, 2 + i, 1'b1));
+        end
+        last = group_count - 1;
+        wait_idle();
+        rate = group_rate(first, last);
+        note($sformatf("%0d + %0d encode groups: %0.4f beats per cycle", d, d, rate));
+        if (rate < 1.0)
+          fail($sformatf("%0d + %0d encode groups ran at %0.4f beats per cycle", d, d, rate));
+      end
+
+      // 8 + 8 and 3 + 3 groups in turn, so that each offset 0 waits on the row count of the group before
+      geometry_write(8, 8);
+      repeat (40)
+        @(posedge vif.core_clk);
+      schedule_restart();
+      for (int g = 0; g < 6; g++) begin
+        build_data_strips(g % 2 == 0 ? 8 : 3);
+        void'(queue_group(OP_ENCODE, g % 2 == 0 ? 1 : 3, 1'b1));
+      end
+      wait_idle();
     endtask
 
     // delta update of c changed strips of the stripe, chained on the parities the bench keeps
@@ -260,6 +322,8 @@ package ece_tb_runs_pkg;
     task run_decode();
       logic [31:0] mask;
       int cycles;
+      int failed;
+      int clean;
       start_run(1'b0);
       load_encode_slot(0, 24, 8, 32);
       slot_write(0, 8, 1'b1);
@@ -293,11 +357,24 @@ package ece_tb_runs_pkg;
       void'(queue_rebuild(5, 32'h0000_0001, 24, 8, 1'b0));
       wait_idle();
 
+      // the group on the failed slot is taken without a wait and read on the schedule, and the group after it is clean
       mask = random_mask(9, 0, 24, 8);
       decode_build(6, 0, mask, 1'b1, cycles);
       slot_expect(6, "after a build with nine failures");
-      void'(queue_rebuild(6, mask, 24, 8, 1'b0));
+      repeat (40)
+        @(posedge vif.core_clk);
+      schedule_restart();
+      failed = queue_rebuild(6, mask, 24, 8, 1'b0);
+      group_timed[failed] = 1'b1;
+      build_data_strips(24);
+      clean = queue_group(OP_ENCODE, 0, 1'b1);
       wait_idle();
+      if (group_beats_out[failed] != 8 || group_beats_out[clean] != 64)
+        fail($sformatf("groups on a failed and a valid slot gave %0d and %0d beats", group_beats_out[failed],
+                       group_beats_out[clean]));
+      if (ingest_wait(failed, clean) != 0)
+        fail($sformatf("ingest held a group on a failed slot and the group after it for %0d cycles",
+                       ingest_wait(failed, clean)));
 
       geometry_write(20, 8);
       decode_build(7, 0, 32'h2000_0008, 1'b1, cycles);
@@ -713,6 +790,7 @@ package ece_tb_runs_pkg;
 
     task run_malformed();
       int g;
+      int other;
       start_run(1'b0);
       load_encode_slot(0, 24, 8, 24);
       slot_write(0, 8, 1'b1);
@@ -723,11 +801,27 @@ package ece_tb_runs_pkg;
       queue_clean_group();
       wait_idle();
 
-      // slot not valid
-      build_data_strips(4);
-      void'(queue_group(OP_ENCODE, 1));
+      // operation 3 on a slot of three rows, and on a slot that is not valid
+      slot_write(2, 3, 1'b1);
+      build_data_strips(5);
+      g = queue_group(OP_INVALID, 2);
+      build_data_strips(2);
+      other = queue_group(OP_INVALID, 1);
       queue_clean_group();
       wait_idle();
+      if (group_beats_out[g] != 24 || group_beats_out[other] != 8)
+        fail($sformatf("operation 3 on slots of three rows and none gave %0d and %0d beats", group_beats_out[g],
+                       group_beats_out[other]));
+      if (ingest_wait(g, other) != 0)
+        fail($sformatf("ingest held groups of operation 3 for %0d cycles", ingest_wait(g, other)));
+
+      // slot not valid
+      build_data_strips(4);
+      g = queue_group(OP_ENCODE, 1);
+      queue_clean_group();
+      wait_idle();
+      if (ingest_wait(g, g) != 0)
+        fail($sformatf("ingest held a group on a slot that is not valid for %0d cycles", ingest_wait(g, g)));
 
       // strip beyond the code
       geometry_write(20, 8);
@@ -849,6 +943,14 @@ package ece_tb_runs_pkg;
         fail($sformatf("first beat after the core reset accepted at edge %0d, tready rises at edge %0d",
                        group_first_edge[g], release_edge + 3));
       wait_idle();
+
+      // the reset left slot 0 invalid, so that group gave one row in error, and the counters show it
+      if (group_last_edge[g] - group_first_edge[g] + 1 != 16)
+        fail($sformatf("the group after the core reset took %0d cycles for 16 beats",
+                       group_last_edge[g] - group_first_edge[g] + 1));
+      if (group_beats_out[g] != 8 || groups_completed != 1 || groups_in_error != 1)
+        fail($sformatf("the group after the core reset gave %0d beats, %0d completed and %0d in error",
+                       group_beats_out[g], groups_completed, groups_in_error));
       ring_read(REG_STATUS, value);
       if (value[ST_RESET_SEEN] !== 1'b1 || value[ST_CORE_IN_RESET] !== 1'b0)
         fail($sformatf("STATUS %h after a core reset", value));
@@ -862,6 +964,25 @@ package ece_tb_runs_pkg;
       slot_write(0, 8, 1'b1);
       queue_small_groups(2);
       wait_idle();
+
+      // core reset with a different row count in every slot
+      for (int s = 0; s < SLOTS; s++)
+        slot_write(s, s + 1, 1'b1);
+      for (int s = 0; s < SLOTS; s++)
+        slot_expect(s, "slot before a core reset");
+      @(posedge vif.core_clk);
+      #(0.5);
+      core_reset(core_reset_minimum);
+      wait_core_ready();
+      wait_ring_ready();
+
+      // slot_expect ignores the rows of an invalid slot, so the whole answer is compared here
+      for (int s = 0; s < SLOTS; s++) begin
+        core_command(CMD_SLOT_READ, s, 0, 64'h0, answer, error);
+        if (error || answer !== 64'h0)
+          fail($sformatf("SLOT_READ slot %0d after a core reset gives %h error %0d, expected 0", s, answer, error));
+      end
+      slot_write(0, 8, 1'b1);
 
       // core reset during a decode build, watched from the ring
       for (int j = 0; j < 4; j++)
@@ -1005,6 +1126,11 @@ package ece_tb_runs_pkg;
       logic [63:0] sent_word;
       logic [63:0] later_word;
       logic [31:0] mask;
+      int cycles;
+      int placements [11];
+      int first_answered;
+      int last_aborted;
+      int outcome;
       strict_release = 1'b1;
       start_run(1'b0);
       load_encode_slot(0, 24, 8, 32);
@@ -1146,6 +1272,246 @@ package ece_tb_runs_pkg;
       core_command(CMD_SLOT_READ, 6, 0, 64'h0, answer, error);
       if (answer[4] === 1'b1 && answer[3:0] !== 4'd8)
         fail($sformatf("slot 6 after the build that the ring reset orphaned: %h", answer[4:0]));
+
+      // ring reset early, midway and late in a decode build, then a read that gets the build's tag
+      load_encode_slot(0, 24, 8, 32);
+      mask = random_mask(4, 4, 24, 8);
+      decode_build(5, 0, mask, 1'b0, cycles);
+      placements = '{40, cycles / 2, cycles - 24, cycles - 16, cycles - 8, cycles - 4, cycles, cycles + 4, cycles + 8,
+                     cycles + 12, cycles + 16};
+      foreach (placements[i])
+        ring_reset_in_build(6, mask, 8, placements[i], cycles);
+      for (int j = 0; j < STRIPS; j++) begin
+        coef_read(5, j, answer);
+        coef_read(6, j, word);
+        if (word !== answer)
+          fail($sformatf("word %0d of the build that a ring reset orphaned is %h, the same build gave %h", j, word,
+                         answer));
+      end
+
+      // core reset at 1 ns steps around the crossing of a read's answer
+      first_answered = -1;
+      for (int offset = 0; offset <= 400 && first_answered < 0; offset += 10) begin
+        core_reset_in_read(real'(offset), 3, 11, outcome);
+        if (outcome == 1)
+          first_answered = offset;
+      end
+      if (first_answered < 0)
+        fail("no coefficient read was answered with a core reset up to 400 ns after its command");
+      else begin
+        answered = 0;
+        aborted = 0;
+        last_aborted = -1;
+        for (int offset = first_answered < 60 ? 0 : first_answered - 60; offset <= first_answered + 30; offset++) begin
+          core_reset_in_read(real'(offset), offset % 2 == 0 ? 3 : 11, offset % 2 == 0 ? 11 : 3, outcome);
+          if (outcome == 1)
+            answered++;
+          if (outcome == 0) begin
+            aborted++;
+            last_aborted = offset;
+          end
+        end
+        note($sformatf("core reset in a read's answer: %0d answered, %0d aborted, the last abort at %0d ns", answered,
+                       aborted, last_aborted));
+        if (answered == 0 || aborted == 0)
+          fail("the core reset sweep over a read's answer did not reach both outcomes");
+      end
+
+      // ring reset at 2 ns steps in a coefficient write, the whole encode slot read back after each
+      ring_reset_in_write();
+    endtask
+
+    // the ring reset falls reset_cycles after the edge that takes word 3 of the build's COMMAND frame
+    task ring_reset_in_build(input int target, input logic [31:0] mask, input int rows, input int reset_cycles,
+                             input int build_cycles);
+      logic [15:0] value;
+      logic [1:0] status;
+      logic [63:0] answer;
+      realtime command_edge;
+      int strip;
+      int refusals;
+      strip = 5;
+
+      // commands until the tag wraps, so that the build gets tag 1, the first tag after a ring reset
+      while (tag_model != 0)
+        geometry_write(geometry_d, geometry_m);
+      ring_expect(REG_TAG, 16'h0000, "TAG before the build");
+      issue_command(CMD_DECODE_BUILD, target, 0, {29'h0, 3'd0, mask});
+      command_edge = command_time + ring_period;
+      ring_expect(REG_TAG, 16'h0001, "TAG of the build");
+      if ($realtime > command_edge + reset_cycles * core_period) begin
+        fail($sformatf("bench: a ring reset %0d cycles into a build comes too early to place", reset_cycles));
+        return;
+      end
+      #(command_edge + reset_cycles * core_period - $realtime);
+      ring_reset(ring_reset_minimum);
+      repeat (2)
+        @(posedge vif.ring_clk);
+
+      // nothing is pending after the ring reset, so the read must be accepted at once
+      refusals = 0;
+      forever begin
+        ring_frame(1'b1, REG_COMMAND, command_word(CMD_COEF_READ, 0, strip), value, status);
+        if (status === RING_ACCEPTED)
+          break;
+        if (status !== RING_BUSY || refusals == 100) begin
+          fail($sformatf("read after a ring reset %0d cycles into a build: status %0d", reset_cycles, status));
+          return;
+        end
+        refusals++;
+      end
+      if (refusals > 0)
+        fail($sformatf("read after a ring reset %0d cycles into a build: busy %0d times with nothing pending",
+                       reset_cycles, refusals));
+      command_time = frame_sample_time;
+      tag_model = 1;
+      command_model = command_word(CMD_COEF_READ, 0, strip);
+      ring_expect(REG_TAG, 16'h0001, "TAG of the read after the ring reset");
+      wait_answer(value);
+      if (value[ST_ANS_VALID] !== 1'b1 || value[ST_ANS_ERROR] !== 1'b0 || value[ST_CMD_ABORTED] !== 1'b0)
+        fail($sformatf("STATUS %h after the read that followed a ring reset in a build", value));
+      for (int w = 0; w < 4; w++) begin
+        ring_read(REG_ANSWER0 + 8'(w), value);
+        answer[16 * w +: 16] = value;
+      end
+      ring_expect(REG_ANSWER_TAG, 16'h0001, "ANSWER_TAG of the read after a ring reset in a build");
+      if (answer !== coef_model[strip])
+        fail($sformatf("read after a ring reset %0d cycles into a build gives %h, the word is %h", reset_cycles,
+                       answer, coef_model[strip]));
+      note($sformatf("ring reset %0d cycles into a build of %0d: the read with its tag answered %0.0f cycles after it",
+                     reset_cycles, build_cycles, (answer_time - command_edge) / core_period));
+      answer_model = answer;
+      answer_tag_model = 1;
+      answer_known = 1'b1;
+
+      // the build's own answer never arrives
+      while ($realtime < command_edge + (build_cycles + 200) * core_period)
+        @(posedge vif.ring_clk);
+      ring_read(REG_STATUS, value);
+      if (value[ST_CMD_PENDING] !== 1'b0 || value[ST_ANS_VALID] !== 1'b1)
+        fail($sformatf("STATUS %h after the build that a ring reset orphaned has ended", value));
+      answer_expect($sformatf("answer registers after a ring reset %0d cycles into a build", reset_cycles));
+      slot_valid_model[target] = 1'b1;
+      slot_rows_model[target] = rows;
+      slot_expect(target, "slot of a build that a ring reset orphaned");
+    endtask
+
+    // gives 1 when the read was answered and 0 when the core reset aborted it
+    task core_reset_in_read(input real offset_ns, input int strip, input int other, output int outcome);
+      logic [15:0] value;
+      logic [15:0] half;
+      logic [15:0] tag;
+      logic [1:0] status;
+      logic [63:0] earlier;
+      logic [63:0] seen;
+      int earlier_tag;
+      int marks;
+      realtime limit;
+      outcome = -1;
+      coef_read(0, other, earlier);
+      earlier_tag = answer_tag_model;
+      marks = ring_mark_count;
+      fork
+        ring_frame(1'b1, REG_COMMAND, command_word(CMD_COEF_READ, 0, strip), value, status);
+        begin
+          while (ring_mark_count == marks)
+            @(posedge vif.ring_clk);
+          #(ring_mark_time + ring_period + offset_ns - $realtime);
+          core_reset(core_reset_minimum);
+        end
+      join
+      if (status !== RING_ACCEPTED) begin
+        fail($sformatf("read with a core reset %0d ns after its command: status %0d", int'(offset_ns), status));
+        return;
+      end
+      tag_model = (tag_model + 1) % 16;
+      wait_core_ready();
+      limit = $realtime + 20.0 * ring_period;
+      forever begin
+        ring_read(REG_STATUS, value);
+        if (value[ST_CORE_IN_RESET] === 1'b0 && value[ST_CMD_PENDING] === 1'b0)
+          break;
+        if ($realtime > limit) begin
+          fail($sformatf("STATUS %h long after a core reset %0d ns into a read", value, int'(offset_ns)));
+          break;
+        end
+      end
+      for (int w = 0; w < 4; w++) begin
+        ring_read(REG_ANSWER0 + 8'(w), half);
+        seen[16 * w +: 16] = half;
+      end
+      ring_read(REG_ANSWER_TAG, tag);
+      if (value[ST_ANS_VALID] === value[ST_CMD_ABORTED])
+        fail($sformatf("core reset %0d ns into a read: STATUS %h, neither or both of answered and aborted",
+                       int'(offset_ns), value));
+      else if (value[ST_ANS_VALID] === 1'b1) begin
+        outcome = 1;
+        if (seen !== coef_model[strip] || tag !== 16'(tag_model) || value[ST_ANS_ERROR] !== 1'b0)
+          fail($sformatf("core reset %0d ns into an answered read: answer %h tag %0d error %b, expected %h tag %0d",
+                         int'(offset_ns), seen, tag, value[ST_ANS_ERROR], coef_model[strip], tag_model));
+      end else begin
+        outcome = 0;
+        if (seen !== earlier || tag !== 16'(earlier_tag))
+          fail($sformatf("core reset %0d ns into an aborted read: answer %h tag %0d, earlier it %h tag %0d",
+                         int'(offset_ns), seen, tag, earlier, earlier_tag));
+      end
+      answer_model = seen;
+      answer_tag_model = int'(tag);
+      answer_known = 1'b1;
+      ring_write(REG_STATUS, 16'h0022);
+    endtask
+
+    task ring_reset_in_write();
+      logic [15:0] value;
+      logic [1:0] status;
+      logic [63:0] word;
+      int written;
+      int unchanged;
+      written = 0;
+      unchanged = 0;
+      for (int step = 0; step < 20; step++) begin
+        int strip;
+        int marks;
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        strip = 1 + (7 * step) % 31;
+        old_word = coef_model[strip];
+        new_word = old_word ^ (rng.next() | 64'h0101_0101_0101_0101);
+        write_arguments(new_word);
+        marks = ring_mark_count;
+        fork
+          ring_frame(1'b1, REG_COMMAND, command_word(CMD_COEF_WRITE, 0, strip), value, status, 8'h00, 1'b1);
+          begin
+            while (ring_mark_count == marks)
+              @(posedge vif.ring_clk);
+            #(ring_mark_time + ring_period + 2.0 * step - $realtime);
+            ring_reset(ring_reset_minimum);
+          end
+        join
+        while (ring_post < 3)
+          @(posedge vif.ring_clk);
+        ring_read(REG_STATUS, value);
+        if (value[ST_CMD_PENDING] !== 1'b0 || value[ST_ANS_VALID] !== 1'b0)
+          fail($sformatf("STATUS %h after a ring reset %0d ns into a coefficient write", value, 2 * step));
+        for (int j = 0; j < STRIPS; j++) begin
+          coef_read(0, j, word);
+          if (j == strip) begin
+            if (word === new_word)
+              written++;
+            else if (word === old_word)
+              unchanged++;
+            else
+              fail($sformatf("ring reset %0d ns into a write of strip %0d left %h, neither %h nor %h", 2 * step, strip,
+                             word, old_word, new_word));
+          end else if (word !== coef_model[j])
+            fail($sformatf("ring reset %0d ns into a write of strip %0d changed strip %0d to %h from %h", 2 * step,
+                           strip, j, word, coef_model[j]));
+          coef_model[j] = word;
+        end
+      end
+      note($sformatf("ring reset in a coefficient write: %0d written, %0d unchanged", written, unchanged));
+      if (written == 0 || unchanged == 0)
+        fail("the ring reset sweep over a coefficient write did not reach both outcomes");
     endtask
 
     // vectors from the reference model
