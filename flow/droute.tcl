@@ -14,6 +14,31 @@ set reports $build_dir/reports
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] end] \
   -output_drc $reports/droute_drc.rpt -droute_time_limit $droute_time_limit -verbose 1
 
+# A net whose metal closes a ring or ends in a stub is routed once more on its own, with the
+# sound wires held. The router's rule check does not count these, but the routed check does.
+with_output_to_variable wiring {check_wiring -verbose}
+set faulty {}
+foreach line [split $wiring \n] {
+  if {[regexp {^[A-Z][a-z ]+ (\S+) (Metal\d|TopMetal\d|Via\d|TopVia\d)} $line -> name]} {
+    set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet $name]
+    }
+    if {$net ne "NULL" && [lsearch -exact $faulty $net] < 0} {
+      lappend faulty $net
+    }
+  }
+}
+puts "wiring faults on [llength $faulty] nets"
+if {[llength $faulty]} {
+  foreach net $faulty {
+    puts "route again: [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] end] \
+    -output_drc $reports/droute_drc.rpt -droute_time_limit $droute_time_limit -verbose 1
+}
+
 # antennas left by the route, then opens and faults of the wiring
 check_antennas -report_file $reports/droute_antennas.rpt
 check_wiring
