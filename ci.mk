@@ -27,11 +27,13 @@ power_sources: $(BUILD)/11_final.def
 	$(PYTHON) scripts/power_sources.py $< signoff/$(DESIGN).power.toml
 
 # clean rebuild to GDS, the whole sign-off run and the own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/checks
 	$(MAKE) --no-print-directory flow
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff_checks || status=1; \
 	exit $$status
 
