@@ -22,6 +22,7 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 10_outline_at_freeze          GDS             +0.830  0      +0.098  0         0    2,260,124 (65%)
 11_signoff_whole              sign-off        +0.856  0      +0.035  0         0    1,421,499 (65%)
 12_drc_extra_rules            sign-off DRC    -       -      -       -         0    same layout as 11
+13_review_fixes               sign-off        +0.594  0      +0.064  0         0    1,460,510 (66%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -37,3 +38,7 @@ demand of its global routes against their tracks, made by ``make congestion``.
 Run 10 resized the outline to 2,300 x 1,535 um by the plan's rule at RTL freeze. Run 11 is the whole sign-off run on that layout
 (SIGNOFF OPEN, 28 checks passed, gate simulation open on a fault of the command's simulation). Its area column is the sign-off
 cell area without fill, whereas the earlier rows give the flow's design area.
+
+Run 13 is the layout after the second review's fixes (synchronous reset of the command path, five-entry queue, rerouted
+wiring rings), signed off by ``make signoff SIGNOFF_FLAGS=--record`` at commit 030b705 (SIGNOFF OPEN, 28 checks passed, gate
+simulation open), which renewed runs/signoff.csv.
