@@ -521,9 +521,12 @@ assertion in the RTL checks the nine-edge bound on the internal events in every 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2cd9fca, the last commit that changed rtl/, after the bench, coverage, mutants, equivalence and the
-first full sign-off run had been run on it. The outline of the frozen design is 2,300 x 1,535 um (Floorplan). A later change of
-behaviour is made as an ECO on the routed database, with its own sign-off configuration.
+The RTL was frozen at commit 2cd9fca, after the bench, coverage, mutants, equivalence and the first full sign-off run had been
+run on it, and the outline of the frozen design is 2,300 x 1,535 um (Floorplan). The second review then found two faults of the
+design itself, a reset race into the coefficient macro (DR-21) and the queue one entry short for n = k (DR-25). Both were fixed
+in the RTL (commits b65edd2 and 24af7f0, the last to change rtl/) and the block rebuilt by make on the same outline, since a
+fault at the cause is mended in the source, not patched over a routed database. They added about 1,600 cells. A later change
+of function is made as an ECO on the routed database, with its own sign-off configuration.
 
 Size
 ----
