@@ -60,8 +60,9 @@ Not run or not met, and written down here:
 - One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
 - Setup slack fell from +0.856 to +0.594 ns with the second review's fixes, and the wire length grew by 13%; the worst path is
   the planned lane data fanout, and the growth of the wire was not traced to a cause.
-- The stripe buffer macros stay on the immediate core reset, so a reset near an edge may write a stray word into a bank; a core
-  reset discards every group in the banks, and `make reset_race` checks only the coefficient memory and the crossing.
+- The stripe buffer macros stay on the immediate core reset, so a reset near an edge may write a stray word into a bank while
+  the reset is asserted. This is harmless by reasoning, since a core reset discards every group in the banks and each later
+  group writes every word that it reads; `make reset_race` checks only the coefficient memory and the crossing, not the banks.
 - The design is about 72,000 cells, not the estimated 92,000, with every unit at full size and the lanes at their maximum. The
   locked limit `cells = 184000` is twice the requirements' estimate; it stands as an own row in signoff/pending, and the size
   check passes at either figure.
