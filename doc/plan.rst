@@ -536,7 +536,7 @@ The lane count stays at 32, the maximum, and the design is neither padded nor cu
 come from ``make count`` at commit 170b396, a synthesis at the slow corner that keeps each unit as a module. After the second
 review's fixes the flat synthesis of the flow (``make synth``) gives 71,887 cells and 11,622 registers, and the final netlist
 holds 66,800 cells after buffers and ties are set aside (sign-off size check, run 13). The planned size is therefore about 72,000
-cells, not 92,000: every unit is at full size, and the lanes are at their maximum. The table below is the count at freeze.
+cells, not 92,000: every unit is at full size, and the lanes are at their maximum. The table below is the count of commit 170b396.
 
 ==================== ============== ================== ================== ====================
 unit                 planned cells  planned registers  synthesized cells  synthesized registers
