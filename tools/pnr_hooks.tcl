@@ -9,3 +9,29 @@ if {[info commands all_fanin] eq "" && [info commands get_fanin] ne ""} {
     get_fanin {*}$args
   }
 }
+
+# faults of the routed metal (opens, dead ends, rings) by the router's own wiring check
+proc wiring_fault_count {} {
+  return [check_wiring]
+}
+
+# the nets that the wiring check names, as database objects
+proc wiring_fault_nets {} {
+  with_output_to_variable report {check_wiring -verbose}
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^[A-Z][a-z ]+ (\S+) (Metal\d|TopMetal\d|Via\d|TopVia\d)} $line -> name]} {
+      continue
+    }
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
