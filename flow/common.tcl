@@ -121,3 +121,8 @@ proc read_corner_parasitics {spef corners} {
     }
   }
 }
+
+# procedures of the router in use
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}

@@ -16,19 +16,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $s
 
 # A net whose metal closes a ring or ends in a stub is routed once more on its own, with the
 # sound wires held. The router's rule check does not count these, but the routed check does.
-with_output_to_variable wiring {check_wiring -verbose}
-set faulty {}
-foreach line [split $wiring \n] {
-  if {[regexp {^[A-Z][a-z ]+ (\S+) (Metal\d|TopMetal\d|Via\d|TopVia\d)} $line -> name]} {
-    set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
-    if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet $name]
-    }
-    if {$net ne "NULL" && [lsearch -exact $faulty $net] < 0} {
-      lappend faulty $net
-    }
-  }
-}
+set faulty [wiring_fault_nets]
 puts "wiring faults on [llength $faulty] nets"
 if {[llength $faulty]} {
   foreach net $faulty {
@@ -41,7 +29,7 @@ if {[llength $faulty]} {
 
 # antennas left by the route, then opens and faults of the wiring
 check_antennas -report_file $reports/droute_antennas.rpt
-check_wiring
+wiring_fault_count
 
 write_db $build_dir/10_droute.odb
 write_def $build_dir/10_droute.def

@@ -26,7 +26,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
 # checks of the routed layout, then the hand-off files
 check_placement -verbose
 check_antennas -report_file $reports/final_antennas.rpt
-check_wiring
+wiring_fault_count
 detailed_route -check_only -output_drc $reports/final_drc.rpt
 write_db $build_dir/11_final.odb
 write_def $build_dir/11_final.def

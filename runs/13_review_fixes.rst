@@ -37,29 +37,24 @@ Full rate at n = k (DR-25)
 --------------------------
 
 With four queue entries and last reads k'+1 apart, an 8 + 8 encode ran at 8/9 beat per cycle. A fifth entry and a gap of k'
-(commit 24af7f0) give ``FIGURE equal_beats_per_cycle 1.0000`` over ten 8 + 8 groups, and 5 + 5, 3 + 3 and 1 + 1 codes run at
-one beat per cycle too, each result beat at the edge of the schedule. The first version counted the queue pointers modulo five
-in three bits. Equivalence of the routed netlist with the RTL then ended ``INCONCLUSIVE``::
-
-   diagnosis: points that differ, with registers paired by name or behaviour (264): ... suspect: u_output.port_data_q[0] ...
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset ...
-
-because the pointer states 5 to 7 read no entry in the RTL, and the two netlists fill that gap differently. Naming the reset did
-not settle it in 20 minutes. One-hot pointer rings select a defined entry in every state, and the proof passes again in about
-four minutes.
+(commit 24af7f0) give ``FIGURE equal_beats_per_cycle 1.0000`` over ten 8 + 8 groups, and 5 + 5, 3 + 3 and 1 + 1 codes run at one
+beat per cycle too, each result beat at the edge of the schedule. The first version counted the queue pointers modulo five in
+three bits. Equivalence of the routed netlist with the RTL then ended without a proof, with differences at the east port
+register (the checker's lines are in tools/README.rst), because the pointer states 5 to 7 read no entry in the RTL, and the two
+netlists fill that gap differently. Naming the reset did not settle it in 20 minutes. One-hot pointer rings select a defined
+entry in every state, and the proof passes again in about four minutes.
 
 Routing rings
 -------------
 
 The routed check of CI failed on the new layout::
 
-   Loop u_ingest.fifo_q\[1\]\[162\] Metal1 (314.4, 505.26)
-   Loop u_lane_array.g_lane\[1\].u_lane.g_row\[1\].u_mac.hold_q\[1\] Metal1 (1954.56, 1415.4)
    FAIL: routed_unrouted: 2 faults of the wiring
 
-The router's rule check does not count a ring of a net's own metal, and sign-off routing passed, but the routed check does. The
-detailed-route stage now destroys the wires of each net that check_wiring names and routes it once more with the sound wires held
-(commit 2b836ec): 0 faults and 0 violations, 19 s more.
+The router's wiring check had found two rings of Metal1, on a fifo bit of ingest and on a hold register net of lane 1 (its lines
+are in tools/README.rst). The router's rule check does not count a ring of a net's own metal, and sign-off routing passed, but
+the routed check does. The detailed-route stage now destroys the wires of each net that the wiring check names and routes it
+once more with the sound wires held (commit 2b836ec): 0 faults and 0 violations, 19 s more.
 
 Whole runs
 ----------

@@ -1,8 +1,5 @@
 source flow/settings.tcl
 source flow/common.tcl
-if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)
-}
 set odb_file $::env(CHECK_ODB)
 set out_dir $::env(CHECK_DIR)
 set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "placement"}]

@@ -79,7 +79,7 @@ if {$layout} {
   if {$unrouted} {
     judge routed_unrouted 0 "$unrouted nets without wire"
   }
-  set faults [check_wiring]
+  set faults [wiring_fault_count]
   if {$faults} {
     judge routed_unrouted 0 "$faults faults of the wiring"
   }
