@@ -109,3 +109,18 @@ netlist_bench:
 	done < $(NETLIST_BENCH_DIR)/runs.txt; \
 	echo "netlist_bench: $$((count - failed)) of $$count runs pass on the final netlist"; \
 	[ $$failed = 0 ] && [ $$count -gt 0 ]
+
+# layer density of the final GDS by the kit's deck, figures for the chip's fill: the block carries
+# no metal fill, so the metal rules are expected to fail and only a run without figures fails here
+DENSITY_DIR := $(CHECK_DIR)/density
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density_report
+density_report: $(BUILD)/11_final.gds
+	@rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	@$(PYTHON) $(KIT_DRC) --path=$(abspath $<) --topcell=$(DESIGN) --density_only --density_thr=8 \
+	  --run_dir=$(abspath $(DENSITY_DIR)) > $(DENSITY_DIR)/run.log 2>&1; \
+	  grep -h "Density % =" $(DENSITY_DIR)/*_density.log | sed 's/^.*) : //'; \
+	  grep -h "Violated rules are" $(DENSITY_DIR)/run.log | sed 's/^.*| //'; \
+	  test "`grep -hc 'Density % =' $(DENSITY_DIR)/*_density.log`" -ge 9 \
+	    || { echo "FAIL: the density run gave no figures (see $(DENSITY_DIR))"; exit 1; }

@@ -156,9 +156,9 @@ layout, not the architecture, and each has its run.
    * - DR-19
      - The technology LEF sets a minimum TopMetal1 density of 25% per window, and the block's straps cover about 8%.
      - moderate
-     - None in the block: the density is left to the chip's fill, as the integration notes say, and the kit's density rules were
-       not run.
-     - not covered: open in the README
+     - None in the block: the density is left to the chip's fill, as the integration notes say. The kit's density deck measures
+       8.2% on TopMetal1 and 14.6 to 30.5% on Metal1 to Metal5 (run 13).
+     - ``make density_report``; the rules stay unmet, open in the README
    * - DR-20
      - The fast corner pairs the cells' Liberty at -40 C with the SRAM's at -55 C, so it is not one temperature.
      - minor

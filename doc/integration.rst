@@ -117,6 +117,29 @@ crossing with a block strap of the same net. The drop in the chip grid up to tho
 chip's grid must be at least as dense as the assumed one over the block. Where chip TopMetal2 lines wider than 5 um run side by
 side for more than 50 um, the kit's rule TM2.bR asks for 5 um between them.
 
+Fill
+----
+
+The block carries no metal fill. Its filler cells give Activ and GatPoly their minimum density, and every metal layer is left
+to the chip's fill. ``make density_report`` runs the kit's density deck on the block's GDS. Run 13 gives:
+
+========== ========= ==============
+layer      density   kit's limits
+========== ========= ==============
+Activ      35.2%     35% to 55%
+GatPoly    22.0%     at least 15%
+Metal1     30.5%     35% to 60%
+Metal2     15.2%     35% to 60%
+Metal3     21.0%     35% to 60%
+Metal4     17.1%     35% to 60%
+Metal5     14.6%     35% to 60%
+TopMetal1  8.2%      25% to 70%
+TopMetal2  0%        25% to 70%
+========== ========= ==============
+
+The metal layers miss their global minimum (M1.j to M5.j, TM1.c, TM2.c) and Metal2 to Metal5 miss the 25% minimum in some
+800 um windows (M2Fil.h to M5Fil.h), so the chip's fill must cover the block on Metal1 to TopMetal2.
+
 Hand-off views
 --------------
 

@@ -36,7 +36,7 @@ design review (commits `b65edd2` and `24af7f0`), on the same outline.
 | static IR drop per rail | <= 2% (21.6 mV) | 2.78 mV (0.26%) on VDD at 103.5 mW (estimate) | sign-off ir, power |
 | DC current per grid segment | technology LEF limits | 33% of the Metal1 limit at worst | `make check_grid` |
 | routing | Metal1 to Metal5, no violation | 0 violations | sign-off routing |
-| DRC and LVS | clean | clean, with the kit's extra rules; density rules not run | sign-off drc, lvs |
+| DRC and LVS | clean | clean, with the kit's extra rules; density rules not met (metal left to the chip's fill) | sign-off drc, lvs, `make density_report` |
 | reset near a clock edge, each flip-flop cleared before or after it | no wrong SRAM word, command or answer | 0 of 5,216 trials | `make reset_race` |
 
 ## Status
@@ -55,8 +55,9 @@ Open, as listed in [signoff/pending](signoff/pending):
 
 Not run or not met, and written down here:
 
-- The kit's density rules were not run. TopMetal1 covers about 8% of the block, under the kit's 25% minimum, which is left to
-  the chip's fill.
+- The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 13) measures 8.2% on
+  TopMetal1 against the kit's 25% minimum and 14.6 to 30.5% on Metal1 to Metal5 against 35%; Activ and GatPoly meet theirs.
+  The whole sign-off run does not check density.
 - One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
 - Setup slack fell from +0.856 to +0.594 ns with the second review's fixes, and the wire length grew by 13%; the worst path is
   the planned lane data fanout, and the growth of the wire was not traced to a cause.
