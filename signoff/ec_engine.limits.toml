@@ -84,3 +84,15 @@ max = 9
 [[goal]]
 figure = "bench_max_decode_build_cycles"
 max = 4000
+
+[[goal]]
+figure = "bench_equal_beats_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_delta_beats_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3530500

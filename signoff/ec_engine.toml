@@ -58,8 +58,3 @@ reason = "ring reset pin, asserted asynchronously and released through two flops
 scheme = "reset"
 from = ["u_core_reset_sync.g_async.u_sync.stage2_q", "u_ring_reset_sync.g_async.u_sync.stage2_q"]
 reason = "each domain's reset state crosses to the other domain as a level through a two-flop ece_sync"
-
-# outline fixed at RTL freeze by the plan's rule (make outline)
-[[goal]]
-figure = "die_area_um2"
-max = 3530500
