@@ -65,14 +65,12 @@ check_grid:
 	  --tech-lef $(KIT_TECH_LEF) --layer-map $(KIT_LAYER_MAP) --gds $(FINAL_GDS); \
 	  status=$$?; [ $$status = 0 ] && [ "`cat $(CHECK_DIR)/grid/status`" = 0 ]
 
-# slew at every clock-tree pin, at each corner and mode, where the SDC limits it
+# slew at every clock-tree pin against the SDC's clock-path limit, at each corner and mode, on the
+# extracted parasitics of the sign-off run (placement estimates where none exist)
 check_clock_slew:
-	@if ! grep -Eq '^[^#]*set_max_transition.*-clock_path' $(CHECK_SDC_DIR)/*.sdc; then \
-	  echo "check_clock_slew: the SDC sets no clock-path slew limit (set_max_transition -clock_path), so the check does not apply"; \
-	  exit 0; fi; \
-	test -f $(FINAL_ODB) || { echo "FAIL: $(FINAL_ODB) does not exist"; exit 1; }; \
+	@test -f $(FINAL_ODB) || { echo "FAIL: $(FINAL_ODB) does not exist"; exit 1; }; \
 	mkdir -p $(CHECK_DIR)/clock_slew; failed=0; \
-	for corner in slow fast; do for mode in func shift; do \
+	for corner in slow typ fast; do for mode in func shift; do \
 	  spef=`ls $(SIGNOFF_DIR)/parasitics/$$corner*.spef 2>/dev/null | head -1`; \
 	  log=$(CHECK_DIR)/clock_slew/$$corner.$$mode.log; \
 	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_SPEF=$$spef \

@@ -19,6 +19,10 @@ if {$sdc_mode eq "shift"} {
 }
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
+# clock-tree slew, every pin of both trees in both modes
+# The limit also bounds the macro clock pins, whose hold budget allows 0.2 ns.
+set_max_transition -clock_path 0.14 [get_clocks {core_clk ring_clk}]
+
 # margins and on-chip variation
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

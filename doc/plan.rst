@@ -423,10 +423,29 @@ insertion delay to registers                    at most 2.0 ns at slow       ske
 skew among registers                            at most 150 ps               skew script
 macros ahead of the mean register arrival       0.85 to 1.15 ns at slow      skew script
 clock slew at the macro clock pins              at most 0.2 ns at slow       skew script
+clock slew at every pin of both trees           at most 0.14 ns, every       slew script (``make check_clock_slew``)
+                                                corner and mode
 clock slew at every clock pin                   at most 150 ps at typical    sign-off timing (clocks)
 port registers from the mean arrival            at most 300 ps, every corner sign-off timing (clocks)
 fanout of any clock net                         at most 8                    sign-off electrical
 =============================================== ============================ ==========================================
+
+Clock slew
+~~~~~~~~~~
+
+The macro clock pins may see at most 0.2 ns, because the SRAM input hold budget above reads the macro tables at that slew. The
+limit for the register clock pins follows from the skew budget. The tree builder balances the arrivals at the clock pins by its
+own estimate of the slews, but a pin whose routed slew lies above the tree's median also delays the flop's clock to Q, by about
+0.44 ns per ns at slow and 0.24 ns per ns at fast (sg13g2_sdfrbpq_1 between 0.1 and 0.17 ns of clock slew), and that acts on a
+path like skew that no skew figure shows. Of the 150 ps register skew budget, the builder of run 13 used 60 ps for its own balance
+and kept 56 ps for routing, which leaves 34 ps. With the routed median of 0.064 ns at slow (run 13), the register pins may
+therefore reach 0.064 + 0.034 / 0.44 = 0.14 ns. The buffers, inverters and clock gates of the tree move their delay by a similar
+0.43 ns per ns of input slew (sg13g2_buf_8), so the same figure serves them. The SDC of both modes sets one clock-path limit of
+0.14 ns on core_clk and ring_clk (set_max_transition -clock_path), which also covers the macro pins, and the tree builder aims at
+it. ``make check_clock_slew`` reads the slew at every pin of both trees (ports, buffers, inverters, clock gates, register and
+macro clock pins) on the extracted final layout at the slow, typical and fast corners in both modes, and fails where one is over
+the limit. Run 13, before the limit was set, measured at most 0.112 ns at slow, at the clock port with the assumed driver, and
+0.092 ns at a register clock pin.
 
 Clock gates (sg13g2_slgcp_1 behind ece_clock_gate) sit on every group of eight accumulator, hold, copy, write data or capture
 registers, so no gate drives more than the kit's fanout limit of eight. Their test enable is scan_en.

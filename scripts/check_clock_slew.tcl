@@ -8,6 +8,9 @@ set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
 if {$corner eq "slow"} {
   set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+} elseif {$corner eq "typ"} {
+  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
 } elseif {$corner eq "fast"} {
   set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
@@ -44,20 +47,19 @@ read_sdc $sdc_file
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 if {![llength $clock_limits]} {
-  puts "$corner $mode: $sdc_file sets no clock-path slew limit"
-  exit 0
+  puts "FAIL: $corner $mode: $sdc_file sets no clock-path slew limit"
+  exit 1
 }
 
-# parasitics of the final layout where extraction has written them, else placement estimates
+# parasitics extracted from the final layout by the sign-off run
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-if {$spef ne "" && [file exists $spef]} {
-  read_spef $spef
-  set source "extracted ($spef)"
-} else {
-  estimate_parasitics -placement
-  set source "placement estimates"
+if {$spef eq "" || ![file exists $spef]} {
+  puts "FAIL: $corner $mode: no extracted parasitics of the $corner corner"
+  exit 1
 }
+read_spef $spef
+set source "extracted ($spef)"
 
 # limit of each clock, the tightest where several apply
 set limit_of [dict create]
