@@ -35,3 +35,14 @@ proc wiring_fault_nets {} {
   return $nets
 }
 
+
+# extraction rules that estimates follow from here on
+proc use_extraction_rules {rules_file} {
+  set_extraction_rules_file $rules_file
+}
+
+# timing ECO on the routed database: repair on extracted parasitics, route the touched nets,
+# extract again, and undo a round that makes things worse
+proc routed_timing_eco {args} {
+  repair_routed_timing {*}$args
+}
