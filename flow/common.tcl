@@ -62,7 +62,7 @@ proc load_corners {odb {tree_built 1}} {
 
   # estimates foretell extraction from here on, so that the tree is balanced on the wire
   # values that the routed layout will have
-  set_extraction_rules_file $extraction_rules
+  use_extraction_rules $extraction_rules
 }
 
 # the macro clock branch and the delay ahead of the register tree stay as built

@@ -16,7 +16,7 @@ puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 # Repair extracts with the nominal rules, so it aims past zero by the setup lost to the slow
 # corner's wider capacitance.
 if {$setup_slack < 0 || $hold_slack < 0} {
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  routed_timing_eco -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -route_args [list -droute_time_limit $droute_time_limit] -extract_args [list -ext_model_file $extraction_rules]
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $build_dir/11_final.spef

@@ -26,7 +26,7 @@ if {$parasitics eq "extract"} {
   write_spef $out_dir/clock.spef
   read_corner_parasitics $out_dir/clock.spef {slow fast}
 } else {
-  set_extraction_rules_file $extraction_rules
+  use_extraction_rules $extraction_rules
   estimate_parasitics -placement
 }
 
