@@ -414,7 +414,11 @@ Clock tree
 
 The core clock enters on the north edge near the middle, runs on a trunk to the centre band and is balanced over the lane array
 and the channels. The nine macro clock pins hang on a shorter branch that leaves the trunk early. The ring clock has its own small
-tree in the north band. A script of the project measures the first four targets at each corner on the routed design.
+tree in the north band. No vertical layer crosses a macro, so a clock net that joined two channels would have to leave one
+channel at its east end and enter the other there, a detour that the tree builder's wire estimate does not see. Before the tree
+is built, the clock sinks of each channel (capture and write data gates, coefficient memory gates, about 200 a pair channel)
+therefore move to a root buffer of their own at the channel's east end (channel_clock_pair0 to pair3 and channel_clock_coef),
+which the builder may neither move nor copy, and the builder grows each channel's tree from there. A script of the project measures the first four targets at each corner on the routed design.
 
 =============================================== ============================ ==========================================
 target                                          value                        judged by

@@ -16,6 +16,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# No vertical layer crosses a macro, so a tree net that joins two channels of the macro column has
+# to leave one channel at its east end and enter the other there, a detour that the tree builder
+# does not foresee. Each channel's clock sinks therefore hang on a root of their own at the
+# channel's east end, and the builder grows the tree inside the channel from there.
+set column_west [expr {$macro_west - $macro_halo}]
+set column_east [expr {$lane_west - $macro_halo}]
+dict for {channel first_row} $channel_rows {
+  set bottom [row_bottom $first_row]
+  set top [row_bottom [expr {$first_row + $channel_row_count}]]
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    lassign [lmap value [[$iterm getInst] getLocation] { ord::dbu_to_microns $value }] x y
+    if {[$iterm isInputSignal] && $x > $column_west && $x < $column_east && $y >= $bottom && $y < $top} {
+      lappend sinks $iterm
+    }
+  }
+  set root [odb::dbInst_create $block [find_master $channel_clock_cell] channel_clock_$channel]
+  $root setLocation [ord::microns_to_dbu [site_x [expr {$column_east + $macro_halo}]]] \
+    [ord::microns_to_dbu [row_bottom [expr {$first_row + $channel_row_count / 2}]]]
+  $root setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block channel_clock_${channel}_out]
+  $root_net setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $clock_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $root_net
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  puts "channel $channel: [llength $sinks] clock sinks on channel_clock_$channel"
+}
+global_connect
+detailed_placement
+
+# the roots stay at the channel mouths, neither moved nor copied by the builder
+set_dont_touch [get_cells channel_clock_*]
+
 # register trees of both clocks, leaves within the fanout limit
 set_cts_config -sink_clustering_size $clock_max_fanout
 clock_tree_synthesis -max_skew $clock_tree_skew

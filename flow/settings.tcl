@@ -87,6 +87,7 @@ set macro_branch_cell sg13g2_buf_16
 set macro_leaf_cell sg13g2_buf_8
 set macro_delay_cell sg13g2_buf_2
 set register_delay_cell sg13g2_buf_8
+set channel_clock_cell sg13g2_buf_8
 set lead_delay_limit 12
 set macro_spine_offset 15.0
 set hold_margin 0.1
