@@ -551,6 +551,21 @@ in the RTL (commits b65edd2 and 24af7f0, the last to change rtl/) and the block 
 fault at the cause is mended in the source, not patched over a routed database. They added about 1,600 cells. A later change
 of function is made as an ECO on the routed database, with its own sign-off configuration.
 
+ECO
+---
+
+The final stage of the flow (flow/final.tcl) is the timing ECO on the routed database. It extracts the routed layout with the
+kit's rules and times it at the slow and fast corners, each with its own capacitance. Where setup or hold slack is negative, it
+repairs on the extracted parasitics (resizing, buffering and hold buffers), routes only the touched nets again, extracts again and
+undoes any round that makes timing worse. It aims at 0.4 ns of setup, the slack that the slow corner's wider capacitance takes
+from the nominal extraction, and at 0.05 ns of hold. It then checks placement, antennas, wiring and the router's rules and writes
+the final database, DEF and netlist. When the routed layout already meets timing, the ECO changes nothing, and the routed
+database goes to GDS as it is. The stage logs which case applied (``routed: setup ..., hold ...`` in logs/final.log).
+
+A functional ECO is a patch in eco/ that make applies to a copy of the frozen RTL and scripts, with its own sign-off
+configuration, the same limits and a [frozen] table against the released layout. That path is built with the first functional
+change after the release.
+
 Size
 ----
 
