@@ -5,7 +5,7 @@ RACE_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 RACE_DIR ?= $(BUILD)/race
 RACE_SEED ?= 1
 RACE_PLUSARGS ?=
-RACE_CHECKS := a b c d e
+RACE_CHECKS := a b c d e f g h
 
 .PHONY: reset_race
 reset_race: $(RACE_NETLIST)
@@ -23,5 +23,6 @@ reset_race: $(RACE_NETLIST)
 	    grep -q "^check $$check: .* trials, [0-9]* failures$$" $(RACE_DIR)/sim.log || { echo "FAIL: no result of check $$check"; failed=1; }; \
 	  done; \
 	  [ "`grep '^RACE' $(RACE_DIR)/sim.log | tail -1`" = "RACE PASS" ] || failed=1; \
-	  if [ $$failed != 0 ]; then echo "FAIL: reset race (see $(RACE_DIR)/sim.log, masks in $(RACE_DIR)/race_masks.txt)"; fi; \
+	  if [ $$failed != 0 ]; then echo "FAIL: reset race (see $(RACE_DIR)/sim.log, masks in $(RACE_DIR)/race_masks.txt," \
+	    "bank writes after each reset in $(RACE_DIR)/race_bank_writes.txt)"; fi; \
 	  exit $$failed

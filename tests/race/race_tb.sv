@@ -38,6 +38,8 @@ module race_tb;
 
   localparam logic [3:0] COEF_WRITE = 4'h1;
   localparam logic [3:0] COEF_READ = 4'h2;
+  localparam logic [3:0] SLOT_WRITE = 4'h3;
+  localparam logic [3:0] GEOMETRY_WRITE = 4'h5;
   localparam logic [3:0] DECODE_BUILD = 4'h7;
 
   // decode build of checks a and e, strip 3 lost, from slot 0 into slot 5
@@ -74,17 +76,21 @@ module race_tb;
   wire [15:0] ring_out_data;
   wire ring_out_frame;
   wire [8:0] scan_out;
+  logic [255:0] west_data = '0;
+  logic [9:0] west_user = '0;
+  logic west_valid = 1'b0;
+  logic west_last = 1'b0;
 
-  // the west port stays idle and the east side ready
+  // the east side stays ready
   ec_engine dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .s_axis_tdata(256'd0),
-    .s_axis_tuser(10'd0),
-    .s_axis_tvalid(1'b0),
-    .s_axis_tlast(1'b0),
+    .s_axis_tdata(west_data),
+    .s_axis_tuser(west_user),
+    .s_axis_tvalid(west_valid),
+    .s_axis_tlast(west_last),
     .s_axis_tready(s_axis_tready),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tuser(m_axis_tuser),
@@ -461,7 +467,7 @@ module race_tb;
       bench_error($sformatf("command %h answered with STATUS %h", command_word(opcode, slot, index), status_value));
   endtask
 
-  // encode slot of a Cauchy code with 24 data strips and 8 parities
+  // field arithmetic and Cauchy code words, the encode slot with 24 data strips and 8 parities
   function automatic logic [7:0] gf_multiply(input logic [7:0] left, input logic [7:0] right);
     logic [7:0] product;
     product = '0;
@@ -480,15 +486,19 @@ module race_tb;
     return 8'h00;
   endfunction
 
-  function automatic logic [63:0] encode_word(input int strip);
+  function automatic logic [63:0] code_word(input int data_strips, input int parity_strips, input int strip);
     logic [63:0] word;
     word = '0;
-    if (strip < 24)
-      for (int q = 0; q < 8; q++)
-        word[8 * q +: 8] = gf_inverse(8'(q ^ (8 + strip)));
-    else
-      word[8 * (strip - 24) +: 8] = 8'h01;
+    if (strip < data_strips)
+      for (int q = 0; q < parity_strips; q++)
+        word[8 * q +: 8] = gf_inverse(8'(q ^ (parity_strips + strip)));
+    else if (strip < data_strips + parity_strips)
+      word[8 * (strip - data_strips) +: 8] = 8'h01;
     return word;
+  endfunction
+
+  function automatic logic [63:0] encode_word(input int strip);
+    return code_word(24, 8, strip);
   endfunction
 
   // results of each check
@@ -504,7 +514,7 @@ module race_tb;
   check_t checks [string];
   int unsigned seed = 1;
   int masks_per_edge [string];
-  string run_checks = "abcde";
+  string run_checks = "abcdefgh";
   int flip_address = -1;
 
   function automatic int unsigned trial_seed(input string check, input int trial);
@@ -822,6 +832,714 @@ module race_tb;
     end
   endtask
 
+  // stripe buffer macros, numbered 4 * bank + pair, with bank 0 on the a side
+  wire [7:0] bank_enable;
+  wire [7:0] bank_write;
+  wire [7:0] bank_address [8];
+  wire [63:0] bank_data [8];
+
+  assign bank_enable[0] = dut.\u_stripe_buffer.g_pair[0].u_sram_a.u_macro .A_MEN;
+  assign bank_enable[1] = dut.\u_stripe_buffer.g_pair[1].u_sram_a.u_macro .A_MEN;
+  assign bank_enable[2] = dut.\u_stripe_buffer.g_pair[2].u_sram_a.u_macro .A_MEN;
+  assign bank_enable[3] = dut.\u_stripe_buffer.g_pair[3].u_sram_a.u_macro .A_MEN;
+  assign bank_enable[4] = dut.\u_stripe_buffer.g_pair[0].u_sram_b.u_macro .A_MEN;
+  assign bank_enable[5] = dut.\u_stripe_buffer.g_pair[1].u_sram_b.u_macro .A_MEN;
+  assign bank_enable[6] = dut.\u_stripe_buffer.g_pair[2].u_sram_b.u_macro .A_MEN;
+  assign bank_enable[7] = dut.\u_stripe_buffer.g_pair[3].u_sram_b.u_macro .A_MEN;
+
+  assign bank_write[0] = dut.\u_stripe_buffer.g_pair[0].u_sram_a.u_macro .A_WEN;
+  assign bank_write[1] = dut.\u_stripe_buffer.g_pair[1].u_sram_a.u_macro .A_WEN;
+  assign bank_write[2] = dut.\u_stripe_buffer.g_pair[2].u_sram_a.u_macro .A_WEN;
+  assign bank_write[3] = dut.\u_stripe_buffer.g_pair[3].u_sram_a.u_macro .A_WEN;
+  assign bank_write[4] = dut.\u_stripe_buffer.g_pair[0].u_sram_b.u_macro .A_WEN;
+  assign bank_write[5] = dut.\u_stripe_buffer.g_pair[1].u_sram_b.u_macro .A_WEN;
+  assign bank_write[6] = dut.\u_stripe_buffer.g_pair[2].u_sram_b.u_macro .A_WEN;
+  assign bank_write[7] = dut.\u_stripe_buffer.g_pair[3].u_sram_b.u_macro .A_WEN;
+
+  assign bank_address[0] = dut.\u_stripe_buffer.g_pair[0].u_sram_a.u_macro .A_ADDR;
+  assign bank_address[1] = dut.\u_stripe_buffer.g_pair[1].u_sram_a.u_macro .A_ADDR;
+  assign bank_address[2] = dut.\u_stripe_buffer.g_pair[2].u_sram_a.u_macro .A_ADDR;
+  assign bank_address[3] = dut.\u_stripe_buffer.g_pair[3].u_sram_a.u_macro .A_ADDR;
+  assign bank_address[4] = dut.\u_stripe_buffer.g_pair[0].u_sram_b.u_macro .A_ADDR;
+  assign bank_address[5] = dut.\u_stripe_buffer.g_pair[1].u_sram_b.u_macro .A_ADDR;
+  assign bank_address[6] = dut.\u_stripe_buffer.g_pair[2].u_sram_b.u_macro .A_ADDR;
+  assign bank_address[7] = dut.\u_stripe_buffer.g_pair[3].u_sram_b.u_macro .A_ADDR;
+
+  assign bank_data[0] = dut.\u_stripe_buffer.g_pair[0].u_sram_a.u_macro .A_DIN;
+  assign bank_data[1] = dut.\u_stripe_buffer.g_pair[1].u_sram_a.u_macro .A_DIN;
+  assign bank_data[2] = dut.\u_stripe_buffer.g_pair[2].u_sram_a.u_macro .A_DIN;
+  assign bank_data[3] = dut.\u_stripe_buffer.g_pair[3].u_sram_a.u_macro .A_DIN;
+  assign bank_data[4] = dut.\u_stripe_buffer.g_pair[0].u_sram_b.u_macro .A_DIN;
+  assign bank_data[5] = dut.\u_stripe_buffer.g_pair[1].u_sram_b.u_macro .A_DIN;
+  assign bank_data[6] = dut.\u_stripe_buffer.g_pair[2].u_sram_b.u_macro .A_DIN;
+  assign bank_data[7] = dut.\u_stripe_buffer.g_pair[3].u_sram_b.u_macro .A_DIN;
+
+  // a refill write held off on purpose, in pair 0 of either bank
+  task automatic hold_off_write(input int macro, input bit hold);
+    if (macro == 0) begin
+      if (hold)
+        force dut.\u_stripe_buffer.g_pair[0].u_sram_a.u_macro .A_MEN = 1'b0;
+      else
+        release dut.\u_stripe_buffer.g_pair[0].u_sram_a.u_macro .A_MEN;
+    end else begin
+      if (hold)
+        force dut.\u_stripe_buffer.g_pair[0].u_sram_b.u_macro .A_MEN = 1'b0;
+      else
+        release dut.\u_stripe_buffer.g_pair[0].u_sram_b.u_macro .A_MEN;
+    end
+  endtask
+
+  // bank checks: encode and delta on slot 0 with the 24 + 8 code, rebuild on slot 3, built from a 6 + 3 code in
+  // slot 1 with strips 2 and 7 lost
+  localparam int ENCODE_SLOT = SOURCE_SLOT;
+  localparam int SMALL_CODE_SLOT = 1;
+  localparam int REBUILD_SLOT = 3;
+  localparam logic [31:0] REBUILD_MASK = 32'h0000_0084;
+  localparam int REBUILD_ROWS = 2;
+  localparam int OP_ENCODE = 0;
+  localparam int OP_DELTA = 1;
+  localparam int OP_REBUILD = 2;
+  localparam int GROUPS_IN_STREAM = 3;
+  localparam int IDLE_LIMIT = 4000;
+
+  // last writer of each bank word: a group number, or one of these
+  localparam int WORD_UNKNOWN = -2;
+  localparam int WORD_STRAY = -1;
+
+  // field products and code words
+  logic [7:0] gf_product [65536];
+  logic [63:0] encode_words [32];
+  logic [63:0] small_words [9];
+
+  function automatic void gf_setup();
+    for (int a = 0; a < 256; a++)
+      for (int b = 0; b < 256; b++)
+        gf_product[a * 256 + b] = gf_multiply(8'(a), 8'(b));
+    for (int strip = 0; strip < 32; strip++)
+      encode_words[strip] = encode_word(strip);
+    for (int strip = 0; strip < 9; strip++)
+      small_words[strip] = code_word(6, 3, strip);
+  endfunction
+
+  function automatic logic [2047:0] gf_scale(input logic [7:0] coefficient, input logic [2047:0] strip);
+    logic [2047:0] result;
+    result = '0;
+    if (coefficient != 8'h00)
+      for (int b = 0; b < 256; b++)
+        result[8 * b +: 8] = gf_product[{coefficient, strip[8 * b +: 8]}];
+    return result;
+  endfunction
+
+  // strip data, drawn again in every trial from its mask seed
+  logic [63:0] data_state = 64'h1;
+
+  function automatic void seed_data(input int unsigned data_seed);
+    data_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(data_seed) * 64'h2545_f491_4f6c_dd1d);
+    if (data_state == 0)
+      data_state = 64'h1;
+  endfunction
+
+  function automatic logic [63:0] next_data();
+    data_state ^= data_state << 13;
+    data_state ^= data_state >> 7;
+    data_state ^= data_state << 17;
+    return data_state;
+  endfunction
+
+  function automatic int data_below(input int limit);
+    return int'(next_data() % 64'(limit));
+  endfunction
+
+  function automatic logic [2047:0] random_strip();
+    logic [2047:0] strip;
+    for (int i = 0; i < 32; i++)
+      strip[64 * i +: 64] = next_data();
+    return strip;
+  endfunction
+
+  // group under construction and its result rows
+  int build_n;
+  int build_strip [32];
+  logic [2047:0] build_data [32];
+  logic [2047:0] build_rows [8];
+  logic [2047:0] stripe [32];
+
+  function automatic void shuffle_build(input int count);
+    int other;
+    int strip;
+    logic [2047:0] data;
+    for (int p = count - 1; p > 0; p--) begin
+      other = data_below(p + 1);
+      strip = build_strip[p];
+      data = build_data[p];
+      build_strip[p] = build_strip[other];
+      build_data[p] = build_data[other];
+      build_strip[other] = strip;
+      build_data[other] = data;
+    end
+  endfunction
+
+  function automatic void expect_encode_slot();
+    for (int r = 0; r < 8; r++)
+      build_rows[r] = '0;
+    for (int p = 0; p < build_n; p++)
+      for (int r = 0; r < 8; r++)
+        build_rows[r] ^= gf_scale(encode_words[build_strip[p]][8 * r +: 8], build_data[p]);
+  endfunction
+
+  // source beats and expected result beats
+  typedef struct {
+    logic [255:0] data;
+    logic [9:0] user;
+    logic last;
+    int group;
+  } west_beat_t;
+
+  typedef struct {
+    logic [255:0] data;
+    logic [6:0] user;
+    logic last;
+    int group;
+  } east_beat_t;
+
+  west_beat_t west_queue [$];
+  east_beat_t east_queue [$];
+  int group_count = 0;
+  int group_strips [int];
+
+  function automatic int queue_group(input int operation, input int slot, input int rows);
+    int group;
+    group = group_count;
+    group_count++;
+    group_strips[group] = build_n;
+    for (int p = 0; p < build_n; p++)
+      for (int o = 0; o < 8; o++)
+        west_queue.push_back('{build_data[p][256 * o +: 256], {2'(operation), 3'(slot), 5'(build_strip[p])},
+                               p == build_n - 1 && o == 7, group});
+    for (int o = 0; o < 8; o++)
+      for (int r = 0; r < rows; r++)
+        east_queue.push_back('{build_rows[r][256 * o +: 256], {1'b0, 3'(o), 3'(r)}, o == 7 && r == rows - 1, group});
+    return group;
+  endfunction
+
+  // encode of a random subset of the data strips, in random order
+  function automatic int encode_group(input int strips);
+    for (int j = 0; j < 24; j++)
+      build_strip[j] = j;
+    shuffle_build(24);
+    build_n = strips;
+    for (int p = 0; p < build_n; p++)
+      build_data[p] = random_strip();
+    expect_encode_slot();
+    return queue_group(OP_ENCODE, ENCODE_SLOT, 8);
+  endfunction
+
+  // delta update of one to twelve changed strips of an encoded stripe: old and new copy of each, then the parities
+  function automatic int delta_group(input int strips);
+    int changed;
+    int strip;
+    bit taken [24];
+    changed = (strips - 8) / 2;
+    for (int j = 0; j < 24; j++) begin
+      stripe[j] = random_strip();
+      taken[j] = 1'b0;
+    end
+    for (int q = 0; q < 8; q++) begin
+      stripe[24 + q] = '0;
+      for (int j = 0; j < 24; j++)
+        stripe[24 + q] ^= gf_scale(encode_words[j][8 * q +: 8], stripe[j]);
+    end
+    build_n = 0;
+    for (int c = 0; c < changed; c++) begin
+      do
+        strip = data_below(24);
+      while (taken[strip]);
+      taken[strip] = 1'b1;
+      build_strip[build_n] = strip;
+      build_data[build_n] = stripe[strip];
+      build_strip[build_n + 1] = strip;
+      build_data[build_n + 1] = random_strip();
+      build_n += 2;
+    end
+    for (int q = 0; q < 8; q++) begin
+      build_strip[build_n] = 24 + q;
+      build_data[build_n] = stripe[24 + q];
+      build_n++;
+    end
+    expect_encode_slot();
+    return queue_group(OP_DELTA, ENCODE_SLOT, 8);
+  endfunction
+
+  // rebuild of strips 2 and 7 of a 6 + 3 stripe from the survivors in random order, where a group of six strips
+  // leaves out parity strip 8, whose decode coefficients are 0
+  function automatic int rebuild_group(input int strips);
+    for (int j = 0; j < 6; j++)
+      stripe[j] = random_strip();
+    for (int q = 0; q < 3; q++) begin
+      stripe[6 + q] = '0;
+      for (int j = 0; j < 6; j++)
+        stripe[6 + q] ^= gf_scale(small_words[j][8 * q +: 8], stripe[j]);
+    end
+    build_n = 0;
+    for (int j = 0; j < 9; j++)
+      if (!REBUILD_MASK[j] && build_n < strips) begin
+        build_strip[build_n] = j;
+        build_data[build_n] = stripe[j];
+        build_n++;
+      end
+    shuffle_build(build_n);
+    build_rows[0] = stripe[2];
+    build_rows[1] = stripe[7];
+    return queue_group(OP_REBUILD, REBUILD_SLOT, REBUILD_ROWS);
+  endfunction
+
+  function automatic int queue_operation(input int operation, input int strips);
+    case (operation)
+      OP_DELTA: return delta_group(strips);
+      OP_REBUILD: return rebuild_group(strips);
+      default: return encode_group(strips);
+    endcase
+  endfunction
+
+  // results of the bank checks
+  typedef struct {
+    int in_flight;
+    int strays;
+    int stray_trials;
+    int refilled;
+    int stray_reads;
+    int stale_reads;
+    int stray_edges [string];
+  } bank_count_t;
+
+  bank_count_t bank_counts [string];
+  string bank_check = "";
+  int bank_trial = -1;
+  int unsigned bank_mask_seed;
+  longint bank_reset_edge = -1;
+  int bank_first_new_group = 0;
+  int bank_fault_count;
+  string bank_faults;
+  int bank_log;
+  bit bank_traffic_on = 1'b0;
+
+  typedef struct {
+    longint edge_number;
+    int macro;
+    logic [7:0] address;
+    logic [63:0] data;
+  } stray_t;
+
+  stray_t trial_strays [$];
+
+  function automatic void bank_fault(input string text);
+    if (bank_trial < 0) begin
+      bench_error({"bank check ", bank_check, ":", text});
+    end else begin
+      if (bank_fault_count < 3)
+        bank_faults = {bank_faults, text, ";"};
+      bank_fault_count++;
+    end
+  endfunction
+
+  // ingest and macro state kept by the bench
+  int west_bank = 0;
+  int west_index = 0;
+  int bank_owner [2] = '{-1, -1};
+  bit pending [2][4][256];
+  logic [63:0] pending_data [2][4][256];
+  int pending_group [2][4][256];
+  int word_group [2][4][256];
+  longint first_write [int];
+  longint last_read [int];
+
+  function automatic void clear_pending();
+    for (int bank = 0; bank < 2; bank++)
+      for (int pair = 0; pair < 4; pair++)
+        for (int a = 0; a < 256; a++)
+          pending[bank][pair][a] = 1'b0;
+  endfunction
+
+  function automatic void west_accept();
+    west_beat_t beat;
+    logic [7:0] address;
+    beat = west_queue.pop_front();
+    address = {5'(west_index / 8), 3'(west_index % 8)};
+    for (int pair = 0; pair < 4; pair++) begin
+      pending[west_bank][pair][address] = 1'b1;
+      pending_data[west_bank][pair][address] = beat.data[64 * pair +: 64];
+      pending_group[west_bank][pair][address] = beat.group;
+    end
+    west_index++;
+    if (beat.last) begin
+      west_bank ^= 1;
+      west_index = 0;
+    end
+  endfunction
+
+  east_beat_t east_seen;
+
+  function automatic void east_take(input longint edge_number);
+    east_beat_t expected;
+    string text;
+    if (east_queue.size() == 0) begin
+      bank_fault($sformatf(" beat with user %h taken at edge E%+0d while none was expected", east_seen.user,
+                           edge_number - bank_reset_edge));
+      return;
+    end
+    expected = east_queue.pop_front();
+    text = "";
+    if (east_seen.user !== expected.user || east_seen.last !== expected.last)
+      text = $sformatf(" user %h last %b, expected %h %b", east_seen.user, east_seen.last, expected.user, expected.last);
+    for (int pair = 0; pair < 4; pair++)
+      if (east_seen.data[64 * pair +: 64] !== expected.data[64 * pair +: 64])
+        text = {text, $sformatf(" bytes %0d to %0d %h, expected %h", 8 * pair, 8 * pair + 7,
+                                east_seen.data[64 * pair +: 64], expected.data[64 * pair +: 64])};
+    if (text != "")
+      bank_fault($sformatf(" group %0d row %0d offset %0d taken at edge E%+0d:%s", expected.group, expected.user[2:0],
+                           expected.user[5:3], edge_number - bank_reset_edge, text));
+  endfunction
+
+  // skip of a refill write on purpose
+  int skip_trial = -1;
+  bit skip_armed = 1'b0;
+  int skip_macro;
+  logic [7:0] skip_address;
+  bit skip_held = 1'b0;
+
+  task automatic watch_banks(input longint edge_number, input bit reads_on);
+    int bank;
+    int pair;
+    logic [7:0] address;
+    string text;
+    if (skip_held) begin
+      hold_off_write(skip_macro, 1'b0);
+      skip_held = 1'b0;
+    end
+    for (int m = 0; m < 8; m++) begin
+      bank = m / 4;
+      pair = m % 4;
+      address = bank_address[m];
+      if (bank_enable[m] === 1'b0)
+        continue;
+      if (bank_enable[m] !== 1'b1 || bank_write[m] === 1'bx || bank_write[m] === 1'bz || ^address === 1'bx) begin
+        bank_fault($sformatf(" unknown access to bank %0d pair %0d at edge E%+0d (enable %b, write %b, address %h)", bank,
+                             pair, edge_number - bank_reset_edge, bank_enable[m], bank_write[m], address));
+        continue;
+      end
+      if (bank_write[m]) begin
+        if (pending[bank][pair][address] && bank_data[m] === pending_data[bank][pair][address]) begin
+          if (skip_armed && m == skip_macro && address == skip_address &&
+              pending_group[bank][pair][address] >= bank_first_new_group) begin
+            hold_off_write(m, 1'b1);
+            skip_armed = 1'b0;
+            skip_held = 1'b1;
+            $display("race: write of bank %0d pair %0d address 0x%02h held off on purpose in trial %0d of check %s", bank,
+                     pair, address, bank_trial, bank_check);
+            continue;
+          end
+          if (word_group[bank][pair][address] == WORD_STRAY)
+            bank_counts[bank_check].refilled++;
+          // The owner of a bank changes at its first write, not when the first beat is taken, because the ingest
+          // holds that beat until the bank has been read.
+          word_group[bank][pair][address] = pending_group[bank][pair][address];
+          bank_owner[bank] = word_group[bank][pair][address];
+          pending[bank][pair][address] = 1'b0;
+          if (!first_write.exists(word_group[bank][pair][address]))
+            first_write[word_group[bank][pair][address]] = edge_number;
+          if (bank_reset_edge >= 0 && edge_number >= bank_reset_edge &&
+              word_group[bank][pair][address] < bank_first_new_group) begin
+            bank_counts[bank_check].in_flight++;
+            $fdisplay(bank_log, "%s %0d %0d E%+0d bank %0d pair %0d address 0x%02h data %h in flight", bank_check,
+                      bank_trial, bank_mask_seed, edge_number - bank_reset_edge, bank, pair, address, bank_data[m]);
+          end
+        end else begin
+          word_group[bank][pair][address] = WORD_STRAY;
+          trial_strays.push_back('{edge_number, m, address, bank_data[m]});
+          bank_counts[bank_check].strays++;
+          text = edge_label("E", edge_number - bank_reset_edge);
+          if (bank_counts[bank_check].stray_edges.exists(text))
+            bank_counts[bank_check].stray_edges[text]++;
+          else
+            bank_counts[bank_check].stray_edges[text] = 1;
+          $fdisplay(bank_log, "%s %0d %0d E%+0d bank %0d pair %0d address 0x%02h data %h stray", bank_check, bank_trial,
+                    bank_mask_seed, edge_number - bank_reset_edge, bank, pair, address, bank_data[m]);
+        end
+      end else if (reads_on) begin
+        last_read[bank_owner[bank]] = edge_number;
+        if (word_group[bank][pair][address] == WORD_STRAY) begin
+          bank_counts[bank_check].stray_reads++;
+          text = "";
+          foreach (trial_strays[i])
+            if (trial_strays[i].macro == m && trial_strays[i].address == address)
+              text = $sformatf(", written at edge E%+0d with %h", trial_strays[i].edge_number - bank_reset_edge,
+                               trial_strays[i].data);
+          bank_fault($sformatf(" read of bank %0d pair %0d address 0x%02h at edge E%+0d, last written by a stray write%s",
+                               bank, pair, address, edge_number - bank_reset_edge, text));
+        end else if (word_group[bank][pair][address] != bank_owner[bank]) begin
+          bank_counts[bank_check].stale_reads++;
+          bank_fault($sformatf(" read of bank %0d pair %0d address 0x%02h at edge E%+0d, written by group %0d, not by group %0d",
+                               bank, pair, address, edge_number - bank_reset_edge, word_group[bank][pair][address],
+                               bank_owner[bank]));
+        end
+      end
+    end
+  endtask
+
+  // source, sink and macros, all handled at the falling edge before the edge that takes them
+  bit core_low_at_edge = 1'b0;
+  bit west_offered = 1'b0;
+  bit east_offered = 1'b0;
+
+  always @(posedge core_clk)
+    core_low_at_edge = core_rst_n !== 1'b1;
+
+  always @(negedge core_clk) begin : bank_traffic
+    longint next_edge;
+    next_edge = core_edge_after(now_ps());
+
+    // the reset discards the groups in the banks and the beats not yet taken
+    if (core_low_at_edge) begin
+      west_queue.delete();
+      east_queue.delete();
+      west_offered = 1'b0;
+      east_offered = 1'b0;
+      west_bank = 0;
+      west_index = 0;
+      bank_owner = '{-1, -1};
+    end
+
+    if (west_offered)
+      west_accept();
+    if (east_offered && bank_traffic_on)
+      east_take(next_edge - 1);
+
+    // next beat on the west port
+    west_valid = west_queue.size() > 0;
+    if (west_valid) begin
+      west_data = west_queue[0].data;
+      west_user = west_queue[0].user;
+      west_last = west_queue[0].last;
+      if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
+        bank_fault($sformatf(" s_axis_tready is %b before edge E%+0d", s_axis_tready, next_edge - bank_reset_edge));
+    end
+    west_offered = west_valid && s_axis_tready === 1'b1;
+
+    east_offered = m_axis_tvalid !== 1'b0;
+    if (east_offered && bank_traffic_on && m_axis_tvalid !== 1'b1)
+      bank_fault($sformatf(" m_axis_tvalid is %b before edge E%+0d", m_axis_tvalid, next_edge - bank_reset_edge));
+    east_seen = '{m_axis_tdata, m_axis_tuser, m_axis_tlast, -1};
+
+    if (bank_traffic_on)
+      watch_banks(next_edge, !core_low_at_edge);
+  end
+
+  task automatic wait_bank_idle();
+    longint limit;
+    limit = core_edge_after(now_ps()) + IDLE_LIMIT;
+    while ((west_queue.size() > 0 || east_queue.size() > 0) && core_edge_after(now_ps()) < limit)
+      @(negedge core_clk);
+    if (west_queue.size() > 0 || east_queue.size() > 0) begin
+      bank_fault($sformatf(" %0d beats not taken and %0d result beats missing after %0d edges", west_queue.size(),
+                           east_queue.size(), IDLE_LIMIT));
+      west_queue.delete();
+      east_queue.delete();
+    end
+    repeat (12)
+      @(negedge core_clk);
+  endtask
+
+  task automatic slot_write(input int slot, input int rows);
+    ring_write(REG_ARG0, {11'd0, 1'b1, 4'(rows)});
+    run_command(SLOT_WRITE, slot, 0);
+  endtask
+
+  task automatic geometry_write(input int data_strips, input int parity_strips);
+    write_arguments({52'd0, 4'(parity_strips), 2'd0, 6'(data_strips)});
+    run_command(GEOMETRY_WRITE, 0, 0);
+  endtask
+
+  // every core reset leaves the slots invalid
+  task automatic restore_slots(input string check);
+    wait_ring_ready();
+    slot_write(ENCODE_SLOT, 8);
+    if (check == "h")
+      slot_write(REBUILD_SLOT, REBUILD_ROWS);
+  endtask
+
+  // groups of each check: three in a stream, and three after the reset that refill banks 0, 1 and 0, the first of
+  // them smaller than any group of the stream
+  int stream_operation [GROUPS_IN_STREAM];
+  int stream_strips [GROUPS_IN_STREAM];
+
+  function automatic void plan_stream(input string check);
+    case (check)
+      "f": begin
+        stream_operation = '{OP_ENCODE, OP_ENCODE, OP_ENCODE};
+        stream_strips = '{4, 10, 3};
+      end
+      "g": begin
+        stream_operation = '{OP_DELTA, OP_DELTA, OP_DELTA};
+        stream_strips = '{12, 10, 14};
+      end
+      default: begin
+        stream_operation = '{OP_REBUILD, OP_REBUILD, OP_REBUILD};
+        stream_strips = '{7, 6, 7};
+      end
+    endcase
+  endfunction
+
+  function automatic void queue_refill(input string check);
+    int smallest;
+    smallest = stream_strips[0];
+    foreach (stream_strips[i])
+      smallest = stream_strips[i] < smallest ? stream_strips[i] : smallest;
+    bank_first_new_group = encode_group(1 + data_below(smallest - 1));
+    case (check)
+      "f": begin
+        void'(encode_group(1 + data_below(24)));
+        void'(delta_group(10 + 2 * data_below(3)));
+      end
+      "g": begin
+        void'(delta_group(10 + 2 * data_below(4)));
+        void'(encode_group(1 + data_below(24)));
+      end
+      default: begin
+        void'(rebuild_group(7));
+        void'(rebuild_group(6));
+      end
+    endcase
+  endfunction
+
+  longint stream_start;
+  int stream_first_group;
+
+  task automatic start_stream();
+    stream_start = core_edge_after(now_ps()) + 1;
+    wait_until(core_edge_time(stream_start - 1) + RACE_LEAD);
+    stream_first_group = group_count;
+    for (int i = 0; i < GROUPS_IN_STREAM; i++)
+      void'(queue_operation(stream_operation[i], stream_strips[i]));
+  endtask
+
+  longint bank_first_write;
+  longint bank_window_low;
+  longint bank_window_high;
+
+  task automatic bank_setup(input string check);
+    if (!bank_traffic_on) begin
+      gf_setup();
+      for (int bank = 0; bank < 2; bank++)
+        for (int pair = 0; pair < 4; pair++)
+          for (int a = 0; a < 256; a++)
+            word_group[bank][pair][a] = WORD_UNKNOWN;
+      clear_pending();
+      bank_log = $fopen("race_bank_writes.txt", "w");
+      bank_traffic_on = 1'b1;
+    end
+    bank_check = check;
+    bank_trial = -1;
+    bank_reset_edge = -1;
+    bank_first_new_group = 1 << 30;
+    bank_counts[check].in_flight = 0;
+    bank_counts[check].strays = 0;
+    bank_counts[check].stray_trials = 0;
+    bank_counts[check].refilled = 0;
+    bank_counts[check].stray_reads = 0;
+    bank_counts[check].stale_reads = 0;
+    wait_ring_ready();
+    if (check == "h") begin
+      for (int j = 0; j < 32; j++)
+        set_coef_word(SMALL_CODE_SLOT * 32 + j, j < 9 ? small_words[j] : 64'd0);
+      geometry_write(6, 3);
+      write_arguments({29'd0, 3'(SMALL_CODE_SLOT), REBUILD_MASK});
+      run_command(DECODE_BUILD, REBUILD_SLOT, 0);
+      geometry_write(24, 8);
+    end
+    restore_slots(check);
+
+    // window from the first write of the second group to its last read, found without a reset
+    plan_stream(check);
+    seed_data(seed);
+    first_write.delete();
+    last_read.delete();
+    start_stream();
+    wait_bank_idle();
+    if (!first_write.exists(stream_first_group + 2) || !last_read.exists(stream_first_group + 1))
+      bench_error($sformatf("bank check %s: the stream was not written and read", check));
+    bank_first_write = first_write[stream_first_group] - stream_start;
+    bank_window_low = first_write[stream_first_group + 1] - stream_start - 1;
+    bank_window_high = last_read[stream_first_group + 1] - stream_start + 1;
+    $display("race: window %s: core edges B-1 to B+%0d, B = first write of the second group, %0d edges after the first beat of the stream, first write of the third group at B+%0d, last read of the second at B+%0d",
+             check, bank_window_high - bank_window_low - 1, bank_window_low + 1,
+             first_write[stream_first_group + 2] - stream_start - bank_window_low - 1, bank_window_high - bank_window_low - 2);
+  endtask
+
+  // checks f, g and h: core reset at each edge from the first write of the second group to its last read, while
+  // the first group is read and the third is written
+  task automatic check_bank(input string check, input string title);
+    longint target;
+    int trial;
+    int unsigned mask_seed;
+    mask_t late;
+    string what;
+    checks[check].title = title;
+    bank_setup(check);
+    trial = 0;
+    for (longint offset = bank_window_low; offset <= bank_window_high; offset++) begin
+      for (int m = 0; m < masks_per_edge[check]; m++) begin
+        mask_seed = trial_seed(check, trial);
+        late = draw_mask(mask_seed, CORE_FLOPS);
+        seed_data(mask_seed);
+        bank_trial = trial;
+        bank_mask_seed = mask_seed;
+        bank_faults = "";
+        bank_fault_count = 0;
+        trial_strays.delete();
+        first_write.delete();
+        last_read.delete();
+        bank_first_new_group = 1 << 30;
+        start_stream();
+        target = stream_start + offset;
+        bank_reset_edge = target;
+        core_race(target, late);
+        if (first_write[stream_first_group] - stream_start != bank_first_write)
+          bench_error($sformatf("check %s trial %0d: the stream wrote first at edge S+%0d, not S+%0d", check, trial,
+                                first_write[stream_first_group] - stream_start, bank_first_write));
+
+        // the groups after the reset
+        wait_until(now_ps() + 3 * CORE_PERIOD);
+        clear_pending();
+        restore_slots(check);
+        queue_refill(check);
+        if (trial == skip_trial) begin
+          skip_macro = 0;
+          skip_address = 8'h00;
+          foreach (trial_strays[i])
+            if (trial_strays[i].macro == 0 && trial_strays[i].address < 8 * group_strips[bank_first_new_group]) begin
+              skip_address = trial_strays[i].address;
+              break;
+            end
+          skip_armed = 1'b1;
+        end
+        wait_bank_idle();
+        skip_armed = 1'b0;
+
+        if (trial_strays.size() > 0)
+          bank_counts[check].stray_trials++;
+        what = {bank_faults, changed_words(-1, -1, '0, '0)};
+        if (bank_fault_count > 3)
+          what = {what, $sformatf(" %0d more", bank_fault_count - 3)};
+        if (what != "")
+          record(check, edge_label("B", offset - bank_window_low - 1), mask_seed, late, what);
+        checks[check].trials++;
+        trial++;
+      end
+    end
+    bank_trial = -1;
+    bank_reset_edge = -1;
+  endtask
+
   function automatic void report(input string check);
     string text;
     if (checks[check].trials == 0) begin
@@ -844,22 +1562,29 @@ module race_tb;
     logic [15:0] value;
     bit passed;
     int masks;
+    string text;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("checks=%s", run_checks));
     void'($value$plusargs("flip=%h", flip_address));
+    // +skip_refill=N: in trial N of checks f, g and h, the first group after the reset does not write one word that
+    // it reads (one hit by a stray write where there is one), so the check must fail
+    void'($value$plusargs("skip_refill=%d", skip_trial));
     masks_per_edge["a"] = 64;
     masks_per_edge["b"] = 32;
     masks_per_edge["c"] = 64;
     masks_per_edge["d"] = 32;
     masks_per_edge["e"] = 256;
+    masks_per_edge["f"] = 3;
+    masks_per_edge["g"] = 3;
+    masks_per_edge["h"] = 3;
     if ($value$plusargs("masks=%d", masks))
       foreach (masks_per_edge[check])
         masks_per_edge[check] = masks;
     mask_log = $fopen("race_masks.txt", "w");
-    $display("race: seed %0d, %0d core and %0d ring flip-flops, masks per edge a %0d b %0d c %0d d %0d e %0d", seed,
-             CORE_FLOPS, RING_FLOPS, masks_per_edge["a"], masks_per_edge["b"], masks_per_edge["c"],
-             masks_per_edge["d"], masks_per_edge["e"]);
+    $display("race: seed %0d, %0d core and %0d ring flip-flops, masks per edge a %0d b %0d c %0d d %0d e %0d f %0d g %0d h %0d",
+             seed, CORE_FLOPS, RING_FLOPS, masks_per_edge["a"], masks_per_edge["b"], masks_per_edge["c"],
+             masks_per_edge["d"], masks_per_edge["e"], masks_per_edge["f"], masks_per_edge["g"], masks_per_edge["h"]);
 
     // both resets from the start, the array filled with known words
     for (int a = 0; a < 256; a++)
@@ -905,6 +1630,9 @@ module race_tb;
           "b": check_core_write();
           "c": check_ring_write();
           "d": check_read_answer();
+          "f": check_bank("f", "core reset in encode traffic, bank writes and reads");
+          "g": check_bank("g", "core reset in delta update traffic, bank writes and reads");
+          "h": check_bank("h", "core reset in rebuild traffic, bank writes and reads");
           default: bench_error({"unknown check ", run_checks.substr(i, i)});
         endcase
         $display("race: check %s done at %0.1f us", run_checks.substr(i, i), now_ps() / 1.0e6);
@@ -921,12 +1649,26 @@ module race_tb;
         $display("  trials with a macro write at the edge after the reset edge: %0d", checks[check].hits);
       else if (check == "d")
         $display("  trials that ended with the new answer: %0d", checks[check].hits);
-      else
+      else if (bank_counts.exists(check)) begin
+        $display("  bank writes from the reset edge on: %0d of beats taken before it, %0d stray in %0d trials, %0d stray words written again by a later group",
+                 bank_counts[check].in_flight, bank_counts[check].strays, bank_counts[check].stray_trials,
+                 bank_counts[check].refilled);
+        $display("  reads of a word last written by a stray write: %0d, reads of a word that its group did not write: %0d",
+                 bank_counts[check].stray_reads, bank_counts[check].stale_reads);
+        if (bank_counts[check].strays > 0) begin
+          text = "";
+          foreach (bank_counts[check].stray_edges[edge_name])
+            text = {text, $sformatf(" %s:%0d", edge_name, bank_counts[check].stray_edges[edge_name])};
+          $display("  stray writes by edge, E = reset edge:%s", text);
+        end
+      end else
         $display("  trials that ended with the new word: %0d", checks[check].hits);
     end
     if (bench_errors > 0)
       $display("race: %0d bench errors", bench_errors);
     $fclose(mask_log);
+    if (bank_traffic_on)
+      $fclose(bank_log);
     if (passed)
       $display("RACE PASS");
     else
