@@ -26,18 +26,35 @@ ci:
 power_sources: $(BUILD)/11_final.def
 	$(PYTHON) scripts/power_sources.py $< signoff/$(DESIGN).power.toml
 
-# clean rebuild to GDS, the whole sign-off run and the own checks
+# clean rebuild to GDS, then the whole sign-off run, every own check and the hand-off views, each
+# run even when one before it has failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := check_floorplan check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices \
+  netlist_bench reset_race
+SIGNOFF_STATUS := build/checks/signoff_run.status
+
+# The sign-off run has a line of its own, because make -n carries out every line that calls make
+# and must not start it.
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/checks
 	$(MAKE) --no-print-directory flow
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff_checks || status=1; \
-	exit $$status
+	@mkdir -p build/checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
+	@failed=0; summary=""; \
+	for part in $(SIGNOFF_CHECKS) handoff; do \
+	  echo "== $$part"; \
+	  if $(MAKE) --no-print-directory $$part; then summary="$$summary, $$part pass"; \
+	  else summary="$$summary, $$part FAIL"; failed=1; fi; \
+	done; \
+	verdict=`$(PYTHON) -c "import json; print(json.load(open('$(SIGNOFF_DIR)/report.json'))['verdict'])" \
+	  2>/dev/null || echo none`; \
+	status=`cat $(SIGNOFF_STATUS) 2>/dev/null || echo none`; \
+	[ "$$status" = 0 ] || failed=1; \
+	echo "signoff: verdict $$verdict (exit $$status)$$summary"; \
+	exit $$failed
 
-signoff_checks: check_floorplan check_clock equiv checks netlist_bench reset_race
+signoff_checks: $(SIGNOFF_CHECKS)
 
 # the outline by the plan's rule, from the synthesized netlist
 outline: $(BUILD)/synth/$(DESIGN).v

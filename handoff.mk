@@ -2,9 +2,9 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SCRIPT := flow/handoff.tcl flow/settings.tcl flow/common.tcl
-HANDOFF_RUN = $(FLOW_ENV) $(PNR) flow/handoff.tcl
+HANDOFF_RUN = $(FLOW_ENV) HANDOFF_DIR=$(abspath $(HANDOFF)) $(PNR) flow/handoff.tcl
 
-.PHONY: handoff handoff_clean
+.PHONY: handoff handoff_check handoff_clean
 
 handoff_views := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
   $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
@@ -18,15 +18,16 @@ $(HANDOFF)/$(DESIGN).v: $(BUILD)/11_final.odb
 	cp $(BUILD)/11_final.v $@
 
 # pin order and scan chains of the layout
-$(HANDOFF)/$(DESIGN)_pins.txt: $(BUILD)/11_final.def scripts/pin_windows.py
-	@mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/pin_windows.py $< > $@
+$(HANDOFF)/$(DESIGN)_pin_order.tsv: $(BUILD)/11_final.odb $(HANDOFF_SCRIPT)
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=pin_order $(HANDOFF_RUN) > $(HANDOFF)/logs/pin_order.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/pin_order.log; exit 1; }
 
 $(HANDOFF)/$(DESIGN)_scan_chains.tsv: $(BUILD)/11_final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/scan_order.tsv $@
 
-handoff_views += $(HANDOFF)/$(DESIGN)_pins.txt $(HANDOFF)/$(DESIGN)_scan_chains.tsv
+handoff_views += $(HANDOFF)/$(DESIGN)_pin_order.tsv $(HANDOFF)/$(DESIGN)_scan_chains.tsv
 
 $(HANDOFF)/$(DESIGN).lef: $(BUILD)/11_final.odb $(HANDOFF_SCRIPT)
 	@mkdir -p $(HANDOFF)/logs
@@ -54,18 +55,40 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef constraints/%.sdc $(S
 	HANDOFF_VIEW=$* $(HANDOFF_RUN) > $(HANDOFF)/logs/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$*.log; exit 1; }
 
-$(handoff_views): PNR_THREADS = 4
+$(handoff_views) handoff_check: PNR_THREADS = 4
 
-# every view reads back in fresh sessions of the open tools
 handoff: $(handoff_views)
+	@$(MAKE) --no-print-directory handoff_check
+
+# Every view is read back in a fresh session, the GDS in KLayout and the others in OpenROAD, and
+# a view that is missing, empty or unreadable fails with its name. To see that, point the check
+# at a copy with one view cut short:
+#   mkdir /tmp/bad && cp -s $PWD/build/ec_engine/handoff/ec_engine* /tmp/bad && rm /tmp/bad/ec_engine.lef
+#   head -n 3000 build/ec_engine/handoff/ec_engine.lef > /tmp/bad/ec_engine.lef
+#   make handoff_check HANDOFF=/tmp/bad
+HANDOFF_READS := abstract models netlist func shift parasitics
+DIE_SIZE = $(shell sed -n 's/^set die_\(width\|height\) //p' flow/settings.tcl)
+
+handoff_check:
 	@mkdir -p $(HANDOFF)/logs
-	@status=0; for check in check check_netlist; do \
-	  $(FLOW_ENV) HANDOFF_VIEW=$$check openroad -no_init -no_splash -exit flow/handoff.tcl \
-	    > $(HANDOFF)/logs/$$check.log 2>&1 || status=1; \
-	  grep "^abstract\|^netlist\|model:\|after core_clk\|^FAIL\|^handoff\|Error" $(HANDOFF)/logs/$$check.log; \
+	@failed=0; \
+	log=$(HANDOFF)/logs/read_gds.log; \
+	klayout -b -r scripts/handoff_gds.py -rd gds=$(abspath $(HANDOFF))/$(DESIGN).gds -rd top=$(DESIGN) \
+	  -rd die="$(DIE_SIZE)" -rd macro=$(MACRO) > $$log 2>&1; status=$$?; \
+	grep "^$(DESIGN)\|^FAIL" $$log; \
+	if [ $$status != 0 ]; then failed=1; grep -q "^FAIL" $$log || echo "FAIL: $(DESIGN).gds: $$(tail -1 $$log)"; fi; \
+	for read in $(HANDOFF_READS); do \
+	  log=$(HANDOFF)/logs/read_$$read.log; \
+	  $(FLOW_ENV) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=read_$$read \
+	    openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/handoff.tcl > $$log 2>&1; status=$$?; \
+	  grep "^$(DESIGN)\|^FAIL" $$log; \
+	  if [ $$status != 0 ]; then failed=1; \
+	    grep -q "^FAIL" $$log || echo "FAIL: $$(sed -n 's/^views: //p' $$log): the read stopped on $$(grep -m1 Error $$log)"; \
+	  fi; \
 	done; \
-	grep -q "^handoff:" $(HANDOFF)/logs/check.log && grep -q "^netlist:" $(HANDOFF)/logs/check_netlist.log || status=1; \
-	if [ $$status != 0 ]; then echo "FAIL: hand-off views (see $(HANDOFF)/logs)"; exit 1; fi
+	if [ $$failed = 0 ]; then echo "handoff: $(words $(handoff_views)) views read back"; \
+	else echo "FAIL: hand-off views (see $(HANDOFF)/logs)"; fi; \
+	exit $$failed
 
 handoff_clean:
 	rm -rf $(HANDOFF)

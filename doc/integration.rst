@@ -1,199 +1,293 @@
 Integration of ec_engine
 ========================
 
-ec_engine is a flat hard block on IHP SG13G2, 2,300 x 1,535 um with the long side east-west. It takes strip data from
-the module-channel staging logic on its west edge and sends results to the flash write scheduler on its east edge. Clocks,
+ec_engine is a flat hard block on IHP SG13G2, 2,300 x 1,535 um with the long side east-west. It takes strip data from the
+module-channel staging logic on its west edge and sends results to the flash write scheduler on its east edge. Clocks,
 resets, the register ring and scan enter on the north edge, and the south edge has no pins. Signals use Metal1 to Metal5, the
-supply pins are TopMetal1 straps, and the block draws nothing on TopMetal2, which the chip may route over it. The behaviour at the
-ports is specified in the Interface specification of ec_engine.
+supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the ports and the ring register map are
+specified in the Interface specification of ec_engine.
 
-Figures marked planned come from the Design of ec_engine. The others come from the layout that ``make flow`` builds. The LEF of
-the hand-off views is the reference for every pin position.
+The figures below come from run 13 (runs/13_review_fixes.rst), the sign-off run of commit 030b705, where that run records
+them. The rest come from a rebuild at commit 16bd7fa (``make flow``, then ``make handoff``, ``make check_clock`` and the kit's
+density deck on its layout), whose layout matches that of run 13 with the same wire length of 4,956,545 um and the same clock
+figures at the slow corner. Each table names its source, and the release run renews them.
 
 Pins
 ----
 
-The pin script finds every port by name and places the buses in bit order. Positions below are measured from the south-west
-corner of the block.
+The hand-off view ``ec_engine_pin_order.tsv`` lists every signal port once, with its edge, its place along the edge, its layer
+and its centre. West and east pins are on Metal3 and are counted from north to south, and north pins are on Metal2 and are
+counted from west to east. Every pin is 0.2 um wide and 1 um deep.
 
 West edge
 ~~~~~~~~~
 
-The four stripe-buffer macro pairs stand in a column along the west edge, and each pair takes 64 data bits through the channel
-between its two macros. The data pins of a pair are therefore grouped at the height of that channel, in bit order from north to
-south. The chip must bring each group of 64 bits to its window of about 53 um. The windows below are those of the layout
-that ``make flow`` builds, as ``scripts/pin_windows.py`` reads them from its DEF.
+Each group of 64 data bits enters at the height of the channel between the two stripe-buffer macros that store it.
 
-=============================== ============================ =============================
-pins                            window (y, um)               order
-=============================== ============================ =============================
-s_axis_tdata[63:0]              1,302.8 to 1,355.8              bit 0 at the north end
-s_axis_tdata[127:64]            992.9 to 1,045.8                bit 64 at the north end
-s_axis_tuser, s_axis_tvalid,    757.3 to 777.4                  as listed, north to south
+=============================================== ===================== ========== =====================
+pins, north to south                            y (um)                pitch      source
+=============================================== ===================== ========== =====================
+s_axis_tdata[0] to [63]                         1,355.76 to 1,302.84  0.84 um    rebuild, pin order
+s_axis_tdata[64] to [127]                       1,045.80 to 992.88    0.84 um    rebuild, pin order
+s_axis_tuser[0] to [9], s_axis_tvalid,          777.42 to 757.26      1.68 um    rebuild, pin order
 s_axis_tlast, s_axis_tready
-s_axis_tdata[191:128]           493.9 to 546.8                  bit 128 at the north end
-s_axis_tdata[255:192]           184.0 to 236.9                  bit 192 at the north end
-=============================== ============================ =============================
+s_axis_tdata[128] to [191]                      546.84 to 493.92      0.84 um    rebuild, pin order
+s_axis_tdata[192] to [255]                      236.88 to 183.96      0.84 um    rebuild, pin order
+=============================================== ===================== ========== =====================
 
 East edge
 ~~~~~~~~~
 
-Each bit of m_axis_tdata leaves beside its own bit-slice row of the lane array. The 64 slices of a macro pair fill the band of
-that pair, so the east data pins spread over four bands of about 238 um, again in bit order from north to south.
+Each bit of m_axis_tdata leaves beside its own bit-slice row, one pin per 3.78 um row.
 
-=============================== ============================ =============================
-pins                            band (y, um)                 order
-=============================== ============================ =============================
-m_axis_tdata[63:0]              1,211.3 to 1,449.4              bit 0 at the north end
-m_axis_tdata[127:64]            901.3 to 1,139.5                bit 64 at the north end
-m_axis_tuser, m_axis_tvalid,    760.6 to 775.7                  as listed, north to south
+=============================================== ===================== ========== =====================
+pins, north to south                            y (um)                pitch      source
+=============================================== ===================== ========== =====================
+m_axis_tdata[0] to [63]                         1,449.42 to 1,211.28  3.78 um    rebuild, pin order
+m_axis_tdata[64] to [127]                       1,139.46 to 901.32    3.78 um    rebuild, pin order
+m_axis_tuser[0] to [6], m_axis_tvalid,          775.74 to 760.62      1.68 um    rebuild, pin order
 m_axis_tlast, m_axis_tready
-m_axis_tdata[191:128]           402.4 to 640.5                  bit 128 at the north end
-m_axis_tdata[255:192]           92.4 to 330.5                   bit 192 at the north end
-=============================== ============================ =============================
+m_axis_tdata[128] to [191]                      640.50 to 402.36      3.78 um    rebuild, pin order
+m_axis_tdata[192] to [255]                      330.54 to 92.40       3.78 um    rebuild, pin order
+=============================================== ===================== ========== =====================
 
 North edge
 ~~~~~~~~~~
 
-core_clk is near the middle of the north edge (x = 1,149.8 um). The ring pins (ring_in_data, ring_in_frame, ring_out_data, ring_out_frame),
-ring_clk, both resets, scan_en, test_mode, scan_in[8:0] and scan_out[8:0] are on the same edge, 58 pins in all.
+The clock, reset, test and ring pins stand together near the middle of the edge on a 6 um pitch. Each core scan chain has its
+pair of pins above its own stripe of the block.
 
-Clocks and port budgets
------------------------
+=============================================== ===================== =====================
+pins, west to east                              x (um)                source
+=============================================== ===================== =====================
+scan_in[0], scan_out[0]                         175.44, 187.44        rebuild, pin order
+scan_in[1], scan_out[1]                         457.68, 469.68        rebuild, pin order
+scan_in[2], scan_out[2]                         740.40, 752.40        rebuild, pin order
+scan_in[3], scan_out[3]                         1,022.64, 1,034.64    rebuild, pin order
+scan_en, test_mode, core_rst_n, core_clk,       1,131.84 to 1,167.84  rebuild, pin order
+ring_clk, ring_rst_n, scan_in[8]
+scan_out[8], ring_in_frame                      1,173.84, 1,179.84    rebuild, pin order
+ring_in_data[0] to [15]                         1,185.84 to 1,275.84  rebuild, pin order
+ring_out_frame, ring_out_data[0] to [15]        1,281.84 to 1,377.84  rebuild, pin order
+scan_in[5], scan_out[5]                         1,587.60, 1,599.60    rebuild, pin order
+scan_in[6], scan_out[6]                         1,870.32, 1,882.32    rebuild, pin order
+scan_in[7], scan_out[7]                         2,152.56, 2,164.56    rebuild, pin order
+=============================================== ===================== =====================
 
-========== =========== ======================================================
-clock      period      notes
-========== =========== ======================================================
-core_clk   6.451 ns    155 MHz, datapath and all nine SRAM macros
-ring_clk   20.0 ns     50 MHz, asynchronous to core_clk
-shift      40.0 ns     both clock ports during scan shift
-========== =========== ======================================================
+Note that scan_in[4] (1,305.36 um) and scan_out[4] (1,317.36 um) stand among the ring_out_data pins, 0.48 um west of
+ring_out_data[3] and ring_out_data[5], so the chip reaches them on the neighbouring Metal2 tracks.
 
-Port budgets are the delays outside the block, counted from the mean arrival of the block's clock at its own registers. The
-block's core clock insertion delay is planned at no more than 2.0 ns at the slow corner, and the Liberty model of the hand-off
-carries it, so the chip times these ports through that model. The block assumes a sg13g2_buf_4 driving each input and 20 fF on
-each output.
+Clocks
+------
 
-================================================= ========== ==========
-ports                                             func       shift
-================================================= ========== ==========
-s_axis inputs and s_axis_tready                   2.9 ns     10 ns
-m_axis outputs and m_axis_tready                  2.6 ns     10 ns
-core_rst_n, scan_en, test_mode, chains 0 to 7     2.9 ns     10 ns
-ring ports, ring_rst_n, chain 8                   10 ns      10 ns
-================================================= ========== ==========
+Both clocks enter on the north edge. They are asynchronous to each other, and every path between them in the block is a
+handshake crossing, so the chip needs no phase relation between them.
 
-The two clocks need no phase relation. Every path between them in the block is a handshake crossing.
+========== ================ ============= ================
+clock      pin x (um)       func period   shift period
+========== ================ ============= ================
+core_clk   1,149.84         6.451 ns      40 ns
+ring_clk   1,155.84         20.0 ns       40 ns
+========== ================ ============= ================
+
+core_clk runs from its pin on a trunk to the centre band and is balanced over the lane array and the channels. The nine SRAM
+clock pins hang on a shorter branch that leaves the trunk early, so the macros are clocked ahead of the registers. That lead
+gives the macro read path its time and the macro inputs their hold.
+
+The Liberty models of the hand-off give the insertion delay from each clock pin as clock tree path arcs, without OCV derate,
+the minimum to the earliest clock pin in the block and the maximum to the latest. The table gives the rising edge at an input
+slew of 0.0966 ns, one of the models' table points.
+
+========== ================ ================ ================ ================ =====================
+corner     core_clk min     core_clk max     ring_clk min     ring_clk max     source
+========== ================ ================ ================ ================ =====================
+slow       0.524 ns         1.711 ns         0.577 ns         0.590 ns         rebuild, models
+typ        0.353 ns         1.074 ns         0.384 ns         0.391 ns         rebuild, models
+fast       0.252 ns         0.715 ns         0.263 ns         0.271 ns         rebuild, models
+========== ================ ================ ================ ================ =====================
+
+``make check_clock`` measures the tree on the extracted layout with the SDC's driving cell and 5% OCV. The lead is that of the
+SRAM clock pins over the mean register arrival.
+
+========== ============ =============== =============== =========== ================= ==========================
+corner     clock        mean arrival    latest arrival  skew        SRAM lead         source
+========== ============ =============== =============== =========== ================= ==========================
+slow       core_clk     1.721 ns        1.870 ns        0.101 ns    1.064 to 1.129 ns run 13, mean from rebuild
+slow       ring_clk     0.732 ns        0.775 ns        0.013 ns                      rebuild
+fast       core_clk     0.700 ns        0.762 ns        0.048 ns    0.402 to 0.432 ns rebuild
+fast       ring_clk     0.290 ns        0.309 ns        0.008 ns                      rebuild
+========== ============ =============== =============== =========== ================= ==========================
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the block, and both clocks must run during a reset. The
-resets may be asserted and released in any order and at any time.
+Each reset is asserted asynchronously and released synchronously inside the block, and both clocks must run while either reset
+is low. The two resets may be asserted and released in any order, alone or together, at any time relative to the clocks and to
+each other. The minimum low times are those of the Interface specification of ec_engine, section Resets.
 
-============ ============================== ===================================================================
-reset        minimum low time               ports held quiet
-============ ============================== ===================================================================
-core_rst_n   100 ns (16 core_clk cycles)    s_axis_tready and m_axis_tvalid low from assertion until the third
-                                            rising edge of core_clk after release
-ring_rst_n   60 ns (3 ring_clk cycles)      ring_out_data and ring_out_frame 0 until the second rising edge of
-                                            ring_clk after release
-============ ============================== ===================================================================
+============ ============================= ===========================================================================
+reset        minimum low time              after release
+============ ============================= ===========================================================================
+core_rst_n   100 ns (16 core_clk cycles)   s_axis_tready and m_axis_tvalid stay low until the third rising edge of
+                                           core_clk after core_rst_n rises
+ring_rst_n   60 ns (3 ring_clk cycles)     ring_out_data and ring_out_frame stay 0 until the third rising edge of
+                                           ring_clk after ring_rst_n rises
+============ ============================= ===========================================================================
 
-A core reset clears both banks, the slot table and the geometry, and the coefficient memory keeps its contents. A ring reset
-leaves the core and its traffic alone. The interface specification gives the full behaviour of each reset alone and of both
-together.
+After a core reset the ring node refuses commands to the core, with status error, until STATUS.CORE_IN_RESET reads 0, so the
+controller polls that bit before it sends a core command. A core reset clears the slot table and the code geometry but keeps
+the coefficient memory, so the controller writes the slots again, and the geometry where it is not d = 24, m = 8. A ring
+reset leaves the core and its traffic alone.
+
+Scan and test mode
+------------------
+
+In functional operation scan_en and test_mode are held at 0, and the models of the hand-off assume them at 0. For scan shift
+both are 1 and both clocks run at up to 25 MHz. Test mode bypasses the reset synchronizers, so the reset ports act on the
+flip-flops directly, and disables the SRAM macros (A_MEN low). Every flip-flop is a scan flip-flop, and each chain holds the
+flip-flops of one clock only.
+
+========== ======================== ========== ====================== =====================
+chain      scan_in, scan_out        clock      flip-flops             source
+========== ======================== ========== ====================== =====================
+0 to 7     [0] to [7]               core_clk   1,405 to 1,410 each    rebuild, scan chains
+8          [8]                      ring_clk   376                    rebuild, scan chains
+========== ======================== ========== ====================== =====================
+
+Chain 3 holds 1,410 flip-flops, chain 7 holds 1,406 and the other core chains 1,405, for 11,622 in all. The order within each
+chain is in ``ec_engine_scan_chains.tsv``.
+
+The BIST ports of the nine macros are tied inside the SRAM wrapper, and no block port reaches them, so the chip cannot run the
+macros' own BIST.
+
+=================================================================== ===========
+macro pins                                                          tied to
+=================================================================== ===========
+A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN           0
+A_BIST_ADDR[7:0], A_BIST_DIN[63:0], A_BIST_BM[63:0]                 0
+A_DLY                                                               1
+=================================================================== ===========
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, with the SRAM array supply tied to VDD inside. Its supply pins are north-south
-TopMetal1 straps over the full height of the block, planned at 6 um wide with a VDD and VSS pair every 40 um. The planned power is
-about 200 mW at 1.08 V, about 185 mA per rail (estimate).
+The block has one supply pair, VDD and VSS, and the SRAM array supply is tied to VDD inside. The supply pins are the block's
+TopMetal1 straps, which run north-south.
 
-The block's IR-drop limit is 2% of 1.08 V (21.6 mV) on each rail at the slow corner, counted from the crossings of an assumed
-chip grid on TopMetal2: one VDD and one VSS strap running east-west every 100 um over the block, with a TopVia2 array at every
-crossing with a block strap of the same net. The drop in the chip grid up to those crossings is the chip's own budget, and the
-chip's grid must be at least as dense as the assumed one over the block. Where chip TopMetal2 lines wider than 5 um run side by
-side for more than 50 um, the kit's rule TM2.bR asks for 5 um between them.
+========== ===================================================== ================================ =====================
+net        straps, 4 um wide                                     x of the strap centres (um)      source
+========== ===================================================== ================================ =====================
+VSS        23 over the full height (6.93 to 1,527.75 um)         62.28 + 100 k, k = 0 to 22       rebuild, abstract
+VDD        23 over the full height (7.34 to 1,527.34 um)         76.28 + 100 k, k = 0 to 22       rebuild, abstract
+VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  rebuild, abstract
+========== ===================================================== ================================ =====================
+
+The IR-drop figure assumes a chip grid of east-west TopMetal2 straps over the block, with a TopVia2 array at every crossing
+with a block strap of the same net. The analysis feeds the block at those crossings (``signoff/ec_engine.power.toml``,
+written by ``make power_sources``), so the chip's straps must be at least this dense and every crossing must carry its via
+array.
+
+========== ================================================= ============= =====================
+net        chip TopMetal2 straps                             feed points   source
+========== ================================================= ============= =====================
+VDD        y = 25 + 100 k um, k = 0 to 15                    377           power sources
+VSS        y = 75 + 100 k um, k = 0 to 14                    357           power sources
+========== ================================================= ============= =====================
+
+Where chip TopMetal2 lines wider than 5 um run side by side for more than 50 um, the kit's rule TM2.bR asks for 5 um between
+them, and this holds for supply straps too.
+
+The drops of the two levels add. The limit of 2% per rail at the slow corner is 21.6 mV, and the block's share is its own
+drop from the feed points to its cells. The chip's grid may therefore drop up to the remainder before the feed points.
+
+========================================= =========================== ===========================================
+figure                                    value                       source
+========================================= =========================== ===========================================
+block drop, worst rail (VDD)              2.78 mV (0.26%)             run 13, sign-off ir
+left to the chip grid up to the feeds     18.8 mV                     21.6 mV less the block's drop
+power, slow corner (1.08 V, 125 C), func  103.5 mW (estimate)         run 13, sign-off power
+supply current                            about 96 mA per rail        power at 1.08 V
+========================================= =========================== ===========================================
+
+The power comes from the activity of the bench's sustained workload (``+test=workload``, back-to-back 24 + 8 encode groups at
+one beat per cycle), simulated on the final netlist at the 6.451 ns period with extracted parasitics, glitches not counted. It
+is an estimate, because the SRAM power rests on the macro's Liberty tables and its share of the drop on the macro's abstract,
+which has no internal grid.
 
 Fill
 ----
 
 The block carries no metal fill. Its filler cells give Activ and GatPoly their minimum density, and every metal layer is left
-to the chip's fill. ``make density_report`` runs the kit's density deck on the block's GDS. Run 13 gives:
+to the chip's fill, which must cover the block on Metal1 to TopMetal2. The kit's density deck (the command of
+``make density_report``) gives the following on the block's GDS. The fill is given in percentage points of the block's area.
 
-========== ========= ==============
-layer      density   kit's limits
-========== ========= ==============
-Activ      35.2%     35% to 55%
-GatPoly    22.0%     at least 15%
-Metal1     30.5%     35% to 60%
-Metal2     15.2%     35% to 60%
-Metal3     21.0%     35% to 60%
-Metal4     17.1%     35% to 60%
-Metal5     14.6%     35% to 60%
-TopMetal1  8.2%      25% to 70%
-TopMetal2  0%        25% to 70%
-========== ========= ==============
+========== ========= ============== ============================= =====================
+layer      density   kit's range    fill to the global minimum    source
+========== ========= ============== ============================= =====================
+Activ      35.2%     35% to 55%     none                          rebuild, density deck
+GatPoly    22.0%     at least 15%   none                          rebuild, density deck
+Metal1     30.5%     35% to 60%     4.5 points                    rebuild, density deck
+Metal2     15.2%     35% to 60%     19.8 points                   rebuild, density deck
+Metal3     21.0%     35% to 60%     14.0 points                   rebuild, density deck
+Metal4     17.1%     35% to 60%     17.9 points                   rebuild, density deck
+Metal5     14.6%     35% to 60%     20.4 points                   rebuild, density deck
+TopMetal1  8.2%      25% to 70%     16.8 points                   rebuild, density deck
+TopMetal2  0%        25% to 70%     25 points                     rebuild, density deck
+========== ========= ============== ============================= =====================
 
-The metal layers miss their global minimum (M1.j to M5.j, TM1.c, TM2.c) and Metal2 to Metal5 miss the 25% minimum in some
-800 um windows (M2Fil.h to M5Fil.h), so the chip's fill must cover the block on Metal1 to TopMetal2.
+The deck reports the global minimum missed on Metal1 to TopMetal2 (M1.j to M5.j, TM1.c, TM2.c) and the 25% minimum of an
+800 x 800 um window missed on Metal2 to Metal5 (M2Fil.h to M5Fil.h).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/ec_engine/handoff`` from the final routed database, in about a minute. Each
-timing corner is written in a router session of its own with only that corner's libraries loaded, because a session with
-several corners gives every model the clock-to-output delay of the slow corner. The views are then read back in fresh
-OpenROAD sessions, and the target fails when one is missing or does not read.
+``make handoff`` writes the views into ``build/ec_engine/handoff`` from the final routed database and reads each one back,
+and ``make signoff`` does the same from the layout that it signs off. Each timing corner is written in a session of its own
+with only that corner's libraries, because a session with several corners gives every model the clock-to-output delay of the
+slow corner.
 
-=============================== =========================================================================================
-file                            contents and how it is made
-=============================== =========================================================================================
-ec_engine.gds                   copy of the final GDS, merged with the kit's cell and SRAM layouts
-ec_engine.lef                   abstract of the routed block (write_abstract_lef -bloat_occupied_layers) with the outline,
-                                593 signal pins on the layers of their edges, VDD and VSS on TopMetal1, and Metal1 to
-                                TopMetal1 obstructed over the whole block
-ec_engine.v                     copy of the final netlist, with the clock tree and the scan chains, without fill cells
-ec_engine_CORNER.spef           the final extraction for the corners slow, typ and fast, its capacitance scaled by 1.12,
-                                1.0 and 0.88 as the flow times the routed layout (the extraction rules are nominal)
-ec_engine_CORNER.lib            timing model of the ports in func mode (write_timing_model) for slow_1p08V_125C,
-                                typ_1p20V_25C and fast_1p32V_m40C, each from its own libraries and SPEF
-ec_engine_MODE.sdc              constraints of func and shift as read at the slow corner (write_sdc), with the port
-                                budgets referenced to a register clock pin near the mean clock arrival
-ec_engine_pins.txt              the window of each pin group on its edge, read from the final DEF
-ec_engine_scan_chains.tsv       every scan chain with the position and name of each flip-flop, from the scan stitch
-=============================== =========================================================================================
+=================================== ==================================================================================
+file                                contents
+=================================== ==================================================================================
+ec_engine.gds                       the final layout merged with the kit's cell and SRAM layouts, top cell ec_engine
+ec_engine.lef                       abstract with the outline, 593 signal pins, VDD and VSS on TopMetal1, and Metal1 to
+                                    TopMetal1 obstructed over the whole block
+ec_engine.v                         final netlist with the clock tree and the scan chains, without fill cells
+ec_engine_slow_1p08V_125C.lib       timing model in func mode at the slow corner (cells at 1.08 V and 125 C)
+ec_engine_typ_1p20V_25C.lib         timing model in func mode at the typical corner (1.20 V, 25 C)
+ec_engine_fast_1p32V_m40C.lib       timing model in func mode at the fast corner (cells at 1.32 V and -40 C, SRAM at
+                                    -55 C)
+ec_engine_slow.spef                 final extraction with its capacitance scaled by 1.12 (maximum RC)
+ec_engine_typ.spef                  final extraction, capacitance unscaled
+ec_engine_fast.spef                 final extraction with its capacitance scaled by 0.88 (minimum RC)
+ec_engine_func.sdc                  constraints of func mode as read at the slow corner, with the port budgets
+                                    referenced to a register clock pin near the mean clock arrival
+ec_engine_shift.sdc                 constraints of shift mode, written in the same way
+ec_engine_pin_order.tsv             every signal port with its edge, order along the edge, layer and centre
+ec_engine_scan_chains.tsv           every scan chain with the position and name of each flip-flop
+=================================== ==================================================================================
 
 The models are written from a copy of the func constraints without the set_driving_cell line, since the model would
-otherwise count that cell on the clock ports into every arc. They carry the clock insertion delay as clock tree path arcs,
-and their delays have no OCV derate, so the chip applies its own. scan_en and test_mode are held at 0 in func mode and
-therefore have no arcs. Each model and the abstract must have the same 593 signal ports as the netlist, every other input
-must have a setup arc and every output a clock-to-output arc. The check also links each model into a small probe design
-and requires the clock-to-output delay of m_axis_tdata[0] (20 fF, a clock edge of zero slew at core_clk) to be lower at
-the fast corner than at the slow one. Every pin and port that the two SDC files name must exist in the netlist.
+otherwise count that cell on the clock ports into every arc. Their delays carry no OCV derate, so the chip applies its own.
+scan_en and test_mode are held at 0 in func mode and therefore have no arcs.
 
-Register ring
--------------
+The read-back opens every view in a fresh session and fails, naming the view, where one is missing, empty or unreadable or
+where its content is wrong:
 
-The block is one stage of the controller's 16-bit register ring on ring_clk and delays every ring word by one ring_clk cycle. Its
-registers, the frame format, the core commands and their answers are given in the Interface specification of ec_engine, section
-Ring register map and section Core commands.
+- the GDS has the one top cell ec_engine with the die as its bounding box, and places the SRAM
+- the abstract has the die's size, every signal pin on the layer of its edge and the supply pins VDD and VSS, and as many
+  signal pins as the netlist has ports
+- each model reads, holds the cell ec_engine with the abstract's ports, has a setup arc at every input and a clock-to-output
+  arc at every output, and a probe design that instantiates it times m_axis_tdata[0] faster at the fast corner than at the
+  slow one
+- each SPEF reads against the netlist with one net for each net of the netlist and every driver annotated, and the ratios of
+  the capacitance units match the corners
+- the netlist links with the kit's cells and nine SRAM macros, and every cell has a Liberty model
+- both SDC files read against the netlist without a warning, and every pin, port and clock that they name is found
+- the pin order lists every port once, on the edge and in the order of the abstract
+- the scan chains are the nine chains, each numbered from 1, and name every scan flip-flop of the netlist once
 
-Scan and test mode
-------------------
+Spare cells
+-----------
 
-In functional operation scan_en and test_mode are held at 0. For scan shift both are 1 and both clocks run at up to 25 MHz. Test
-mode bypasses the reset synchronizers, so the reset ports act on the flip-flops directly, and disables the SRAM macros. The
-macros' BIST ports are tied off inside the block and cannot be reached from the chip.
-
-========== ================ ========== ==================================
-chain      scan_in/scan_out clock      length
-========== ================ ========== ==================================
-0 to 7     [0] to [7]       core_clk   1,371 to 1,375 flops each
-8          [8]              ring_clk   376 flops
-========== ================ ========== ==================================
-
-Each chain holds flops of one clock only and ends on a register that is known after reset. The order of the flip-flops is in
-``ec_engine_scan_chains.tsv`` of the hand-off views.
+Spare cells are listed here by type and by region of the block.

@@ -55,15 +55,21 @@ set north_order [concat scan_en test_mode core_rst_n core_clk ring_clk ring_rst_
   {scan_in[8]} {scan_out[8]} ring_in_frame [port_names {ring_in_data[*]}] \
   ring_out_frame [port_names {ring_out_data[*]}]]
 set x [on_grid [expr {$die_width / 2 - 3 * $north_pin_pitch}] $track_x_pitch]
+set north_west $x
 foreach name $north_order {
   place_port $name $north_pin_layer $x $north_y
   set x [expr {$x + $north_pin_pitch}]
 }
+set north_east [expr {$x - $north_pin_pitch}]
 
-# north: core scan chains spread over the width, one pair per chain stripe
+# north: core scan chains spread over the width, one pair per chain stripe; a pair that would
+# fall among the pins above moves just east of them, to keep the pitch
 set stripe [expr {($die_width - $macro_west) / $core_chains}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set x [on_grid [expr {$macro_west + ($chain + 0.5) * $stripe}] $track_x_pitch]
+  if {$x + 2 * $north_pin_pitch > $north_west && $x - 2 * $north_pin_pitch < $north_east} {
+    set x [on_grid [expr {$north_east + 2 * $north_pin_pitch}] $track_x_pitch]
+  }
   place_port "scan_in\[$chain\]" $north_pin_layer [expr {$x - $north_pin_pitch}] $north_y
   place_port "scan_out\[$chain\]" $north_pin_layer [expr {$x + $north_pin_pitch}] $north_y
 }
