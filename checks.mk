@@ -11,11 +11,11 @@ KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.le
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CHECK_ENV = CHECK_ODB=$(abspath $(FINAL_ODB)) BUILD_DIR=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: checks xcheck scan_sim check_grid check_clock_slew check_slices check_netlist
+.PHONY: checks xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes
 
 checks: xcheck scan_sim check_grid check_clock_slew check_slices
 
-xcheck scan_sim check_grid check_clock_slew check_slices check_netlist: PNR_THREADS = 4
+xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes: PNR_THREADS = 4
 
 # netlist of the final database, with its scan chains
 check_netlist:
@@ -85,6 +85,26 @@ check_slices:
 	@$(CHECK_ENV) CHECK_DIR=$(abspath $(CHECK_DIR))/slices $(PNR) scripts/check_slices.tcl > $(CHECK_DIR)/slices/slices.log 2>&1; \
 	  status=$$?; sed -n '/^slice placement/,$$p' $(CHECK_DIR)/slices/slices.log | tail -n +2; \
 	  grep "^FAIL\|Error" $(CHECK_DIR)/slices/slices.log | head -20; exit $$status
+
+# worst setup slack at the slow corner and hold slack at the fast corner of each planned path class,
+# on a stage database (PATH_CLASS_STAGE), with the extracted wires of that stage where it has them
+PATH_CLASS_STAGE ?= 11_final
+PATH_CLASS_DIR = $(CHECK_DIR)/path_classes
+
+path_classes:
+	@test -f $(BUILD)/$(PATH_CLASS_STAGE).odb || { echo "FAIL: $(BUILD)/$(PATH_CLASS_STAGE).odb does not exist"; exit 1; }
+	@mkdir -p $(PATH_CLASS_DIR) && rm -f $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).*
+	@spef=$(abspath $(BUILD))/$(PATH_CLASS_STAGE).spef; test -f $$spef || spef=""; \
+	failed=0; for mode in func shift; do \
+	  log=$(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).$$mode.log; \
+	  $(CHECK_ENV) CHECK_ODB=$(abspath $(BUILD))/$(PATH_CLASS_STAGE).odb CHECK_MODE=$$mode CHECK_SPEF=$$spef \
+	    CHECK_TABLE=$(abspath $(PATH_CLASS_DIR))/$(PATH_CLASS_STAGE).$$mode.tsv $(PNR) scripts/path_classes.tcl > $$log 2>&1 \
+	    || failed=1; \
+	  grep "^$$mode \|^FAIL\|Error" $$log || { echo "FAIL: $$mode did not run (see $$log)"; failed=1; }; \
+	done; \
+	cat $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).func.tsv 2>/dev/null > $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv; \
+	tail -n +2 $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).shift.tsv 2>/dev/null >> $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv; \
+	echo "path_classes: table in $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv"; exit $$failed
 
 # every bench run on the final netlist in the four-state simulator, beside the sign-off gate simulation
 NETLIST_BENCH_DIR := $(CHECK_DIR)/netlist_bench

@@ -67,7 +67,8 @@ set slice_bits 256
 set slices_per_pair 64
 set acc_columns 8
 set data_column_width 40.0
-set output_column_width 110.0
+# five queue entries and the port register fill 104 um of each slice row, which leaves room for their multiplexers
+set output_column_width 150.0
 set queue_entries 5
 set copies_per_row 6
 

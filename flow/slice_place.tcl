@@ -26,8 +26,9 @@ foreach {kind expected} [list data $slice_bits acc [expr {$slice_bits * $acc_col
   }
 }
 
-# the rest around them
-global_placement -incremental -density $target_density -routability_driven
+# The rest is placed afresh around them. An incremental run keeps the order of the first spread,
+# which can leave the multiply logic of an accumulator row several columns from its registers.
+global_placement -density $target_density -routability_driven
 detailed_placement
 check_placement -verbose
 
