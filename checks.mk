@@ -11,7 +11,7 @@ KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.le
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CHECK_ENV = CHECK_ODB=$(abspath $(FINAL_ODB)) BUILD_DIR=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: checks xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes
+.PHONY: checks xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes path_class_table
 
 checks: xcheck scan_sim check_grid check_clock_slew check_slices
 
@@ -90,6 +90,11 @@ check_slices:
 # on a stage database (PATH_CLASS_STAGE), with the extracted wires of that stage where it has them
 PATH_CLASS_STAGE ?= 11_final
 PATH_CLASS_DIR = $(CHECK_DIR)/path_classes
+
+# the table of the plan: placed and final stages
+path_class_table:
+	@$(MAKE) --no-print-directory path_classes PATH_CLASS_STAGE=7_placed
+	@$(MAKE) --no-print-directory path_classes PATH_CLASS_STAGE=11_final
 
 path_classes:
 	@test -f $(BUILD)/$(PATH_CLASS_STAGE).odb || { echo "FAIL: $(BUILD)/$(PATH_CLASS_STAGE).odb does not exist"; exit 1; }

@@ -30,7 +30,8 @@ power_sources: $(BUILD)/11_final.def
 # run even when one before it has failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check_floorplan check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices \
+SIGNOFF_CHECKS := check_floorplan check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices path_class_table \
+  density_report \
   netlist_bench reset_race
 SIGNOFF_STATUS := build/checks/signoff_run.status
 

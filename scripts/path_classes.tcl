@@ -76,6 +76,7 @@ set scan_data [pins_named [all_registers -cells] {/SCD$}]
 if {$mode eq "func"} {
   set classes [list \
     sram_read [list [list -from $macros -to [all_registers -data_pins]]] \
+    bank_select [list [list -to [pins_named $lane_data {/D$}]]] \
     macro_inputs [list [list -from [all_registers -clock_pins] -to $macro_inputs]] \
     coefficient_hop [list [list -from $coef_capture -to $coef_bytes]] \
     lane_data_fanout [list [list -from $lane_data -to $accumulators]] \
