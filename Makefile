@@ -14,7 +14,7 @@ TIME = /usr/bin/time -f "%e s, %M KB"
 
 include tools/tools.mk
 
-.PHONY: count check_clock check_routed gds image congestion route flow flow_ci cts groute droute final equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
+.PHONY: count check_clock check_routed gds image congestion route flow flow_ci cts groute droute final equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch spare_cells placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
 FORCE:
 
 # synthesis
@@ -51,7 +51,8 @@ $(eval $(call stage,pdn,$(BUILD)/2_scan.odb,3_pdn.odb))
 $(eval $(call stage,place,$(BUILD)/3_pdn.odb,4_place.odb))
 $(eval $(call stage,slice_place,$(BUILD)/4_place.odb flow/slice_sites.tcl,5_slice.odb))
 $(eval $(call stage,scan_stitch,$(BUILD)/5_slice.odb,6_stitch.odb))
-$(eval $(call stage,placed,$(BUILD)/6_stitch.odb flow/slice_sites.tcl,7_placed.odb))
+$(eval $(call stage,spare_cells,$(BUILD)/6_stitch.odb flow/slice_sites.tcl,6_1_spare.odb))
+$(eval $(call stage,placed,$(BUILD)/6_1_spare.odb flow/slice_sites.tcl,7_placed.odb))
 $(eval $(call stage,cts,$(BUILD)/7_placed.odb flow/slice_sites.tcl,8_cts.odb))
 $(eval $(call stage,groute,$(BUILD)/8_cts.odb,9_groute.odb))
 $(eval $(call stage,droute,$(BUILD)/9_groute.odb,10_droute.odb))

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
-load_stage $build_dir/6_stitch.odb
+load_stage $build_dir/6_1_spare.odb
 set_dont_use $dont_use_cells
 source [file join [file dirname [info script]] slice_sites.tcl]
 

@@ -79,6 +79,20 @@ set scan_max_fanout 8
 set known_outputs {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tuser[*] ring_out_frame ring_out_data[*]}
 set sync_first_stage {\.stage1_q(\$|$)}
 
+# spare cells, one cluster in each lane and grids of columns by lines in the centre and north
+# bands (a pair in braces alternates from cluster to cluster)
+set spare_prefix spare_
+set spare_mix {
+  sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_inv_2
+  sg13g2_and2_1 sg13g2_or2_1 {sg13g2_xor2_1 sg13g2_xnor2_1} sg13g2_mux2_1 {sg13g2_a21oi_1 sg13g2_o21ai_1}
+  sg13g2_buf_2
+}
+set spare_centre_grid {5 2}
+set spare_north_grid {4 1}
+set spare_clock core_clk
+set spare_tied_high {RESET_B}
+set spare_tie_fanout 8
+
 # clock tree and its repair
 set clock_max_fanout 8
 set clock_tree_skew 0.050

@@ -283,7 +283,9 @@ def check_scan(check, design, outputs, settings):
     components = design["components"]
     limit = settings["scan_max_fanout"]
     first_stage = re.compile(settings["sync_first_stage"].strip("{}"))
-    flops = {name for name, (master, *_rest) in components.items() if master.startswith("sg13g2_sdf")}
+    scan_flops = {name for name, (master, *_rest) in components.items() if master.startswith("sg13g2_sdf")}
+    spares = {name for name in scan_flops if name.startswith(settings["spare_prefix"])}
+    flops = scan_flops - spares
     plain = [name for name, (master, *_rest) in components.items() if re.match(r"sg13g2_(dfr|dlh|dll)", master)]
     check.expect(not plain, "every flop a scan flop", ", ".join(plain[:5]))
     pin_net, driver, sinks = {}, {}, defaultdict(list)
@@ -370,6 +372,8 @@ def check_scan(check, design, outputs, settings):
                  " ".join(str(length) for length in core))
     missing = flops - seen
     check.expect(not missing, "every flop on a chain", f"{len(missing)} left out" if missing else f"{len(flops)} flops")
+    check.expect(not spares & seen, "no spare flop on a chain",
+                 ", ".join(sorted(spares & seen)[:5]) if spares & seen else f"{len(spares)} spare flops")
     check.expect(not crowded, f"scan nets within fanout {int(limit)}", ", ".join(crowded[:5]))
 
 

@@ -1,3 +1,4 @@
+source flow/settings.tcl
 set odb_file $::env(CHECK_ODB)
 set out_dir $::env(CHECK_DIR)
 set chain_count 9
@@ -90,6 +91,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set inst [$driver getInst]
     set master [master_of $driver]
     if {[$inst findITerm SCD] ne "NULL"} {
+      if {[string match $spare_prefix* [$inst getName]]} {
+        set broken "the spare flop [$inst getName] is on the chain"
+        break
+      }
       if {[[$driver getMTerm] getName] ne "Q"} {
         set broken "[$inst getName] drives the chain from [[$driver getMTerm] getName]"
         break
@@ -137,11 +142,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $lengths
 close $listing
 
-# every scan flop belongs to exactly one chain
+# every scan flop but the spares belongs to exactly one chain
 set total [exec awk {{sum += $2} END {print sum + 0}} $out_dir/scan_chains.txt]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match $spare_prefix* [$inst getName]]} {
     incr scan_flops
   }
 }
