@@ -71,6 +71,8 @@ set data_column_width 40.0
 set output_column_width 150.0
 set queue_entries 5
 set copies_per_row 6
+set data_drive_cell sg13g2_buf_8
+set data_fanout_cell sg13g2_buf_2
 
 # scan
 set core_chains 8

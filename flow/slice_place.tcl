@@ -29,6 +29,62 @@ foreach {kind expected} [list data $slice_bits acc [expr {$slice_bits * $acc_col
 # The rest is placed afresh around them. An incremental run keeps the order of the first spread,
 # which can leave the multiply logic of an accumulator row several columns from its registers.
 global_placement -density $target_density -routability_driven
+
+# Each lane data bit feeds 64 AND gates along its slice, eight in each accumulator column. A driver
+# beside the register feeds one buffer at the centre of each column's loads, so the wire crosses
+# the slice once and no net exceeds fanout 8. Left to repair, the net becomes a chain of slew
+# buffers along the slice. The tree is kept out of later repair.
+proc make_buffer {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block [find_master $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setDoNotTouch 1
+  return $net
+}
+
+set block [ord::get_db_block]
+set data_registers [lmap inst [$block getInsts] {
+  expr {[regexp {^u_lane_array\.g_lane\[\d+\]\.u_lane\.data_q\[\d+\]} [string map {\\ ""} [$inst getName]]] ? $inst : [continue]}
+}]
+foreach register $data_registers {
+  regexp {g_lane\[(\d+)\]\.u_lane\.data_q\[(\d+)\]} [string map {\\ ""} [$register getName]] -> lane bit
+  set net [[$register findITerm Q] getNet]
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set x [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 0]]
+    set column [expr {int(floor(($x - $lane_west - $data_column_width) / $column_width))}]
+    set row [expr {$acc_columns - 1 - max(0, min($acc_columns - 1, $column))}]
+    dict lappend loads $row $iterm
+  }
+  lassign [lmap value [$register getLocation] { ord::dbu_to_microns $value }] register_x register_y
+  set trunk [make_buffer data_drive_${lane}_$bit $data_drive_cell [expr {$register_x + $slot_width}] $register_y $net]
+  dict for {row iterms} $loads {
+    set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set branch [make_buffer data_fanout_${lane}_${bit}_$row $data_fanout_cell $x $y $trunk]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+}
+puts "lane data trees: [llength $data_registers] registers"
+global_connect
+
 detailed_placement
 check_placement -verbose
 
