@@ -283,14 +283,17 @@ Lane array and bands
 The lane array fills the area east of the column. Each of the 256 data bits has a bit-slice row, bit 0 in the north and bit 255
 in the south, and the 64 slices of pair k lie in the 294 um band of that pair (two macros and their channel). Along a slice,
 from west to east, stand data_q, then for rows 7 down to 0 the accumulator and hold register of that row, then the queue entries
-and the east port register beside its pin. The registers of one output row over all slices form accumulator column r, about
-170 um wide. The 64 wires of an expanded matrix run north-south only, inside their own column. The rows between the slice groups
+and the east port register beside its pin. The five queue entries and the port register take 104 um of each slice row, so the
+output column at the east end is 150 um wide. The registers of one output row over all slices form accumulator column r, about
+159 um wide. The 64 wires of an expanded matrix run north-south only, inside their own column. The rows between the slice groups
 hold the copy registers and the control replicas of each group.
 
 The centre band, about 195 um tall at the height of the coefficient macro and its channel, holds coef_byte_q, the read
 sequencer, the output control, the coefficient memory logic and the decode builder. The north band holds the ring node, the
 crossing, the reset synchronizers and the clock entry. A slice-placement script places every lane register and copy register at
-its site, and a check of its own reports each register's distance from that site and fails at more than two rows.
+its site, and a check of its own reports each register's distance from that site and fails at more than two rows. The other
+cells are then placed afresh around the fixed registers. An incremental placement would keep the order of the first free
+spread, which can leave the logic of an accumulator row several columns from its registers.
 
 Pins
 ~~~~
@@ -362,7 +365,9 @@ DOUT byte 0 leaves the macro at its west end, and column 0 is at the east end of
 With repeaters it is planned at about 2.5 ns of 6.45 ns (estimate).
 
 Each data_q bit feeds 64 AND gates along its slice (eight output bits in each of eight columns) through a buffer tree within
-fanout 8. The path through the tree, the AND-XOR product, the accumulating XOR and the first-strip select into acc_q is planned at
+fanout 8, which the slice-placement script builds: a driver (sg13g2_buf_8) beside the register feeds one buffer (sg13g2_buf_2)
+at the centre of each column's eight loads, 2,304 buffers in all, which repair may not change. Left to repair, each data net
+became a chain of up to 14 slew buffers along the slice, which took 1.8 to 3.5 ns. The path through the tree, the AND-XOR product, the accumulating XOR and the first-strip select into acc_q is planned at
 about 3.5 ns (estimate). Both paths are register to register and take no part in the nine-cycle bound.
 
 Ports
@@ -524,6 +529,43 @@ chains: chains 0 to 7 on core_clk, about 1,350 flops each, and chain 8 on ring_c
 and no chain ends on the first stage of a synchronizer. The stitch keeps every net within fanout 8, which matters for the copy
 registers, each of which already drives eight lanes. In test_mode the macros are disabled (A_MEN low). A_BIST_EN and the other
 BIST inputs are tied low and A_DLY high in every mode. A script of the project simulates a shift through every chain.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a fault found after tape-out can be mended in metal alone. A typical fix adds or changes
+a few gates of control logic, inverts or gates a signal, or adds a register stage, so each cluster holds the cells below, about
+1% of the cells of the block in all. The clusters follow the data flow. Most cells and most repeated logic stand in the lanes,
+so every lane has a cluster of its own within its slice rows, in accumulator column l mod 8, and a fix that repeats in every
+lane finds one cluster per lane. The centre band holds the control (read sequencer, output control, coefficient memory logic,
+decode builder, and the ring node and crossing where the placer puts them) and gets a grid of five columns by two lines. The
+north band holds the reset synchronizers and the clock entry and gets one line of four. The west column (ingest strip and
+channels) gets none, because the channels' room is kept for the capture and write data registers and for delay cells on the
+macro inputs. A fix to the ingest must therefore reach the nearest lane or centre cluster through a channel's east end, which
+is a weakness of this choice.
+
+======================================== ========= ============================================================
+cell                                     per       use
+                                         cluster
+======================================== ========= ============================================================
+sg13g2_nand2_1, sg13g2_nor2_1            2 each    general logic
+sg13g2_inv_2                             2         inversion, small buffering
+sg13g2_and2_1, sg13g2_or2_1              1 each    gating, enables
+sg13g2_xor2_1 or sg13g2_xnor2_1          1         GF(2) arithmetic, parity (alternating between clusters)
+sg13g2_mux2_1                            1         selects
+sg13g2_a21oi_1 or sg13g2_o21ai_1         1         complex gates (alternating between clusters)
+sg13g2_buf_2                             1         buffering
+sg13g2_sdfrbpq_1                         1         a register stage, clock pin on core_clk
+sg13g2_tielo, sg13g2_tiehi               4 and 1   input ties, at most eight inputs each
+======================================== ========= ============================================================
+
+A script of the layout (flow/spare_cells.tcl) finds the regions from the macros, the slice rows and the core box, and places
+each cluster on free sites nearest its centre, after the scan stitch and before the placed repair. The flop's RESET_B is tied
+high and every other input low. The gates and ties are kept out of repair (dont_touch, which an ECO script must clear before it
+rewires a spare), while the flops stay free, since the tree builder must drive their clock pins. The spare flops are on no scan
+chain, because a chain through them would add scan wiring that a metal fix has to cut. The floorplan and scan checks know the
+spares by their prefix (spare_), and the list of spares, with type, region and place, is written to reports/spare_cells.rpt.
+The 46 clusters hold 828 cells (1.2% of the synthesized cells, 0.28% of the core area).
 
 Sign-off
 --------

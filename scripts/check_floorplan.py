@@ -244,6 +244,13 @@ def check_pins(check, design, settings, boxes):
     for side, results in sides.items():
         wrong = [result for result in results if result is not True]
         check.expect(not wrong, f"{side} pins on the {side} edge", ", ".join(wrong[:5]))
+    # neighbours along each edge keep at least that edge's pin pitch
+    for side, on_edge, axis, pitch in (("west", west, 1, "edge_pin_pitch"), ("east", east, 1, "edge_pin_pitch"),
+                                       ("north", north, 0, "north_pin_pitch")):
+        on_side = sorted((pin["at"][axis], name) for name, pin in signal.items() if pin["at"] is not None and on_edge(pin))
+        close = [f"{a[1]} and {b[1]} {b[0] - a[0]:.2f} um" for a, b in zip(on_side, on_side[1:])
+                 if b[0] - a[0] < settings[pitch] - 0.005]
+        check.expect(len(on_side) > 1 and not close, f"{side} pins at least {settings[pitch]:.2f} um apart", ", ".join(close[:5]))
     for prefix in ("s_axis_tdata", "m_axis_tdata"):
         ys = [signal[f"{prefix}[{bit}]"]["at"][1] for bit in range(int(settings["slice_bits"]))
               if f"{prefix}[{bit}]" in signal]
