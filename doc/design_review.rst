@@ -224,3 +224,52 @@ then stood, with the test named in the last column.
      - A fifth queue entry with scripted sites, and the last reads of offsets k' edges apart instead of k'+1. Five shift edges
        lie between the decision and the load, so a sixth entry would gain nothing. Every n >= k runs at one beat per cycle.
      - ``+test=encode`` (FIGURE equal_beats_per_cycle, also 5+5, 3+3 and 1+1 codes)
+
+Closure
+-------
+
+A reading of the closed layout (run 13) against the plan found four more cases. Each changed the plan or its flow, except
+DR-28, whose test showed the design sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-26
+     - The SRAM input hold budget assumes a clock slew of at most 0.2 ns at the macro pins, but the constraints set no clock-path
+       slew limit, so the tree builder aimed at none and the slew check had nothing to judge. A slower tree would pass every
+       check and still break the hold budget.
+     - moderate
+     - A clock-path limit of 0.14 ns on both clocks in the SDC of both modes, derived from the skew budget (Clock slew in the
+       plan), which the tree builder aims at. The tree built to it had 205 ps of routed register skew, because its nets joined
+       channels round the macros; each channel's clock sinks now hang on a root at the channel's east end.
+     - ``make check_clock_slew`` (every tree pin, slow, typical and fast, func and shift, fails over the limit), shown
+       failing with a 0.08 ns limit; ``make check_clock``
+   * - DR-27
+     - Setup slack fell from +0.856 to +0.594 ns and wire grew 13% for 2% more cells, with no cause named, and the worst path
+       was the lane data fanout, an xnor2_1 driving 100 fF after a chain of slew buffers.
+     - moderate
+     - Traced in run 14. The second placement was incremental and kept the spread of the free first one, so a row's multiply
+       logic could lie several columns from its registers, and the fifth queue entry overfilled the output column. The logic
+       is now placed afresh around the fixed registers, the output column is 150 um wide, and the slice-placement script builds
+       the planned fanout-8 tree of each data bit.
+     - ``make path_class_table`` (planned classes at placement and after route), runs/14
+   * - DR-28
+     - The stripe buffer macros stay on the immediate core reset. A reset just before an edge can write a stray beat into a
+       bank, and only reasoning said that no later group reads it.
+     - moderate
+     - None needed. One stray beat is written at the edge after the reset edge in about one trial in four, and every group
+       writes each word that it reads before the bank is read.
+     - ``make reset_race`` checks f to h (core reset at every edge of bank writes and reads in encode, delta update and rebuild
+       traffic, then three refill groups checked beat by beat and word by word)
+   * - DR-29
+     - The pair of pins of core scan chain 4 fell among the ring pins, 0.48 um from ring_out_data[3] and ring_out_data[5]
+       against the north edge's pitch of 6 um.
+     - minor
+     - The pin script moves a chain's pair that would fall among the central pins to just east of them.
+     - ``make check_floorplan`` (pins at least the edge's pitch apart), shown failing on the old layout

@@ -290,4 +290,36 @@ where its content is wrong:
 Spare cells
 -----------
 
-Spare cells are listed here by type and by region of the block.
+The block carries 828 spare cells in 46 clusters for metal-only fixes. Every input of a spare is tied (RESET_B of the flop high,
+every other input low), its output is unconnected, and the spare flops have their clock pin on core_clk and stand on no scan
+chain. Their names begin with spare_ followed by the region and the cluster number (for example spare_lane_12_nand2_0), and
+``reports/spare_cells.rpt`` of the build lists each with its place. The lane clusters stand inside their own lane's slice rows.
+
+============================= ======== ========== ======== ========
+cell                          lanes    centre     north    total
+============================= ======== ========== ======== ========
+sg13g2_sdfrbpq_1              32       10         4        46
+sg13g2_nand2_1                64       20         8        92
+sg13g2_nor2_1                 64       20         8        92
+sg13g2_inv_2                  64       20         8        92
+sg13g2_and2_1                 32       10         4        46
+sg13g2_or2_1                  32       10         4        46
+sg13g2_xor2_1                 16       5          2        23
+sg13g2_xnor2_1                16       5          2        23
+sg13g2_mux2_1                 32       10         4        46
+sg13g2_a21oi_1                16       5          2        23
+sg13g2_o21ai_1                16       5          2        23
+sg13g2_buf_2                  32       10         4        46
+sg13g2_tielo                  128      40         16       184
+sg13g2_tiehi                  32       10         4        46
+clusters                      32       10         4        46
+all cells                     576      180        72       828
+============================= ======== ========== ======== ========
+
+============ ==================================== ===================================
+region       x (um)                               y (um)
+============ ==================================== ===================================
+lanes        867 to 2,275, one cluster per lane   94 to 1,440
+centre       937 to 2,165                         669 to 851
+north        289 to 2,026                         1,482 to 1,497
+============ ==================================== ===================================

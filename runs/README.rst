@@ -23,6 +23,7 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 11_signoff_whole              sign-off        +0.856  0      +0.035  0         0    1,421,499 (65%)
 12_drc_extra_rules            sign-off DRC    -       -      -       -         0    same layout as 11
 13_review_fixes               sign-off        +0.594  0      +0.064  0         0    1,460,510 (66%)
+14_clock_slew_and_margin      sign-off timing +0.899  0      +0.081  5         0    2,316,679 (67%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -42,3 +43,8 @@ cell area without fill, whereas the earlier rows give the flow's design area.
 Run 13 is the layout after the second review's fixes (synchronous reset of the command path, five-entry queue, rerouted
 wiring rings), signed off by ``make signoff SIGNOFF_FLAGS=--record`` at commit 030b705 (SIGNOFF OPEN, 28 checks passed, gate
 simulation open), which renewed runs/signoff.csv.
+
+Run 14 gives sign-off timing (parasitics, slack, clocks, electrical and the layout checks, without DRC) of the layout at commit
+aa16cb7, with the clock-path slew limit, the channel clock roots, the placement fixes, the lane data trees and the spare cells.
+Its overflow is five tracks over the adjusted capacity at the west end of the lane array, all on edges with free tracks, and
+detailed routing is clean. Its area is the flow's design area.
