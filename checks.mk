@@ -102,7 +102,7 @@ path_classes:
 	@spef=$(abspath $(BUILD))/$(PATH_CLASS_STAGE).spef; test -f $$spef || spef=""; \
 	failed=0; for mode in func shift; do \
 	  log=$(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).$$mode.log; \
-	  $(CHECK_ENV) CHECK_ODB=$(abspath $(BUILD))/$(PATH_CLASS_STAGE).odb CHECK_MODE=$$mode CHECK_SPEF=$$spef \
+	  $(CHECK_ENV) $(PNR_ENV) CHECK_ODB=$(abspath $(BUILD))/$(PATH_CLASS_STAGE).odb CHECK_MODE=$$mode CHECK_SPEF=$$spef \
 	    CHECK_TABLE=$(abspath $(PATH_CLASS_DIR))/$(PATH_CLASS_STAGE).$$mode.tsv $(PNR) scripts/path_classes.tcl > $$log 2>&1 \
 	    || failed=1; \
 	  grep "^$$mode \|^FAIL\|Error" $$log || { echo "FAIL: $$mode did not run (see $$log)"; failed=1; }; \

@@ -17,7 +17,7 @@ read_db $odb_file
 set ::clock_tree_built [expr {[[ord::get_db_block] findInst macro_clock_root] ne "NULL"}]
 read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
-set_extraction_rules_file $extraction_rules
+use_extraction_rules $extraction_rules
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
