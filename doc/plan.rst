@@ -414,6 +414,43 @@ m_axis_tready must not be registered before use, because a registered ready can 
 core_clk and ring_clk are bounded by set_max_delay of one core period without a hold check, because the handshake keeps the
 payload stable. In shift mode every port has 10 ns of 40 ns.
 
+Path classes
+~~~~~~~~~~~~
+
+``make path_class_table`` reports the worst setup slack at the slow corner and the worst hold slack at the fast corner of each
+class of path, selected by the names of its registers, macro pins and ports. The table gives the release layout (run 15,
+commit a879298), at placement with ideal clocks and placement estimates, and after route with the flow's extraction and each
+corner's capacitance. Bank select is the path from the capture registers and the group's bank select through the data
+multiplexer into data_q, which the plan gives no budget of its own.
+
+=================== ================================== ============ ============ ============
+class               planned                            setup,       setup,       hold, fast,
+                                                       placed       routed       routed
+=================== ================================== ============ ============ ============
+SRAM read           1.337 ns for the wire              -0.043 ns    +1.262 ns    +1.345 ns
+bank select         one cycle                          +1.945 ns    +0.907 ns    +0.263 ns
+macro inputs        about 4.5 ns setup, +0.16 ns hold  +4.904 ns    +3.623 ns    +0.112 ns
+coefficient hop     about 2.5 ns of path               +2.939 ns    +2.482 ns    +0.220 ns
+lane data fanout    about 3.5 ns of path               +2.048 ns    +1.515 ns    +0.463 ns
+m_axis_tready       3.31 ns left after 2.6 ns          +1.226 ns    +1.277 ns    +0.132 ns
+west ports          3.01 ns left after 2.9 ns          +2.138 ns    +1.819 ns    +0.085 ns
+east ports          3.65 ns left after 2.6 ns          +2.612 ns    +2.228 ns    +0.122 ns
+ring ports          9.5 ns left after 10 ns            +6.156 ns    +6.137 ns    +0.149 ns
+crossings           set_max_delay of 6.451 ns          +3.717 ns    +4.008 ns    no check
+reset release       one core period                    +1.988 ns    +2.016 ns    +0.270 ns
+scan shift (shift)  40 ns, 10 ns at the ports          +28.112 ns   +27.829 ns   +0.089 ns
+=================== ================================== ============ ============ ============
+
+The SRAM read path is negative at placement only because the clocks are still ideal there, and the macro lead of the clock tree
+(1.0 ns) gives it its margin. Its hold is the capture register's, far from binding, while the macro inputs keep +0.11 ns of hold
+at fast only through the lead, as planned. Bank select lost most, 1.04 ns, in three steps of similar size: 0.53 ns at the clock
+tree, 0.39 ns in the repair on the global routes and 0.12 ns at extraction. Its register drives the 64 data multiplexers of
+eight lanes, half of them through an inverter, and repair makes each of these two nets a chain of up to ten weak buffers, which
+grows at each repair and then drives the last wire from the channel's east end to data_q with an inv_1. A scripted tree for it,
+like that of the lane data, was tried and not kept (run 14). The coefficient hop lost 0.21 ns at the tree and 0.29 ns at
+extraction, on its 2.1 mm wires. The lane data fanout lost 0.18 ns at the tree and 0.30 ns at extraction. The west and east ports lose 0.2 to 0.6 ns at
+the tree, because their budgets count from the mean register arrival and the port registers' own arrival moves with it.
+
 Clock tree
 ----------
 

@@ -74,8 +74,16 @@ The lane data fanout stayed the class with least margin. Repair had turned each 
 slice (mean depth 5 to 7, up to 14), 1.8 to 3.5 ns against the plan's 3.5 ns for the whole path. The plan asks for a fanout-8
 tree, and it counted 2,300 buffers for it. The slice-placement script now builds it: a driver beside each data register feeds
 one buffer at the centre of each accumulator column's loads, 2,304 buffers in all, kept out of repair (commit bfd5391). With the
-spare cells in, the lane class went from +0.680 to +1.442 ns after route, and the bank select into the data registers became
-the worst class.
+spare cells in, the lane class went from +0.680 to +1.515 ns after route, and the bank select into the data registers became
+the worst class at +0.907 ns.
+
+The same was tried for the bank select of each lane group, whose register drives the 64 data multiplexers of eight lanes,
+half of them through an inverter that synthesis put in, and whose chain of buffers made it the worst class (+0.907 ns). A first
+version built the tree on the register's own net only and left the inverter's 64 loads on their chain: routed setup +0.479 ns.
+With trees on both nets the bank select class rose to +0.751 ns, but the new draw left a decode builder path of two weak drivers
+on long wires (a flop and a buf_1, each about 0.18 pF and 1.15 ns) at +0.687 ns. Neither was kept, and the release layout is the
+one before them (+0.907 ns routed). The weak drivers on wires that grow at extraction remain the pattern of the worst paths: the
+placed and global-route repairs see estimates, and the final stage's ECO repairs only negative slack.
 
 Spare cells
 -----------
