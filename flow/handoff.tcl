@@ -519,7 +519,9 @@ if {$view eq "read_netlist"} {
     if {[lsort -integer [dict keys $positions]] ne $expected} {
       fail $scan_chains "holds the chains {[lsort -integer [dict keys $positions]]}, not {$expected}"
     }
-    set unchained [lmap {flop seen} $flops {expr {$seen ? [continue] : $flop}}]
+    # spare flops stand on no chain
+    set spares [lmap {flop seen} $flops {expr {[string match $spare_prefix* $flop] && !$seen ? $flop : [continue]}}]
+    set unchained [lmap {flop seen} $flops {expr {$seen || [string match $spare_prefix* $flop] ? [continue] : $flop}}]
     foreach {items message} [list $strangers "that are not scan flops of the netlist" $twice "listed twice" \
         $unchained "of the netlist missing"] {
       if {[llength $items]} {
@@ -528,7 +530,8 @@ if {$view eq "read_netlist"} {
     }
     if {[llength $lengths]} {
       puts "$scan_chains: [dict size $positions] chains of [tcl::mathfunc::min {*}$lengths] to\
-        [tcl::mathfunc::max {*}$lengths] flops, [dict size $flops] scan flops in the netlist"
+        [tcl::mathfunc::max {*}$lengths] flops, [dict size $flops] scan flops in the netlist, [llength $spares] of them\
+        spares on no chain"
     }
   }
   stop_on_failures
@@ -611,7 +614,7 @@ if {$view eq "read_parasitics"} {
     sta::redirect_string_begin
     set read_failed [catch {read_spef -name $corner -corner $corner $handoff_dir/$parasitics} message]
     if {!$read_failed} {
-      report_parasitic_annotation -name $corner
+      report_parasitic_annotation -name $corner -report_unannotated
     }
     set read_text [sta::redirect_string_end]
     if {$read_failed} {
@@ -622,13 +625,21 @@ if {$view eq "read_parasitics"} {
     if {[llength $warnings]} {
       fail $parasitics "warnings on reading ([llength $warnings]), the first: [lindex $warnings 0]"
     }
+    # the outputs of spare cells drive no net, so they alone may stand unannotated
     set unannotated [regexp -inline {Found (\d+) unannotated drivers} $read_text]
     set partial [regexp -inline {Found (\d+) partially unannotated drivers} $read_text]
-    if {[llength $unannotated] != 2 || [llength $partial] != 2 || [lindex $unannotated 1] + [lindex $partial 1] > 0} {
-      fail $parasitics "leaves drivers without parasitics: [string trim $read_text]"
+    set listed [regexp -all -inline -line {^ (\S+)$} $read_text]
+    set spares [lmap {line pin} $listed { expr {[string match $spare_prefix* $pin] ? $pin : [continue]} }]
+    set others [lmap {line pin} $listed { expr {[string match $spare_prefix* $pin] ? [continue] : $pin} }]
+    if {[llength $unannotated] != 2 || [llength $partial] != 2 || [lindex $partial 1] > 0
+        || [lindex $unannotated 1] != [llength $spares] || [llength $others]} {
+      fail $parasitics "leaves drivers without parasitics: [lindex $unannotated 0], [lindex $partial 0],\
+        [llength $others] not of spare cells: [summary $others]"
+    } else {
+      puts "$parasitics: every driver annotated but the [llength $spares] unconnected spare outputs"
     }
     dict set units $corner $unit
-    puts "$parasitics: $count nets of the netlist's $nets, every driver annotated, capacitance unit $unit pF"
+    puts "$parasitics: $count nets, the netlist $nets, capacitance unit $unit pF"
   }
   # a file of another corner shows in the ratio of its unit to that of the first corner read
   set reference [lindex [dict keys $units] 0]
