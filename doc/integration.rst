@@ -7,10 +7,9 @@ resets, the register ring and scan enter on the north edge, and the south edge h
 supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the ports and the ring register map are
 specified in the Interface specification of ec_engine.
 
-The figures below come from run 13 (runs/13_review_fixes.rst), the sign-off run of commit 030b705, where that run records
-them. The rest come from a rebuild at commit 16bd7fa (``make flow``, then ``make handoff``, ``make check_clock`` and the kit's
-density deck on its layout), whose layout matches that of run 13 with the same wire length of 4,956,545 um and the same clock
-figures at the slow corner. Each table names its source, and the release run renews them.
+The figures below come from run 15 (runs/15_release_1_0.rst), the release run of commit a5bb5de: ``make signoff`` from a clean
+checkout, which builds the layout, runs the whole sign-off and the project's own checks, and writes and reads back the hand-off
+views. Each table names the part of that run that gave the figure.
 
 Pins
 ----
@@ -27,12 +26,12 @@ Each group of 64 data bits enters at the height of the channel between the two s
 =============================================== ===================== ========== =====================
 pins, north to south                            y (um)                pitch      source
 =============================================== ===================== ========== =====================
-s_axis_tdata[0] to [63]                         1,355.76 to 1,302.84  0.84 um    rebuild, pin order
-s_axis_tdata[64] to [127]                       1,045.80 to 992.88    0.84 um    rebuild, pin order
-s_axis_tuser[0] to [9], s_axis_tvalid,          777.42 to 757.26      1.68 um    rebuild, pin order
+s_axis_tdata[0] to [63]                         1,355.76 to 1,302.84  0.84 um    run 15, pin order
+s_axis_tdata[64] to [127]                       1,045.80 to 992.88    0.84 um    run 15, pin order
+s_axis_tuser[0] to [9], s_axis_tvalid,          777.42 to 757.26      1.68 um    run 15, pin order
 s_axis_tlast, s_axis_tready
-s_axis_tdata[128] to [191]                      546.84 to 493.92      0.84 um    rebuild, pin order
-s_axis_tdata[192] to [255]                      236.88 to 183.96      0.84 um    rebuild, pin order
+s_axis_tdata[128] to [191]                      546.84 to 493.92      0.84 um    run 15, pin order
+s_axis_tdata[192] to [255]                      236.88 to 183.96      0.84 um    run 15, pin order
 =============================================== ===================== ========== =====================
 
 East edge
@@ -43,12 +42,12 @@ Each bit of m_axis_tdata leaves beside its own bit-slice row, one pin per 3.78 u
 =============================================== ===================== ========== =====================
 pins, north to south                            y (um)                pitch      source
 =============================================== ===================== ========== =====================
-m_axis_tdata[0] to [63]                         1,449.42 to 1,211.28  3.78 um    rebuild, pin order
-m_axis_tdata[64] to [127]                       1,139.46 to 901.32    3.78 um    rebuild, pin order
-m_axis_tuser[0] to [6], m_axis_tvalid,          775.74 to 760.62      1.68 um    rebuild, pin order
+m_axis_tdata[0] to [63]                         1,449.42 to 1,211.28  3.78 um    run 15, pin order
+m_axis_tdata[64] to [127]                       1,139.46 to 901.32    3.78 um    run 15, pin order
+m_axis_tuser[0] to [6], m_axis_tvalid,          775.74 to 760.62      1.68 um    run 15, pin order
 m_axis_tlast, m_axis_tready
-m_axis_tdata[128] to [191]                      640.50 to 402.36      3.78 um    rebuild, pin order
-m_axis_tdata[192] to [255]                      330.54 to 92.40       3.78 um    rebuild, pin order
+m_axis_tdata[128] to [191]                      640.50 to 402.36      3.78 um    run 15, pin order
+m_axis_tdata[192] to [255]                      330.54 to 92.40       3.78 um    run 15, pin order
 =============================================== ===================== ========== =====================
 
 North edge
@@ -60,22 +59,20 @@ pair of pins above its own stripe of the block.
 =============================================== ===================== =====================
 pins, west to east                              x (um)                source
 =============================================== ===================== =====================
-scan_in[0], scan_out[0]                         175.44, 187.44        rebuild, pin order
-scan_in[1], scan_out[1]                         457.68, 469.68        rebuild, pin order
-scan_in[2], scan_out[2]                         740.40, 752.40        rebuild, pin order
-scan_in[3], scan_out[3]                         1,022.64, 1,034.64    rebuild, pin order
-scan_en, test_mode, core_rst_n, core_clk,       1,131.84 to 1,167.84  rebuild, pin order
+scan_in[0], scan_out[0]                         175.44, 187.44        run 15, pin order
+scan_in[1], scan_out[1]                         457.68, 469.68        run 15, pin order
+scan_in[2], scan_out[2]                         740.40, 752.40        run 15, pin order
+scan_in[3], scan_out[3]                         1,022.64, 1,034.64    run 15, pin order
+scan_en, test_mode, core_rst_n, core_clk,       1,131.84 to 1,167.84  run 15, pin order
 ring_clk, ring_rst_n, scan_in[8]
-scan_out[8], ring_in_frame                      1,173.84, 1,179.84    rebuild, pin order
-ring_in_data[0] to [15]                         1,185.84 to 1,275.84  rebuild, pin order
-ring_out_frame, ring_out_data[0] to [15]        1,281.84 to 1,377.84  rebuild, pin order
-scan_in[5], scan_out[5]                         1,587.60, 1,599.60    rebuild, pin order
-scan_in[6], scan_out[6]                         1,870.32, 1,882.32    rebuild, pin order
-scan_in[7], scan_out[7]                         2,152.56, 2,164.56    rebuild, pin order
+scan_out[8], ring_in_frame                      1,173.84, 1,179.84    run 15, pin order
+ring_in_data[0] to [15]                         1,185.84 to 1,275.84  run 15, pin order
+ring_out_frame, ring_out_data[0] to [15]        1,281.84 to 1,377.84  run 15, pin order
+scan_in[4], scan_out[4]                         1,384.08, 1,396.08    run 15, pin order
+scan_in[5], scan_out[5]                         1,587.60, 1,599.60    run 15, pin order
+scan_in[6], scan_out[6]                         1,870.32, 1,882.32    run 15, pin order
+scan_in[7], scan_out[7]                         2,152.56, 2,164.56    run 15, pin order
 =============================================== ===================== =====================
-
-Note that scan_in[4] (1,305.36 um) and scan_out[4] (1,317.36 um) stand among the ring_out_data pins, 0.48 um west of
-ring_out_data[3] and ring_out_data[5], so the chip reaches them on the neighbouring Metal2 tracks.
 
 Clocks
 ------
@@ -101,9 +98,9 @@ slew of 0.0966 ns, one of the models' table points.
 ========== ================ ================ ================ ================ =====================
 corner     core_clk min     core_clk max     ring_clk min     ring_clk max     source
 ========== ================ ================ ================ ================ =====================
-slow       0.524 ns         1.711 ns         0.577 ns         0.590 ns         rebuild, models
-typ        0.353 ns         1.074 ns         0.384 ns         0.391 ns         rebuild, models
-fast       0.252 ns         0.715 ns         0.263 ns         0.271 ns         rebuild, models
+slow       0.496 ns         1.645 ns         0.560 ns         0.575 ns         run 15, models
+typ        0.334 ns         1.041 ns         0.368 ns         0.380 ns         run 15, models
+fast       0.238 ns         0.702 ns         0.257 ns         0.266 ns         run 15, models
 ========== ================ ================ ================ ================ =====================
 
 ``make check_clock`` measures the tree on the extracted layout with the SDC's driving cell and 5% OCV. The lead is that of the
@@ -112,10 +109,10 @@ SRAM clock pins over the mean register arrival.
 ========== ============ =============== =============== =========== ================= ==========================
 corner     clock        mean arrival    latest arrival  skew        SRAM lead         source
 ========== ============ =============== =============== =========== ================= ==========================
-slow       core_clk     1.721 ns        1.870 ns        0.101 ns    1.064 to 1.129 ns run 13, mean from rebuild
-slow       ring_clk     0.732 ns        0.775 ns        0.013 ns                      rebuild
-fast       core_clk     0.700 ns        0.762 ns        0.048 ns    0.402 to 0.432 ns rebuild
-fast       ring_clk     0.290 ns        0.309 ns        0.008 ns                      rebuild
+slow       core_clk     1.654 ns        1.800 ns        0.105 ns    1.013 to 1.090 ns run 15, check_clock
+slow       ring_clk     0.655 ns        0.696 ns        0.015 ns                      run 15, check_clock
+fast       core_clk     0.691 ns        0.749 ns        0.042 ns    0.402 to 0.436 ns run 15, check_clock
+fast       ring_clk     0.269 ns        0.287 ns        0.010 ns                      run 15, check_clock
 ========== ============ =============== =============== =========== ================= ==========================
 
 Resets
@@ -150,12 +147,12 @@ flip-flops of one clock only.
 ========== ======================== ========== ====================== =====================
 chain      scan_in, scan_out        clock      flip-flops             source
 ========== ======================== ========== ====================== =====================
-0 to 7     [0] to [7]               core_clk   1,405 to 1,410 each    rebuild, scan chains
-8          [8]                      ring_clk   376                    rebuild, scan chains
+0 to 7     [0] to [7]               core_clk   1,405 to 1,408 each    run 15, scan chains
+8          [8]                      ring_clk   376                    run 15, scan chains
 ========== ======================== ========== ====================== =====================
 
-Chain 3 holds 1,410 flip-flops, chain 7 holds 1,406 and the other core chains 1,405, for 11,622 in all. The order within each
-chain is in ``ec_engine_scan_chains.tsv``.
+Chain 2 holds 1,407 flip-flops, chain 3 holds 1,408, chain 7 holds 1,406 and the other core chains 1,405, for 11,622 in all
+with chain 8. The 46 spare flip-flops are on no chain. The order within each chain is in ``ec_engine_scan_chains.tsv``.
 
 The BIST ports of the nine macros are tied inside the SRAM wrapper, and no block port reaches them, so the chip cannot run the
 macros' own BIST.
@@ -177,9 +174,9 @@ TopMetal1 straps, which run north-south.
 ========== ===================================================== ================================ =====================
 net        straps, 4 um wide                                     x of the strap centres (um)      source
 ========== ===================================================== ================================ =====================
-VSS        23 over the full height (6.93 to 1,527.75 um)         62.28 + 100 k, k = 0 to 22       rebuild, abstract
-VDD        23 over the full height (7.34 to 1,527.34 um)         76.28 + 100 k, k = 0 to 22       rebuild, abstract
-VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  rebuild, abstract
+VSS        23 over the full height (6.93 to 1,527.75 um)         62.28 + 100 k, k = 0 to 22       run 15, abstract
+VDD        23 over the full height (7.34 to 1,527.34 um)         76.28 + 100 k, k = 0 to 22       run 15, abstract
+VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  run 15, abstract
 ========== ===================================================== ================================ =====================
 
 The IR-drop figure assumes a chip grid of east-west TopMetal2 straps over the block, with a TopVia2 array at every crossing
@@ -203,10 +200,11 @@ drop from the feed points to its cells. The chip's grid may therefore drop up to
 ========================================= =========================== ===========================================
 figure                                    value                       source
 ========================================= =========================== ===========================================
-block drop, worst rail (VDD)              2.78 mV (0.26%)             run 13, sign-off ir
-left to the chip grid up to the feeds     18.8 mV                     21.6 mV less the block's drop
-power, slow corner (1.08 V, 125 C), func  103.5 mW (estimate)         run 13, sign-off power
-supply current                            about 96 mA per rail        power at 1.08 V
+block drop, VDD                           1.66 mV (0.15%)             run 15, sign-off ir
+block drop, VSS                           1.38 mV (0.13%)             run 15, sign-off ir
+left to the chip grid up to the feeds     19.9 mV                     21.6 mV less the block's worst drop
+power, slow corner (1.08 V, 125 C), func  102.1 mW (estimate)         run 15, sign-off power
+supply current                            about 94.5 mA per rail      power at 1.08 V
 ========================================= =========================== ===========================================
 
 The power comes from the activity of the bench's sustained workload (``+test=workload``, back-to-back 24 + 8 encode groups at
@@ -224,15 +222,15 @@ to the chip's fill, which must cover the block on Metal1 to TopMetal2. The kit's
 ========== ========= ============== ============================= =====================
 layer      density   kit's range    fill to the global minimum    source
 ========== ========= ============== ============================= =====================
-Activ      35.2%     35% to 55%     none                          rebuild, density deck
-GatPoly    22.0%     at least 15%   none                          rebuild, density deck
-Metal1     30.5%     35% to 60%     4.5 points                    rebuild, density deck
-Metal2     15.2%     35% to 60%     19.8 points                   rebuild, density deck
-Metal3     21.0%     35% to 60%     14.0 points                   rebuild, density deck
-Metal4     17.1%     35% to 60%     17.9 points                   rebuild, density deck
-Metal5     14.6%     35% to 60%     20.4 points                   rebuild, density deck
-TopMetal1  8.2%      25% to 70%     16.8 points                   rebuild, density deck
-TopMetal2  0%        25% to 70%     25 points                     rebuild, density deck
+Activ      35.4%     35% to 55%     none                          run 15, density report
+GatPoly    21.9%     at least 15%   none                          run 15, density report
+Metal1     30.6%     35% to 60%     4.4 points                    run 15, density report
+Metal2     14.9%     35% to 60%     20.1 points                   run 15, density report
+Metal3     20.2%     35% to 60%     14.8 points                   run 15, density report
+Metal4     16.0%     35% to 60%     19.0 points                   run 15, density report
+Metal5     14.0%     35% to 60%     21.0 points                   run 15, density report
+TopMetal1  8.2%      25% to 70%     16.8 points                   run 15, density report
+TopMetal2  0%        25% to 70%     25 points                     run 15, density report
 ========== ========= ============== ============================= =====================
 
 The deck reports the global minimum missed on Metal1 to TopMetal2 (M1.j to M5.j, TM1.c, TM2.c) and the 25% minimum of an
@@ -252,7 +250,8 @@ file                                contents
 ec_engine.gds                       the final layout merged with the kit's cell and SRAM layouts, top cell ec_engine
 ec_engine.lef                       abstract with the outline, 593 signal pins, VDD and VSS on TopMetal1, and Metal1 to
                                     TopMetal1 obstructed over the whole block
-ec_engine.v                         final netlist with the clock tree and the scan chains, without fill cells
+ec_engine.v                         final netlist with the clock tree, the scan chains and the spare cells, without fill
+                                    cells
 ec_engine_slow_1p08V_125C.lib       timing model in func mode at the slow corner (cells at 1.08 V and 125 C)
 ec_engine_typ_1p20V_25C.lib         timing model in func mode at the typical corner (1.20 V, 25 C)
 ec_engine_fast_1p32V_m40C.lib       timing model in func mode at the fast corner (cells at 1.32 V and -40 C, SRAM at
@@ -285,7 +284,9 @@ where its content is wrong:
 - the netlist links with the kit's cells and nine SRAM macros, and every cell has a Liberty model
 - both SDC files read against the netlist without a warning, and every pin, port and clock that they name is found
 - the pin order lists every port once, on the edge and in the order of the abstract
-- the scan chains are the nine chains, each numbered from 1, and name every scan flip-flop of the netlist once
+- the scan chains are the nine chains, each numbered from 1, and name every scan flip-flop of the netlist once, the spare
+  flip-flops aside
+- each SPEF leaves no driver unannotated but the unconnected outputs of the spare cells
 
 Spare cells
 -----------
