@@ -639,7 +639,9 @@ repairs on the extracted parasitics (resizing, buffering and hold buffers), rout
 undoes any round that makes timing worse. It aims at 0.4 ns of setup, the slack that the slow corner's wider capacitance takes
 from the nominal extraction, and at 0.05 ns of hold. It then checks placement, antennas, wiring and the router's rules and writes
 the final database, DEF and netlist. When the routed layout already meets timing, the ECO changes nothing, and the routed
-database goes to GDS as it is. The stage logs which case applied (``routed: setup ..., hold ...`` in logs/final.log).
+database goes to GDS as it is. The stage logs which case applied (``routed: setup ..., hold ...`` in logs/final.log). In the
+release run (run 15) the routed layout met timing by the flow's extraction (setup +0.907 ns, hold +0.085 ns), so the ECO left
+every cell and wire unchanged.
 
 A functional ECO is a patch in eco/ that make applies to a copy of the frozen RTL and scripts, with its own sign-off
 configuration, the same limits and a [frozen] table against the released layout. That path is built with the first functional
