@@ -24,6 +24,7 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 12_drc_extra_rules            sign-off DRC    -       -      -       -         0    same layout as 11
 13_review_fixes               sign-off        +0.594  0      +0.064  0         0    1,460,510 (66%)
 14_clock_slew_and_margin      sign-off timing +0.899  0      +0.081  5         0    2,316,679 (67%)
+15_release_1_0                sign-off        +0.899  0      +0.081  5         0    1,478,054 (67%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -48,3 +49,7 @@ Run 14 gives sign-off timing (parasitics, slack, clocks, electrical and the layo
 aa16cb7, with the clock-path slew limit, the channel clock roots, the placement fixes, the lane data trees and the spare cells.
 Its overflow is five tracks over the adjusted capacity at the west end of the lane array, all on edges with free tracks, and
 detailed routing is clean. Its area is the flow's design area.
+
+Run 15 is release 1.0: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone at commit a5bb5de, the same layout as run 14,
+with every own check and the hand-off read-back passing (SIGNOFF OPEN, 28 checks passed, gate simulation open), which renewed
+runs/signoff.csv. Its area is the sign-off cell area without fill.

@@ -12,64 +12,99 @@ on IHP SG13G2 at 155 MHz.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` at commit `030b705`: a clean rebuild to GDS, the whole sign-off run
-with the kit's extra DRC rules (SIGNOFF OPEN, 28 checks passed, the record check not applicable in a run that records) and the
-project's own scripts named in the rows, on one layout, in 41 minutes. That run wrote runs/signoff.csv (run 13 in
-[runs/](runs/README.rst)). The RTL was frozen at commit `2cd9fca` and changed after it only for the two faults of the second
-design review (commits `b65edd2` and `24af7f0`), on the same outline.
+Figures come from run 15 at commit `a5bb5de`, unless a row says otherwise. The RTL was frozen at commit `2cd9fca` and changed
+after it only for the two faults of the second design review (commits `b65edd2` and `24af7f0`), on the same outline.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV | 6.451 ns (155 MHz) | setup slack +0.594 ns | sign-off slack |
-| hold, slow and fast corners | >= 0 | +0.064 ns (fast) | sign-off slack |
+| core clock, slow corner 1.08 V 125 C, 5% OCV | 6.451 ns (155 MHz) | setup slack +0.899 ns | sign-off slack |
+| hold, slow and fast corners | >= 0 | +0.081 ns (fast) | sign-off slack |
 | ring clock / scan shift | 20 ns / 40 ns | met in both modes | sign-off slack |
 | sustained throughput, 24+8 encode | 1 beat per cycle | 1.000 | bench `+test=workload` |
-| throughput with n = k, 8+8 encode | 1 beat per cycle | 1.000 (also 5+5, 3+3, 1+1) | bench `+test=encode` |
+| throughput with n = k, 8+8 encode, and delta update | 1 beat per cycle | 1.000 and 1.000 | bench `+test=encode`, `+test=delta`, sign-off goals |
 | latency, last read of an offset to its first beat | <= 9 cycles | 4 | bench encode, delta, rebuild, model |
 | decode build, eight failures | <= 4,000 cycles | 706 | bench `+test=decode` |
 | cells | about 92,000 estimated | 71,887 synthesized at 32 lanes (the maximum), 66,800 logic cells in the final netlist | sign-off size |
-| die | 1.5:1, long side east-west | 2,300 x 1,535 um (3.53 mm2), by the plan's rule at RTL freeze | `make outline` |
-| starting utilization | 62% | 61.9% with the 0.04 mm2 clock and hold allowance, 60.7% placed at the start | `make outline`, `make check_floorplan` |
-| clock insertion / register skew | <= 2.0 ns / <= 150 ps | 1.870 ns / 101 ps at slow | `make check_clock` |
-| SRAM clock lead | 0.85 to 1.15 ns | 1.064 to 1.129 ns at slow | `make check_clock` |
+| die | 1.5:1, long side east-west | 2,300 x 1,535 um (3.53 mm2), the outline at RTL freeze | sign-off goals |
+| starting utilization | 62% | 61.9% with the 0.04 mm2 clock and hold allowance (`make outline`), 66.6% final with spares | sign-off placement |
+| clock insertion / register skew | <= 2.0 ns / <= 150 ps | 1.800 ns / 105 ps at slow | `make check_clock` |
+| SRAM clock lead | 0.85 to 1.15 ns | 1.013 to 1.090 ns at slow | `make check_clock` |
+| clock-path slew, every tree pin | <= 0.14 ns (plan, from the skew budget) | 0.112 ns at slow, at the clock port | `make check_clock_slew` |
 | slice placement | no register over two rows | 0 rows | `make check_slices` |
-| static IR drop per rail | <= 2% (21.6 mV) | 2.78 mV (0.26%) on VDD at 103.5 mW (estimate) | sign-off ir, power |
-| DC current per grid segment | technology LEF limits | 33% of the Metal1 limit at worst | `make check_grid` |
+| static IR drop per rail | <= 2% (21.6 mV) | 1.66 mV (0.15%) on VDD at 102.1 mW (estimate) | sign-off ir, power |
+| DC current per grid segment | technology LEF limits | 32% of the Metal1 limit at worst | `make check_grid` |
 | routing | Metal1 to Metal5, no violation | 0 violations | sign-off routing |
 | DRC and LVS | clean | clean, with the kit's extra rules; density rules not met (metal left to the chip's fill) | sign-off drc, lvs, `make density_report` |
-| reset near a clock edge, each flip-flop cleared before or after it | no wrong SRAM word, command or answer | 0 of 5,216 trials | `make reset_race` |
+| reset near a clock edge, each flip-flop cleared before or after it | no wrong SRAM word, command, answer or result beat | 0 of 6,554 trials | `make reset_race` |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC, pin order, scan chains | 13 views read back | `make handoff` in `make signoff` |
+
+## Release 1.0
+
+Release 1.0 is commit `a5bb5de`, built and checked on 2026-12-25 by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+and a clean build folder (run 15 in [runs/](runs/README.rst), 48 minutes). That one run rebuilt the layout to GDS, ran the whole
+sign-off with the kit's extra DRC rules, every own check and the density report, and wrote and read back every hand-off view.
+The sign-off verdict is SIGNOFF OPEN with 28 checks passed and only the gate simulation open, on a fault of the command, so the
+block is **not signed off**. Every own check and the hand-off read-back passed. `signoff run --release` on the same layout
+ended SIGNOFF FAIL with 29 checks passed and the gate simulation failed, since a release bar takes no pending row, so release
+1.0 cannot pass the release bars while that `tool:` row stands ([runs/15_release_1_0.rst](runs/15_release_1_0.rst)).
+
+Closed in this release: the clock-path slew is limited in the constraints (0.14 ns) and measured on the final layout at every
+corner and mode; the setup margin lost in run 13 is traced and recovered (+0.594 to +0.899 ns); each planned path class has its
+budget and measured slack in the plan; the reset race covers the stripe buffer banks; 828 spare cells are placed for metal
+fixes; the integration notes are complete. What stays open is listed under Status.
+
+The hand-off views are written by `make signoff` (or `make handoff`) into `build/ec_engine/handoff/`:
+
+| view | file |
+|---|---|
+| layout | `ec_engine.gds` |
+| abstract | `ec_engine.lef` |
+| timing models, slow, typical and fast | `ec_engine_slow_1p08V_125C.lib`, `ec_engine_typ_1p20V_25C.lib`, `ec_engine_fast_1p32V_m40C.lib` |
+| parasitics, slow, typical and fast | `ec_engine_slow.spef`, `ec_engine_typ.spef`, `ec_engine_fast.spef` |
+| netlist | `ec_engine.v` |
+| constraints of the modes | `ec_engine_func.sdc`, `ec_engine_shift.sdc` (sources in [constraints/](constraints)) |
+| pin order | `ec_engine_pin_order.tsv` |
+| scan chains | `ec_engine_scan_chains.tsv` |
+
+The ring register map is in [doc/interface.rst](doc/interface.rst), the slice-placement script is the stage
+`flow/slice_place.tcl` of the make flow (with `flow/slice_sites.tcl`), and the integration notes, with clock entry, resets, scan,
+supplies, fill and spare cells, are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
 The full design is built and laid out: 32 lanes, nine SRAM macros, every unit of the plan, to a routed GDS. The whole sign-off
-run ends in SIGNOFF OPEN, so the block is **not signed off**. 28 checks pass, among them the bench, coverage and mutants, equivalence
-and the RTL check, crossings, timing in both modes at every corner, electrical, clocks, power, IR drop, routing, antennas, DRC
-and LVS.
+run ends in SIGNOFF OPEN, so the block is **not signed off**. 28 checks pass, among them the lock, the bench, coverage and mutants,
+equivalence and the RTL check, crossings, timing in both modes at every corner, electrical, clocks, power, IR drop, routing,
+antennas, DRC, LVS and the locked goals.
 
 Open, as listed in [signoff/pending](signoff/pending):
 
 - The sign-off gate simulation fails the bench's ring run on both netlists. Probes show that simulation leaving one gate of
   the ring node at an old value, while the RTL check proves the netlist equal to the RTL. The row is a fault of the command
   (`tool:`), and `make netlist_bench`, which runs all twelve bench runs on the final netlist in the four-state simulator, stands
-  in and passes (runs 11 and 13). The row was tried again with signoff 1.6d and fails the same way.
-
-Not run or not met, and written down here:
-
-- The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 13) measures 8.2% on
-  TopMetal1 against the kit's 25% minimum and 14.6 to 30.5% on Metal1 to Metal5 against 35%; Activ and GatPoly meet theirs.
-  The whole sign-off run does not check density.
-- One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
-- Setup slack fell from +0.856 to +0.594 ns with the second review's fixes, and the wire length grew by 13%; the worst path is
-  the planned lane data fanout, and the growth of the wire was not traced to a cause.
-- The stripe buffer macros stay on the immediate core reset, so a reset near an edge may write a stray word into a bank while
-  the reset is asserted. This is harmless by reasoning, since a core reset discards every group in the banks and each later
-  group writes every word that it reads; `make reset_race` checks only the coefficient memory and the crossing, not the banks.
+  in and passes (runs 11, 13 and 15). It was tried again in run 15 with signoff 1.6d and fails the same way.
 - The design is about 72,000 cells, not the estimated 92,000, with every unit at full size and the lanes at their maximum. The
   locked limit `cells = 184000` is twice the requirements' estimate; it stands as an own row in signoff/pending, and the size
   check passes at either figure.
 
-`make handoff` builds the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes, pin
-windows and scan chains) and reads each back. The integration notes are in [doc/integration.rst](doc/integration.rst).
+Not run or not met, and written down here:
+
+- The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 15) measures 8.2% on
+  TopMetal1 against the kit's 25% minimum and 14.0 to 30.6% on Metal1 to Metal5 against 35%; Activ and GatPoly meet theirs.
+  The whole sign-off run does not check density.
+- One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
+- The worst paths are weak drivers on wires that grow at extraction (bank select into the lane data registers, +0.907 ns after
+  route in the flow). The placed and global-route repairs see estimates, and the final stage's timing ECO acts only on negative
+  slack. A scripted tree for the bank select was tried and moved the worst path elsewhere (run 14).
+- The flow repairs capacitance against the extracted value, while sign-off scales the slow corner's by 1.12. Run 15 passes the
+  electrical check, but one earlier layout failed it on one net by 2%, and a repair with that margin cost 0.26 ns of setup
+  (run 14).
+- The stripe buffer macros stay on the immediate core reset, so a reset just before an edge can write one stray beat into a
+  bank. `make reset_race` (checks f to h) shows that the next group always writes such a word again before reading it.
+- Spare cells stand in the lanes, the centre band and the north band, and none in the west column, so a fix to the ingest must
+  reach a cluster through a channel.
+- The functional ECO path (a patch in eco/ with its own sign-off configuration) is not built yet; the timing ECO is the final
+  stage of the flow, which left the release layout unchanged because timing was met.
 
 ## Using it
 
@@ -80,9 +115,10 @@ The test command, which CI runs, is
 It runs the reference model's tests, the bench with coverage and mutants under sign-off, the flow at full size through detailed
 routing with its checks, `signoff run --early` on the placed design, the floorplan and scan check, equivalence of the routed
 netlist with the RTL, the four-state reset check, the scan shift simulation, the slice-placement check and the gate-level
-reset race. `make flow` builds
-the layout to GDS in about a minute and a half on eight threads, and `make signoff` rebuilds everything from a clean build folder
-and runs the whole sign-off and the own checks.
+reset race (its bank checks included). `make flow` builds the layout to GDS in about a minute and a half on eight threads.
+`make signoff` rebuilds everything from a clean build folder, runs the whole sign-off, the own checks (floorplan, clock tree,
+equivalence, four-state, scan shift, grid, clock-path slew, slices, path classes, density, netlist bench, reset race) and the
+hand-off views with their read-back, keeps going past a failure and ends with one line that names the result of each part.
 
 Required tools: the sign-off command `signoff` installed on the machine, OpenROAD, Yosys, Verilator, KLayout and Magic, and the
 synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool
