@@ -89,6 +89,12 @@ Open, as listed in [signoff/pending](signoff/pending):
 
 Not run or not met, and written down here:
 
+- `signoff run --release` fails on the gate simulation alone, because a release bar takes no pending row, and its DRC ran the
+  kit's main rules only (its own choice above 10,000 cells). The extra rules ran clean in the `make signoff` run of the same
+  layout.
+- The global route ends five tracks over the adjusted capacity on five gcell edges at the west end of the lane array, all with
+  free tracks, and detailed routing is clean.
+
 - The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 15) measures 8.2% on
   TopMetal1 against the kit's 25% minimum and 14.0 to 30.6% on Metal1 to Metal5 against 35%; Activ and GatPoly meet theirs.
   The whole sign-off run does not check density.
