@@ -24,7 +24,7 @@ deliberate 1 ns macro lead as skew (1.1 ns) and undid its own round.
 Fix
 ---
 
-From the tree on, every stage reads the kit's extraction rules with set_extraction_rules_file,
+From the tree on, every stage reads the kit's extraction rules (the hook use_extraction_rules),
 so that estimates foretell extraction and the tree is balanced on the values that the routed
 layout will have. The tree's skew limit went from 0.10 to 0.05 ns.
 
