@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 184000
+cells = 144000
 
 [limits]
 ir_drop_pct = 2
