@@ -5,6 +5,7 @@ package ece_tb_bench_pkg;
 
   class Bench;
     virtual ece_tb_if vif;
+    mailbox #(bit) reset_changes;
     string test_name = "workload";
     real core_period = 6.451;
     real ring_period = 20.0;
@@ -15,8 +16,9 @@ package ece_tb_bench_pkg;
     Random sink_rng;
     Random idle_rng;
 
-    function new(virtual ece_tb_if bus, string name, int seed, real period);
+    function new(virtual ece_tb_if bus, mailbox #(bit) resets, string name, int seed, real period);
       vif = bus;
+      reset_changes = resets;
       test_name = name;
       core_period = period;
       rng = new(seed);
@@ -923,6 +925,7 @@ package ece_tb_bench_pkg;
       realtime release_time;
       release_time = $realtime + low_ns;
       vif.core_rst_n = 1'b0;
+      reset_changes.put(1'b1);
       source_queue.delete();
       source_presenting = 1'b0;
       expected_queue.delete();
@@ -940,6 +943,7 @@ package ece_tb_bench_pkg;
       end
       #(release_time - $realtime);
       vif.core_rst_n = 1'b1;
+      reset_changes.put(1'b1);
     endtask
 
     // the release of the ring stage is judged only where a run asks for it
@@ -949,6 +953,7 @@ package ece_tb_bench_pkg;
       realtime release_time;
       release_time = $realtime + low_ns;
       vif.ring_rst_n = 1'b0;
+      reset_changes.put(1'b1);
       ring_checks_on = 1'b0;
       ring_model_reset();
       if (first)
@@ -961,6 +966,7 @@ package ece_tb_bench_pkg;
       ring_checks_on = strict_release;
       #(release_time - $realtime);
       vif.ring_rst_n = 1'b1;
+      reset_changes.put(1'b1);
     endtask
 
     task reset_both(input real core_ns, input real ring_ns, input bit first = 1'b0);

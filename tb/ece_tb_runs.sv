@@ -6,8 +6,8 @@ package ece_tb_runs_pkg;
 
   class Runs extends Bench;
 
-    function new(virtual ece_tb_if bus, string name, int seed, real period);
-      super.new(bus, name, seed, period);
+    function new(virtual ece_tb_if bus, mailbox #(bit) resets, string name, int seed, real period);
+      super.new(bus, resets, name, seed, period);
     endfunction
 
     function void build_data_strips(int d);
