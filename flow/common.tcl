@@ -122,6 +122,95 @@ proc read_corner_parasitics {spef corners} {
   }
 }
 
+# output limits of the cells at the slow corner, in the library's pF
+proc output_capacitance_limits {} {
+  global platform stdcell_libs
+  set limits [dict create]
+  set stream [open $platform/lib/[dict get $stdcell_libs slow] r]
+  set cell ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $stream
+  if {[dict size $limits] == 0} {
+    error "no output capacitance limit found in [dict get $stdcell_libs slow]"
+  }
+  return $limits
+}
+
+# the Liberty limits again on the drivers that limit_slow_capacitance lowered, for reports that
+# read a scaled SPEF
+proc restore_capacitance_limits {} {
+  set limits [output_capacitance_limits]
+  set block [ord::get_db_block]
+  foreach entry $::lowered_capacitance_pins {
+    lassign $entry name terminal
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $terminal]
+    set key [[$inst getMaster] getName]/$terminal
+    if {$iterm ne "NULL" && [dict exists $limits $key]} {
+      set_max_capacitance [dict get $limits $key] [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set ::lowered_capacitance_pins {}
+}
+
+# Sign-off reads the slow corner's wires with the capacitance of corner_capacitance, while the
+# estimates and the flow's extraction are nominal. Every driver whose load would break its
+# Liberty limit at that scale gets a limit of its own, lowered by what its wire will grow, so
+# that the next repair buffers or sizes exactly those nets. A net whose wire alone breaks the
+# limit must be cut anyway, and the limit divided by the scale holds for any cut. wire_scale is the scale that the
+# timer's slow wires already carry (1 for estimates, the corner's for a scaled SPEF). Macro
+# outputs are left out. Returns the number of drivers limited.
+proc limit_slow_capacitance {{wire_scale 1.0}} {
+  global corner_capacitance
+  set scale [dict get $corner_capacitance slow]
+  set limits [output_capacitance_limits]
+  set ::lowered_capacitance_pins {}
+
+  # the slow scene, or the only one of a session with the slow views alone
+  if {[catch {sta::find_scene slow} scene] || $scene eq "NULL" || $scene eq ""} {
+    set scene [lindex [sta::scenes] 0]
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $limits $key]} {
+        continue
+      }
+      set limit [dict get $limits $key]
+      set sta_net [sta::db_net_to_sta $net]
+      set wire [expr {[sta::Net_wire_capacitance $sta_net $scene max] * 1e12 / $wire_scale}]
+      set load [expr {[sta::Net_pin_capacitance $sta_net $scene max] * 1e12}]
+      if {$load + $scale * $wire > $limit} {
+        set lowered [expr {max($limit - ($scale - 1.0) * $wire, $limit / $scale)}]
+        set_max_capacitance $lowered [sta::db_to_sta_pin $iterm]
+        lappend ::lowered_capacitance_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        incr count
+      }
+    }
+  }
+  puts "capacitance at the slow corner: $count drivers over their limit with wires scaled by $scale"
+  return $count
+}
+
 # procedures of the router in use
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)

@@ -192,6 +192,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup, then hold at both corners with a margin for the macro inputs
+limit_slow_capacitance
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

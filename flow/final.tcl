@@ -11,17 +11,19 @@ write_spef $build_dir/11_final.spef
 read_corner_parasitics $build_dir/11_final.spef {slow fast}
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+set capacitance_faults [limit_slow_capacitance [dict get $corner_capacitance slow]]
 puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
 
 # Repair extracts with the nominal rules, so it aims past zero by the setup lost to the slow
-# corner's wider capacitance.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# corner's wider capacitance, and meets the limits that were lowered above for the same reason.
+if {$setup_slack < 0 || $hold_slack < 0 || $capacitance_faults > 0} {
   routed_timing_eco -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -route_args [list -droute_time_limit $droute_time_limit] -extract_args [list -ext_model_file $extraction_rules]
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $build_dir/11_final.spef
   read_corner_parasitics $build_dir/11_final.spef {slow fast}
 }
+restore_capacitance_limits
 
 # checks of the routed layout, then the hand-off files
 check_placement -verbose

@@ -19,6 +19,7 @@ report_slack groute_before_repair
 
 # repair on the routes, then route the changed nets again
 global_route -start_incremental
+limit_slow_capacitance
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] slice_sites.tcl]
 # ideal clocks
 buffer_ports
 estimate_parasitics -placement
+limit_slow_capacitance
 repair_design
 repair_timing -setup
 detailed_placement
