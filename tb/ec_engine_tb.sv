@@ -10,7 +10,7 @@
 // writes a member". On the flattened netlist it left the ring node's hop decrement at an old
 // value. Port inputs are copied 1 ps after the falling edge of their clock, on which the bench
 // writes them, and the resets when the bench posts a change to reset_changes, so that each
-// reset edge keeps its time.
+// reset edge keeps its time. The bench reads the resets back as the design sees them.
 module ec_engine_tb;
   import ece_tb_pkg::*;
   import ece_tb_runs_pkg::*;
@@ -45,12 +45,16 @@ module ec_engine_tb;
     ring_in_frame = bus.ring_in_frame;
   end
 
+  // A reset edge that falls on a clock edge takes effect after that clock edge, in the design
+  // and in the bench's own view of the reset alike.
   initial begin
     bit change;
     forever begin
       reset_changes.get(change);
-      core_rst_n = bus.core_rst_n;
-      ring_rst_n = bus.ring_rst_n;
+      core_rst_n <= bus.core_rst_n_request;
+      ring_rst_n <= bus.ring_rst_n_request;
+      bus.core_rst_n <= bus.core_rst_n_request;
+      bus.ring_rst_n <= bus.ring_rst_n_request;
     end
   end
 

@@ -924,7 +924,7 @@ package ece_tb_bench_pkg;
     task core_reset(input real low_ns, input bit first = 1'b0);
       realtime release_time;
       release_time = $realtime + low_ns;
-      vif.core_rst_n = 1'b0;
+      vif.core_rst_n_request = 1'b0;
       reset_changes.put(1'b1);
       source_queue.delete();
       source_presenting = 1'b0;
@@ -942,7 +942,7 @@ package ece_tb_bench_pkg;
                          vif.m_axis_tvalid));
       end
       #(release_time - $realtime);
-      vif.core_rst_n = 1'b1;
+      vif.core_rst_n_request = 1'b1;
       reset_changes.put(1'b1);
     endtask
 
@@ -952,7 +952,7 @@ package ece_tb_bench_pkg;
     task ring_reset(input real low_ns, input bit first = 1'b0);
       realtime release_time;
       release_time = $realtime + low_ns;
-      vif.ring_rst_n = 1'b0;
+      vif.ring_rst_n_request = 1'b0;
       reset_changes.put(1'b1);
       ring_checks_on = 1'b0;
       ring_model_reset();
@@ -965,7 +965,7 @@ package ece_tb_bench_pkg;
       end
       ring_checks_on = strict_release;
       #(release_time - $realtime);
-      vif.ring_rst_n = 1'b1;
+      vif.ring_rst_n_request = 1'b1;
       reset_changes.put(1'b1);
     endtask
 

@@ -3,6 +3,8 @@ interface ece_tb_if;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic core_rst_n_request = 1'b1;
+  logic ring_rst_n_request = 1'b1;
   logic [255:0] s_axis_tdata = '0;
   logic [9:0] s_axis_tuser = '0;
   logic s_axis_tvalid = 1'b0;
