@@ -273,3 +273,30 @@ DR-28, whose test showed the design sound.
      - minor
      - The pin script moves a chain's pair that would fall among the central pins to just east of them.
      - ``make check_floorplan`` (pins at least the edge's pitch apart), shown failing on the old layout
+
+Two more faults came to light in release 1.0. Both changed the bench or the flow, not the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-30
+     - The gate simulation failed the ring run on both netlists (hop count 1 left the node as 1), and the failure was put down
+       to the sign-off command. The bench's classes wrote the block's inputs through the virtual interface, which Verilator
+       does not always follow with the logic that reads them, so every bench run carried the same exposure.
+     - serious
+     - Every input is driven by processes of the bench's top module, the resets by nonblocking copies that the bench also
+       reads back. Stimulus, checks and FIGURE lines are unchanged.
+     - sign-off bench, coverage, mutants and gatesim (24 of 24), ``make netlist_bench``; run 16
+   * - DR-31
+     - The flow repaired capacitance against nominal wires, while sign-off reads the slow corner at 1.12 times that, so a
+       long net could pass every repair and fail the electrical check (306.1 fF against 300 fF in run 14).
+     - moderate
+     - Each repair lowers the limit of the drivers that the slow corner's scale would break, by the growth of their wire, and
+       the final stage runs the routed ECO for any left after extraction.
+     - sign-off electrical; the final stage with the scale raised to 1.40 (two drivers over, none after its ECO); run 17

@@ -418,38 +418,56 @@ Path classes
 ~~~~~~~~~~~~
 
 ``make path_class_table`` reports the worst setup slack at the slow corner and the worst hold slack at the fast corner of each
-class of path, selected by the names of its registers, macro pins and ports. The table gives the release layout (run 15,
-commit a879298), at placement with ideal clocks and placement estimates, and after route with the flow's extraction and each
-corner's capacitance. Bank select is the path from the capture registers and the group's bank select through the data
-multiplexer into data_q, which the plan gives no budget of its own.
+class of path, selected by the names of its registers, macro pins and ports. The table gives the layout of release 1.1 (run
+18), at placement with ideal clocks and placement estimates, and after route with the flow's extraction and each corner's
+capacitance, and beside it the routed setup of release 1.0 (run 15). Bank select is the path from the capture registers and
+the group's bank select through the data multiplexer into data_q, which the plan gives no budget of its own.
 
-=================== ================================== ============ ============ ============
-class               planned                            setup,       setup,       hold, fast,
-                                                       placed       routed       routed
-=================== ================================== ============ ============ ============
-SRAM read           1.337 ns for the wire              -0.043 ns    +1.262 ns    +1.345 ns
-bank select         one cycle                          +1.945 ns    +0.907 ns    +0.263 ns
-macro inputs        about 4.5 ns setup, +0.16 ns hold  +4.904 ns    +3.623 ns    +0.112 ns
-coefficient hop     about 2.5 ns of path               +2.939 ns    +2.482 ns    +0.220 ns
-lane data fanout    about 3.5 ns of path               +2.048 ns    +1.515 ns    +0.463 ns
-m_axis_tready       3.31 ns left after 2.6 ns          +1.226 ns    +1.277 ns    +0.132 ns
-west ports          3.01 ns left after 2.9 ns          +2.138 ns    +1.819 ns    +0.085 ns
-east ports          3.65 ns left after 2.6 ns          +2.612 ns    +2.228 ns    +0.122 ns
-ring ports          9.5 ns left after 10 ns            +6.156 ns    +6.137 ns    +0.149 ns
-crossings           set_max_delay of 6.451 ns          +3.717 ns    +4.008 ns    no check
-reset release       one core period                    +1.988 ns    +2.016 ns    +0.270 ns
-scan shift (shift)  40 ns, 10 ns at the ports          +28.112 ns   +27.829 ns   +0.089 ns
-=================== ================================== ============ ============ ============
+=================== ================================== ============ ============ ============ ============
+class               planned                            setup,       setup,       setup,       hold, fast,
+                                                       placed       routed       routed 1.0   routed
+=================== ================================== ============ ============ ============ ============
+SRAM read           1.337 ns for the wire              -0.044 ns    +1.226 ns    +1.262 ns    +1.337 ns
+bank select         one cycle                          +1.261 ns    +1.698 ns    +0.907 ns    +0.225 ns
+macro inputs        about 4.5 ns setup, +0.16 ns hold  +4.855 ns    +3.462 ns    +3.623 ns    +0.093 ns
+coefficient hop     about 2.5 ns of path               +2.902 ns    +2.409 ns    +2.482 ns    +0.228 ns
+lane data fanout    about 3.5 ns of path               +2.054 ns    +1.555 ns    +1.515 ns    +0.475 ns
+m_axis_tready       3.31 ns left after 2.6 ns          +1.233 ns    +1.308 ns    +1.277 ns    +0.149 ns
+west ports          3.01 ns left after 2.9 ns          +1.922 ns    +1.777 ns    +1.819 ns    +0.086 ns
+east ports          3.65 ns left after 2.6 ns          +2.597 ns    +2.238 ns    +2.228 ns    +0.131 ns
+ring ports          9.5 ns left after 10 ns            +6.328 ns    +6.106 ns    +6.137 ns    +0.150 ns
+crossings           set_max_delay of 6.451 ns          +3.939 ns    +4.368 ns    +4.008 ns    no check
+reset release       one core period                    +2.274 ns    +1.771 ns    +2.016 ns    +0.373 ns
+scan shift (shift)  40 ns, 10 ns at the ports          +28.128 ns   +27.820 ns   +27.829 ns   +0.099 ns
+all paths           6.451 ns                           -0.044 ns    +0.803 ns    +0.907 ns    +0.086 ns
+=================== ================================== ============ ============ ============ ============
 
 The SRAM read path is negative at placement only because the clocks are still ideal there, and the macro lead of the clock tree
-(1.0 ns) gives it its margin. Its hold is the capture register's, far from binding, while the macro inputs keep +0.11 ns of hold
-at fast only through the lead, as planned. Bank select lost most, 1.04 ns, in three steps of similar size: 0.53 ns at the clock
-tree, 0.39 ns in the repair on the global routes and 0.12 ns at extraction. Its register drives the 64 data multiplexers of
-eight lanes, half of them through an inverter, and repair makes each of these two nets a chain of up to ten weak buffers, which
-grows at each repair and then drives the last wire from the channel's east end to data_q with an inv_1. A scripted tree for it,
-like that of the lane data, was tried and not kept (run 14). The coefficient hop lost 0.21 ns at the tree and 0.29 ns at
-extraction, on its 2.1 mm wires. The lane data fanout lost 0.18 ns at the tree and 0.30 ns at extraction. The west and east ports lose 0.2 to 0.6 ns at
-the tree, because their budgets count from the mean register arrival and the port registers' own arrival moves with it.
+(1.0 ns) gives it its margin. Its hold is the capture register's, far from binding, while the macro inputs keep +0.09 ns of hold
+at fast only through the lead, as planned. The worst path after route is in no class of the plan. It runs in the decode
+builder, from a coefficient service byte register (sdfrbpq_1 driving 187 fF) through a capacitance buffer (buf_1, 145 fF) and
+an a221oi_1 with a 1.31 ns slew into rows_q. Like the bank select paths of release 1.0, it is a weak driver on a long wire that
+repair leaves alone while the path meets timing.
+
+Bank select lost 1.04 ns from placement to route in release 1.0, in three steps of similar size: 0.53 ns at the clock tree,
+0.39 ns in the repair on the global routes and 0.12 ns at extraction. Its register drives the 64 data multiplexers of eight
+lanes, half of them through an inverter, and repair makes each of these two nets a chain of weak buffers that drives the last
+wire from the channel's east end to data_q. A scripted tree for it, like that of the lane data, was tried and not kept (run
+14). In release 1.1 the same class gains 0.44 ns from placement to route, from the new draw. The coefficient hop loses about
+0.5 ns from placement to route on its 2.1 mm wires, and the lane data fanout about 0.5 ns, at the tree and at extraction. The
+west and east ports lose 0.1 to 0.4 ns at the tree, because their budgets count from the mean register arrival and the port
+registers' own arrival moves with it.
+
+Capacitance at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads the slow corner's wires with 1.12 times the nominal capacitance (Corners), and the flow's estimates and
+extraction are nominal. Before each repair the flow therefore gives every standard-cell driver whose load would break its
+Liberty limit at that scale a limit of its own, lowered by 0.12 times its wire, and the final stage runs the routed ECO for
+any such driver on the scaled extraction (run 17). In release 1.1 this changed the placed repair by five nets and found none
+later. The layout is a new draw from there on, and its worst routed setup is 0.104 ns below release 1.0 (+0.803 against
++0.907 ns), which is the setup that the change cost, against 0.26 ns for a flat 12% margin on every net. The worst driver at
+the slow corner, read as sign-off reads it, carries 85% of its limit.
 
 Clock tree
 ----------
@@ -620,6 +638,11 @@ FIGURE sustained_beats_per_cycle. The encode, delta and rebuild runs print FIGUR
 at the ports from the last read of an offset to its first result beat, and the decode runs print FIGURE decode_build_cycles. An
 assertion in the RTL checks the nine-edge bound on the internal events in every run.
 
+The sign-off command runs the bench in Verilator on the RTL and, as its gate simulation, on the synthesized and the final
+netlist. The bench drives every input of the block from processes of its top module and never through the virtual interface
+that its classes write, because Verilator does not always evaluate the logic that reads such a member again (tb/README.rst,
+Input drive, and run 16). ``make netlist_bench`` also runs all twelve runs on the final netlist in the four-state simulator.
+
 RTL freeze
 ----------
 
@@ -634,14 +657,15 @@ ECO
 ---
 
 The final stage of the flow (flow/final.tcl) is the timing ECO on the routed database. It extracts the routed layout with the
-kit's rules and times it at the slow and fast corners, each with its own capacitance. Where setup or hold slack is negative, it
-repairs on the extracted parasitics (resizing, buffering and hold buffers), routes only the touched nets again, extracts again and
+kit's rules and times it at the slow and fast corners, each with its own capacitance. Where setup or hold slack is negative, or a
+driver breaks its capacitance limit at the slow corner's scale (Capacitance at the slow corner), it repairs on the extracted
+parasitics (resizing, buffering and hold buffers), routes only the touched nets again, extracts again and
 undoes any round that makes timing worse. It aims at 0.4 ns of setup, the slack that the slow corner's wider capacitance takes
 from the nominal extraction, and at 0.05 ns of hold. It then checks placement, antennas, wiring and the router's rules and writes
 the final database, DEF and netlist. When the routed layout already meets timing, the ECO changes nothing, and the routed
 database goes to GDS as it is. The stage logs which case applied (``routed: setup ..., hold ...`` in logs/final.log). In the
-release run (run 15) the routed layout met timing by the flow's extraction (setup +0.907 ns, hold +0.085 ns), so the ECO left
-every cell and wire unchanged.
+release 1.1 run (run 18) the routed layout met timing by the flow's extraction (setup +0.803 ns, hold +0.086 ns) and no driver
+was over its limit, so the ECO left every cell and wire unchanged.
 
 A functional ECO is a patch in eco/ that make applies to a copy of the frozen RTL and scripts, with its own sign-off
 configuration, the same limits and a [frozen] table against the released layout. That path is built with the first functional

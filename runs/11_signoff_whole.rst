@@ -36,6 +36,12 @@ inputs through a process of the interface did not change the result. The fault l
 signoff/pending with a ``tool:`` reason. ``make netlist_bench`` stands in: it runs all twelve bench runs on the final netlist in
 the four-state simulator, and passes them all. It fails on a copy of the netlist with one input buffer moved to the next bit.
 
+Note of 2026-12-25: the diagnosis above is wrong. The probes were right about the stale gate, but the cause was the bench,
+whose classes wrote the ring inputs through the virtual interface, a case in which the simulator does not always evaluate the
+logic that reads them again. The trial above with a process of the interface is not recorded in enough detail to say why it
+did not help. With every input copied to the block by processes of the top module, the gate simulation passes all runs on
+both netlists (run 16), and the ``tool:`` rows are gone.
+
 Third run: the recorded figures
 -------------------------------
 

@@ -18,9 +18,10 @@ The run
             check_grid pass, check_clock_slew pass, check_slices pass, path_class_table pass, density_report pass,
             netlist_bench pass, reset_race pass, handoff pass
 
-The gate simulation is open on the fault of the command's own simulation that signoff/pending lists as ``tool:``, and it was
-tried again here at signoff 1.6d with the same result (``ring write of 0x0d (hops 1): header came out as 1 fe80``).
-``make netlist_bench`` stands in for it and passed all twelve runs on the final netlist. The record check is not applicable in
+The gate simulation failed the ring run (``ring write of 0x0d (hops 1): header came out as 1 fe80``), as in runs 11 and 13.
+This record first gave it as a fault of the sign-off command, under the ``tool:`` rows then in signoff/pending. The fault
+was the bench's: its classes drove the block's inputs through the virtual interface, which the simulator does not always
+follow (run 16). ``make netlist_bench`` passed all twelve runs on the final netlist. The record check is not applicable in
 a run that records, and the run renewed runs/signoff.csv. The layout equals that of run 14 (the same DEF), and the flow's own
 timing ECO did nothing, since the routed layout met timing (``routed: setup 0.907 ns, hold 0.085 ns``).
 
@@ -46,8 +47,8 @@ working tree (the file committed after it), took 11 minutes::
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF FAIL ec_engine (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, faults
 
-Every bar passes but the gate simulation. A release bar takes no pending row, so the ``tool:`` row of the gate simulation
-fails it, and release 1.0 cannot pass the release bars while that fault of the command stands. The record check passes, every
+Every bar passes but the gate simulation, which a release bar judges without pending rows. The failure came from the bench's
+input drive (run 16), not from the command, so release 1.0 failed the release bars on a fault of the project's bench. The record check passes, every
 main figure lying within 2% of runs/signoff.csv. The release run's DRC ran the kit's main rules only (its note: "the kit's extra
 rules were not run: this is a release of over 10,000 cells"); the ``make signoff`` run of the same layout ran them and was
 clean.
@@ -80,6 +81,7 @@ hand-off                                 GDS, LEF, netlist, SDC, ...    13 views
 Not met or not run
 ------------------
 
-The block is not signed off, because the gate simulation row is open. Density is not met on the metals and is left to the
+The block is not signed off at release 1.0, because the gate simulation failed the ring run (the bench's fault, mended in
+run 16, signed off in release 1.1). Density is not met on the metals and is left to the
 chip's fill (``make density_report``: Metal1 to Metal5 14.0 to 30.6%, TopMetal1 8.2%, TopMetal2 0%). No functional ECO has
 been made, so its configuration does not exist yet.

@@ -25,6 +25,8 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 13_review_fixes               sign-off        +0.594  0      +0.064  0         0    1,460,510 (66%)
 14_clock_slew_and_margin      sign-off timing +0.899  0      +0.081  5         0    2,316,679 (67%)
 15_release_1_0                sign-off        +0.899  0      +0.081  5         0    1,478,054 (67%)
+16_bench_input_drive          sign-off bench  -       -      -       -         -    RTL and netlists of run 15
+17_slow_corner_capacitance    GDS             +0.803  0      +0.086  4         0    2,320,033 (67%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
