@@ -7,8 +7,8 @@ resets, the register ring and scan enter on the north edge, and the south edge h
 supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the ports and the ring register map are
 specified in the Interface specification of ec_engine.
 
-The figures below come from run 15 (runs/15_release_1_0.rst), the release run of commit a5bb5de: ``make signoff`` from a clean
-checkout, which builds the layout, runs the whole sign-off and the project's own checks, and writes and reads back the hand-off
+The figures below come from run 18 (runs/18_release_1_1.rst), the release run of commit a35b11b: ``make signoff`` from a fresh
+clone, which builds the layout, runs the whole sign-off and the project's own checks, and writes and reads back the hand-off
 views. Each table names the part of that run that gave the figure.
 
 Pins
@@ -26,12 +26,12 @@ Each group of 64 data bits enters at the height of the channel between the two s
 =============================================== ===================== ========== =====================
 pins, north to south                            y (um)                pitch      source
 =============================================== ===================== ========== =====================
-s_axis_tdata[0] to [63]                         1,355.76 to 1,302.84  0.84 um    run 15, pin order
-s_axis_tdata[64] to [127]                       1,045.80 to 992.88    0.84 um    run 15, pin order
-s_axis_tuser[0] to [9], s_axis_tvalid,          777.42 to 757.26      1.68 um    run 15, pin order
+s_axis_tdata[0] to [63]                         1,355.76 to 1,302.84  0.84 um    run 18, pin order
+s_axis_tdata[64] to [127]                       1,045.80 to 992.88    0.84 um    run 18, pin order
+s_axis_tuser[0] to [9], s_axis_tvalid,          777.42 to 757.26      1.68 um    run 18, pin order
 s_axis_tlast, s_axis_tready
-s_axis_tdata[128] to [191]                      546.84 to 493.92      0.84 um    run 15, pin order
-s_axis_tdata[192] to [255]                      236.88 to 183.96      0.84 um    run 15, pin order
+s_axis_tdata[128] to [191]                      546.84 to 493.92      0.84 um    run 18, pin order
+s_axis_tdata[192] to [255]                      236.88 to 183.96      0.84 um    run 18, pin order
 =============================================== ===================== ========== =====================
 
 East edge
@@ -42,12 +42,12 @@ Each bit of m_axis_tdata leaves beside its own bit-slice row, one pin per 3.78 u
 =============================================== ===================== ========== =====================
 pins, north to south                            y (um)                pitch      source
 =============================================== ===================== ========== =====================
-m_axis_tdata[0] to [63]                         1,449.42 to 1,211.28  3.78 um    run 15, pin order
-m_axis_tdata[64] to [127]                       1,139.46 to 901.32    3.78 um    run 15, pin order
-m_axis_tuser[0] to [6], m_axis_tvalid,          775.74 to 760.62      1.68 um    run 15, pin order
+m_axis_tdata[0] to [63]                         1,449.42 to 1,211.28  3.78 um    run 18, pin order
+m_axis_tdata[64] to [127]                       1,139.46 to 901.32    3.78 um    run 18, pin order
+m_axis_tuser[0] to [6], m_axis_tvalid,          775.74 to 760.62      1.68 um    run 18, pin order
 m_axis_tlast, m_axis_tready
-m_axis_tdata[128] to [191]                      640.50 to 402.36      3.78 um    run 15, pin order
-m_axis_tdata[192] to [255]                      330.54 to 92.40       3.78 um    run 15, pin order
+m_axis_tdata[128] to [191]                      640.50 to 402.36      3.78 um    run 18, pin order
+m_axis_tdata[192] to [255]                      330.54 to 92.40       3.78 um    run 18, pin order
 =============================================== ===================== ========== =====================
 
 North edge
@@ -59,19 +59,19 @@ pair of pins above its own stripe of the block.
 =============================================== ===================== =====================
 pins, west to east                              x (um)                source
 =============================================== ===================== =====================
-scan_in[0], scan_out[0]                         175.44, 187.44        run 15, pin order
-scan_in[1], scan_out[1]                         457.68, 469.68        run 15, pin order
-scan_in[2], scan_out[2]                         740.40, 752.40        run 15, pin order
-scan_in[3], scan_out[3]                         1,022.64, 1,034.64    run 15, pin order
-scan_en, test_mode, core_rst_n, core_clk,       1,131.84 to 1,167.84  run 15, pin order
+scan_in[0], scan_out[0]                         175.44, 187.44        run 18, pin order
+scan_in[1], scan_out[1]                         457.68, 469.68        run 18, pin order
+scan_in[2], scan_out[2]                         740.40, 752.40        run 18, pin order
+scan_in[3], scan_out[3]                         1,022.64, 1,034.64    run 18, pin order
+scan_en, test_mode, core_rst_n, core_clk,       1,131.84 to 1,167.84  run 18, pin order
 ring_clk, ring_rst_n, scan_in[8]
-scan_out[8], ring_in_frame                      1,173.84, 1,179.84    run 15, pin order
-ring_in_data[0] to [15]                         1,185.84 to 1,275.84  run 15, pin order
-ring_out_frame, ring_out_data[0] to [15]        1,281.84 to 1,377.84  run 15, pin order
-scan_in[4], scan_out[4]                         1,384.08, 1,396.08    run 15, pin order
-scan_in[5], scan_out[5]                         1,587.60, 1,599.60    run 15, pin order
-scan_in[6], scan_out[6]                         1,870.32, 1,882.32    run 15, pin order
-scan_in[7], scan_out[7]                         2,152.56, 2,164.56    run 15, pin order
+scan_out[8], ring_in_frame                      1,173.84, 1,179.84    run 18, pin order
+ring_in_data[0] to [15]                         1,185.84 to 1,275.84  run 18, pin order
+ring_out_frame, ring_out_data[0] to [15]        1,281.84 to 1,377.84  run 18, pin order
+scan_in[4], scan_out[4]                         1,384.08, 1,396.08    run 18, pin order
+scan_in[5], scan_out[5]                         1,587.60, 1,599.60    run 18, pin order
+scan_in[6], scan_out[6]                         1,870.32, 1,882.32    run 18, pin order
+scan_in[7], scan_out[7]                         2,152.56, 2,164.56    run 18, pin order
 =============================================== ===================== =====================
 
 Clocks
@@ -98,9 +98,9 @@ slew of 0.0966 ns, one of the models' table points.
 ========== ================ ================ ================ ================ =====================
 corner     core_clk min     core_clk max     ring_clk min     ring_clk max     source
 ========== ================ ================ ================ ================ =====================
-slow       0.496 ns         1.645 ns         0.560 ns         0.575 ns         run 15, models
-typ        0.334 ns         1.041 ns         0.368 ns         0.380 ns         run 15, models
-fast       0.238 ns         0.702 ns         0.257 ns         0.266 ns         run 15, models
+slow       0.493 ns         1.619 ns         0.543 ns         0.554 ns         run 18, models
+typ        0.333 ns         1.025 ns         0.350 ns         0.357 ns         run 18, models
+fast       0.238 ns         0.693 ns         0.233 ns         0.242 ns         run 18, models
 ========== ================ ================ ================ ================ =====================
 
 ``make check_clock`` measures the tree on the extracted layout with the SDC's driving cell and 5% OCV. The lead is that of the
@@ -109,10 +109,10 @@ SRAM clock pins over the mean register arrival.
 ========== ============ =============== =============== =========== ================= ==========================
 corner     clock        mean arrival    latest arrival  skew        SRAM lead         source
 ========== ============ =============== =============== =========== ================= ==========================
-slow       core_clk     1.654 ns        1.800 ns        0.105 ns    1.013 to 1.090 ns run 15, check_clock
-slow       ring_clk     0.655 ns        0.696 ns        0.015 ns                      run 15, check_clock
-fast       core_clk     0.691 ns        0.749 ns        0.042 ns    0.402 to 0.436 ns run 15, check_clock
-fast       ring_clk     0.269 ns        0.287 ns        0.010 ns                      run 15, check_clock
+slow       core_clk     1.609 ns        1.775 ns        0.138 ns    0.979 to 1.045 ns run 18, check_clock
+slow       ring_clk     0.605 ns        0.640 ns        0.011 ns                      run 18, check_clock
+fast       core_clk     0.673 ns        0.740 ns        0.058 ns    0.389 to 0.418 ns run 18, check_clock
+fast       ring_clk     0.251 ns        0.268 ns        0.008 ns                      run 18, check_clock
 ========== ============ =============== =============== =========== ================= ==========================
 
 Resets
@@ -147,8 +147,8 @@ flip-flops of one clock only.
 ========== ======================== ========== ====================== =====================
 chain      scan_in, scan_out        clock      flip-flops             source
 ========== ======================== ========== ====================== =====================
-0 to 7     [0] to [7]               core_clk   1,405 to 1,408 each    run 15, scan chains
-8          [8]                      ring_clk   376                    run 15, scan chains
+0 to 7     [0] to [7]               core_clk   1,405 to 1,408 each    run 18, scan chains
+8          [8]                      ring_clk   376                    run 18, scan chains
 ========== ======================== ========== ====================== =====================
 
 Chain 2 holds 1,407 flip-flops, chain 3 holds 1,408, chain 7 holds 1,406 and the other core chains 1,405, for 11,622 in all
@@ -174,9 +174,9 @@ TopMetal1 straps, which run north-south.
 ========== ===================================================== ================================ =====================
 net        straps, 4 um wide                                     x of the strap centres (um)      source
 ========== ===================================================== ================================ =====================
-VSS        23 over the full height (6.93 to 1,527.75 um)         62.28 + 100 k, k = 0 to 22       run 15, abstract
-VDD        23 over the full height (7.34 to 1,527.34 um)         76.28 + 100 k, k = 0 to 22       run 15, abstract
-VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  run 15, abstract
+VSS        23 over the full height (6.93 to 1,527.75 um)         62.28 + 100 k, k = 0 to 22       run 18, abstract
+VDD        23 over the full height (7.34 to 1,527.34 um)         76.28 + 100 k, k = 0 to 22       run 18, abstract
+VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  run 18, abstract
 ========== ===================================================== ================================ =====================
 
 The IR-drop figure assumes a chip grid of east-west TopMetal2 straps over the block, with a TopVia2 array at every crossing
@@ -200,11 +200,11 @@ drop from the feed points to its cells. The chip's grid may therefore drop up to
 ========================================= =========================== ===========================================
 figure                                    value                       source
 ========================================= =========================== ===========================================
-block drop, VDD                           1.66 mV (0.15%)             run 15, sign-off ir
-block drop, VSS                           1.38 mV (0.13%)             run 15, sign-off ir
-left to the chip grid up to the feeds     19.9 mV                     21.6 mV less the block's worst drop
-power, slow corner (1.08 V, 125 C), func  102.1 mW (estimate)         run 15, sign-off power
-supply current                            about 94.5 mA per rail      power at 1.08 V
+block drop, VDD                           1.22 mV (0.11%)             run 18, sign-off ir
+block drop, VSS                           1.46 mV (0.13%)             run 18, sign-off ir
+left to the chip grid up to the feeds     20.1 mV                     21.6 mV less the block's worst drop
+power, slow corner (1.08 V, 125 C), func  102.8 mW (estimate)         run 18, sign-off power
+supply current                            about 95.2 mA per rail      power at 1.08 V
 ========================================= =========================== ===========================================
 
 The power comes from the activity of the bench's sustained workload (``+test=workload``, back-to-back 24 + 8 encode groups at
@@ -222,15 +222,15 @@ to the chip's fill, which must cover the block on Metal1 to TopMetal2. The kit's
 ========== ========= ============== ============================= =====================
 layer      density   kit's range    fill to the global minimum    source
 ========== ========= ============== ============================= =====================
-Activ      35.4%     35% to 55%     none                          run 15, density report
-GatPoly    21.9%     at least 15%   none                          run 15, density report
-Metal1     30.6%     35% to 60%     4.4 points                    run 15, density report
-Metal2     14.9%     35% to 60%     20.1 points                   run 15, density report
-Metal3     20.2%     35% to 60%     14.8 points                   run 15, density report
-Metal4     16.0%     35% to 60%     19.0 points                   run 15, density report
-Metal5     14.0%     35% to 60%     21.0 points                   run 15, density report
-TopMetal1  8.2%      25% to 70%     16.8 points                   run 15, density report
-TopMetal2  0%        25% to 70%     25 points                     run 15, density report
+Activ      35.4%     35% to 55%     none                          run 18, density report
+GatPoly    21.9%     at least 15%   none                          run 18, density report
+Metal1     30.6%     35% to 60%     4.4 points                    run 18, density report
+Metal2     15.0%     35% to 60%     20.0 points                   run 18, density report
+Metal3     21.2%     35% to 60%     13.8 points                   run 18, density report
+Metal4     16.0%     35% to 60%     19.0 points                   run 18, density report
+Metal5     13.1%     35% to 60%     21.9 points                   run 18, density report
+TopMetal1  8.2%      25% to 70%     16.8 points                   run 18, density report
+TopMetal2  0%        25% to 70%     25 points                     run 18, density report
 ========== ========= ============== ============================= =====================
 
 The deck reports the global minimum missed on Metal1 to TopMetal2 (M1.j to M5.j, TM1.c, TM2.c) and the 25% minimum of an

@@ -91,4 +91,5 @@ The wire length grew by 13% for about 2% more cells. The fifth queue entry adds 
 synchronous reset of the command path reaches about 640 registers, but the growth was not traced to a cause in this run. The
 worst setup path at dab49ce is the planned lane data fanout (data_q of lane 18 through a chain of slew buffers to an
 xnor2_1 that drives 100 fF in 1.29 ns), not a path of the changed logic. The sign-off gate simulation was tried again at
-signoff 1.6d and still leaves the ring node's hop decrement stale, so its ``tool:`` rows stay.
+signoff 1.6d and still leaves the ring node's hop decrement stale, so its ``tool:`` rows stay. (Note of 2026-12-25: the
+stale gate came from the bench's input drive through the virtual interface, not from the command; run 16.)

@@ -27,6 +27,7 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 15_release_1_0                sign-off        +0.899  0      +0.081  5         0    1,478,054 (67%)
 16_bench_input_drive          sign-off bench  -       -      -       -         -    RTL and netlists of run 15
 17_slow_corner_capacitance    GDS             +0.803  0      +0.086  4         0    2,320,033 (67%)
+18_release_1_1                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -40,7 +41,7 @@ rules) and LVS.
 demand of its global routes against their tracks, made by ``make congestion``.
 
 Run 10 resized the outline to 2,300 x 1,535 um by the plan's rule at RTL freeze. Run 11 is the whole sign-off run on that layout
-(SIGNOFF OPEN, 28 checks passed, gate simulation open on a fault of the command's simulation). Its area column is the sign-off
+(SIGNOFF OPEN, 28 checks passed, gate simulation open, on a fault of the bench's input drive found in run 16). Its area column is the sign-off
 cell area without fill, whereas the earlier rows give the flow's design area.
 
 Run 13 is the layout after the second review's fixes (synchronous reset of the command path, five-entry queue, rerouted
@@ -55,3 +56,9 @@ detailed routing is clean. Its area is the flow's design area.
 Run 15 is release 1.0: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone at commit a5bb5de, the same layout as run 14,
 with every own check and the hand-off read-back passing (SIGNOFF OPEN, 28 checks passed, gate simulation open), which renewed
 runs/signoff.csv. Its area is the sign-off cell area without fill.
+
+Run 16 is the bench's new input drive, judged by the sign-off bench, coverage, mutants and gate simulation on the RTL and the
+netlists of run 15, before and after. Run 17 is the flow's repair of capacitance against the slow corner's limit, at the flow's
+own extraction; its area is the flow's design area. Run 18 is release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone at commit a35b11b, the layout of run 17, with every own check and the hand-off read-back passing (SIGNOFF PASS, 29 checks
+passed), which renewed runs/signoff.csv. Its area is the sign-off cell area without fill.

@@ -12,13 +12,13 @@ on IHP SG13G2 at 155 MHz.
 
 ## Targets and results
 
-Figures come from run 15 at commit `a5bb5de`, unless a row says otherwise. The RTL was frozen at commit `2cd9fca` and changed
-after it only for the two faults of the second design review (commits `b65edd2` and `24af7f0`), on the same outline.
+Figures come from run 18, release 1.1 at commit `a35b11b`, unless a row says otherwise. The RTL was frozen at commit `2cd9fca`
+and changed after it only for the two faults of the second design review (commits `b65edd2` and `24af7f0`), on the same outline.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV | 6.451 ns (155 MHz) | setup slack +0.899 ns | sign-off slack |
-| hold, slow and fast corners | >= 0 | +0.081 ns (fast) | sign-off slack |
+| core clock, slow corner 1.08 V 125 C, 5% OCV | 6.451 ns (155 MHz) | setup slack +0.796 ns | sign-off slack |
+| hold, slow and fast corners | >= 0 | +0.082 ns (fast) | sign-off slack |
 | ring clock / scan shift | 20 ns / 40 ns | met in both modes | sign-off slack |
 | sustained throughput, 24+8 encode | 1 beat per cycle | 1.000 | bench `+test=workload` |
 | throughput with n = k, 8+8 encode, and delta update | 1 beat per cycle | 1.000 and 1.000 | bench `+test=encode`, `+test=delta`, sign-off goals |
@@ -26,32 +26,49 @@ after it only for the two faults of the second design review (commits `b65edd2` 
 | decode build, eight failures | <= 4,000 cycles | 706 | bench `+test=decode` |
 | cells | about 92,000 estimated | 71,887 synthesized at 32 lanes (the maximum), 66,800 logic cells in the final netlist | sign-off size |
 | die | 1.5:1, long side east-west | 2,300 x 1,535 um (3.53 mm2), the outline at RTL freeze | sign-off goals |
-| starting utilization | 62% | 61.9% with the 0.04 mm2 clock and hold allowance (`make outline`), 66.6% final with spares | sign-off placement |
-| clock insertion / register skew | <= 2.0 ns / <= 150 ps | 1.800 ns / 105 ps at slow | `make check_clock` |
-| SRAM clock lead | 0.85 to 1.15 ns | 1.013 to 1.090 ns at slow | `make check_clock` |
-| clock-path slew, every tree pin | <= 0.14 ns (plan, from the skew budget) | 0.112 ns at slow, at the clock port | `make check_clock_slew` |
+| starting utilization | 62% | 61.9% with the 0.04 mm2 clock and hold allowance (`make outline`), 66.7% final with spares | sign-off placement |
+| clock insertion / register skew | <= 2.0 ns / <= 150 ps | 1.775 ns / 138 ps at slow | `make check_clock` |
+| SRAM clock lead | 0.85 to 1.15 ns | 0.979 to 1.045 ns at slow | `make check_clock` |
+| clock-path slew, every tree pin | <= 0.14 ns (plan, from the skew budget) | 0.112 ns at slow, at the macro clock root | `make check_clock_slew` |
 | slice placement | no register over two rows | 0 rows | `make check_slices` |
-| static IR drop per rail | <= 2% (21.6 mV) | 1.66 mV (0.15%) on VDD at 102.1 mW (estimate) | sign-off ir, power |
-| DC current per grid segment | technology LEF limits | 32% of the Metal1 limit at worst | `make check_grid` |
+| static IR drop per rail | <= 2% (21.6 mV) | 1.46 mV (0.13%) on VSS, 1.22 mV on VDD, at 102.8 mW (estimate) | sign-off ir, power |
+| DC current per grid segment | technology LEF limits | 38% of the Metal1 limit at worst | `make check_grid` |
+| slew, capacitance, fanout | Liberty limits | worst load 255 fF of 300 fF at slow | sign-off electrical |
 | routing | Metal1 to Metal5, no violation | 0 violations | sign-off routing |
 | DRC and LVS | clean | clean, with the kit's extra rules; density rules not met (metal left to the chip's fill) | sign-off drc, lvs, `make density_report` |
 | reset near a clock edge, each flip-flop cleared before or after it | no wrong SRAM word, command, answer or result beat | 0 of 6,554 trials | `make reset_race` |
 | hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC, pin order, scan chains | 13 views read back | `make handoff` in `make signoff` |
 
+## Release 1.1
+
+Release 1.1 is commit `a35b11b`, built and checked on 2026-12-25 by `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
+and an empty build folder (run 18 in [runs/](runs/README.rst), 50 minutes). That one run rebuilt the layout to GDS, ran the
+whole sign-off with the kit's extra DRC rules, every own check and the density report, and wrote and read back every hand-off
+view. It ended in **SIGNOFF PASS** with 29 checks passed, and every own check and the hand-off read-back passed, so the block
+is signed off. `signoff run --release` on the same layout also ended in SIGNOFF PASS, with 30 checks passed, the
+record check among them; its DRC ran the kit's main rules only, its own choice above 10,000 cells, and the extra rules ran
+clean in the `make signoff` run ([runs/18_release_1_1.rst](runs/18_release_1_1.rst)).
+
+Changed since release 1.0:
+
+- The bench drives every input of the block from processes of its top module, never through the virtual interface that its
+  classes write, which the sign-off simulator does not always follow. The gate simulation, open in release 1.0 and then put
+  down to the sign-off command, passes all runs on both netlists, and the FIGURE lines, coverage and mutants are unchanged
+  (run 16).
+- The flow repairs capacitance against the slow corner's limit as sign-off reads it, on the nets that the slow corner's wider
+  wires would break, and the final stage's ECO also acts on such nets (run 17). The layout is a new draw from placement on:
+  setup +0.796 ns against +0.899 ns, the worst load 85% of its limit.
+- The locked cell ceiling is 144,000, twice the planned size, and the pending list is empty.
+
 ## Release 1.0
 
 Release 1.0 is commit `a5bb5de`, built and checked on 2026-12-25 by `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-and a clean build folder (run 15 in [runs/](runs/README.rst), 48 minutes). That one run rebuilt the layout to GDS, ran the whole
-sign-off with the kit's extra DRC rules, every own check and the density report, and wrote and read back every hand-off view.
-The sign-off verdict is SIGNOFF OPEN with 28 checks passed and only the gate simulation open, on a fault of the command, so the
-block is **not signed off**. Every own check and the hand-off read-back passed. `signoff run --release` on the same layout
-ended SIGNOFF FAIL with 29 checks passed and the gate simulation failed, since a release bar takes no pending row, so release
-1.0 cannot pass the release bars while that `tool:` row stands ([runs/15_release_1_0.rst](runs/15_release_1_0.rst)).
+and a clean build folder (run 15, 48 minutes). It ended in SIGNOFF OPEN with 28 checks passed and the gate simulation open, so
+it was not signed off, and `signoff run --release` failed on the gate simulation alone. The gate simulation failed the ring run
+because of the bench's input drive, and not, as release 1.0 stated, because of the sign-off command
+([runs/15_release_1_0.rst](runs/15_release_1_0.rst), run 16).
 
-Closed in this release: the clock-path slew is limited in the constraints (0.14 ns) and measured on the final layout at every
-corner and mode; the setup margin lost in run 13 is traced and recovered (+0.594 to +0.899 ns); each planned path class has its
-budget and measured slack in the plan; the reset race covers the stripe buffer banks; 828 spare cells are placed for metal
-fixes; the integration notes are complete. What stays open is listed under Status.
+## Hand-off
 
 The hand-off views are written by `make signoff` (or `make handoff`) into `build/ec_engine/handoff/`:
 
@@ -73,44 +90,35 @@ supplies, fill and spare cells, are in [doc/integration.rst](doc/integration.rst
 ## Status
 
 The full design is built and laid out: 32 lanes, nine SRAM macros, every unit of the plan, to a routed GDS. The whole sign-off
-run ends in SIGNOFF OPEN, so the block is **not signed off**. 28 checks pass, among them the lock, the bench, coverage and mutants,
-equivalence and the RTL check, crossings, timing in both modes at every corner, electrical, clocks, power, IR drop, routing,
-antennas, DRC, LVS and the locked goals.
+run of release 1.1 ends in SIGNOFF PASS with 29 checks passed, among them the lock, the bench, coverage, mutants and the gate
+simulation, equivalence and the RTL check, crossings, timing in both modes at every corner, electrical, clocks, power, IR drop,
+routing, antennas, DRC, LVS and the locked goals, and every own check passes. signoff/pending is empty. Besides the sign-off
+command, `make netlist_bench` runs all twelve bench runs on the final netlist in the four-state simulator as an own check.
 
-Open, as listed in [signoff/pending](signoff/pending):
+Open, each with its reason:
 
-- The sign-off gate simulation fails the bench's ring run on both netlists. Probes show that simulation leaving one gate of
-  the ring node at an old value, while the RTL check proves the netlist equal to the RTL. The row is a fault of the command
-  (`tool:`), and `make netlist_bench`, which runs all twelve bench runs on the final netlist in the four-state simulator, stands
-  in and passes (runs 11, 13 and 15). It was tried again in run 15 with signoff 1.6d and fails the same way.
-- The design is about 72,000 cells, not the estimated 92,000, with every unit at full size and the lanes at their maximum. The
-  locked limit `cells = 184000` is twice the requirements' estimate; it stands as an own row in signoff/pending, and the size
-  check passes at either figure.
-
-Not run or not met, and written down here:
-
-- `signoff run --release` fails on the gate simulation alone, because a release bar takes no pending row, and its DRC ran the
-  kit's main rules only (its own choice above 10,000 cells). The extra rules ran clean in the `make signoff` run of the same
-  layout.
-- The global route ends five tracks over the adjusted capacity on five gcell edges at the west end of the lane array, all with
-  free tracks, and detailed routing is clean.
-
-- The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 15) measures 8.2% on
-  TopMetal1 against the kit's 25% minimum and 14.0 to 30.6% on Metal1 to Metal5 against 35%; Activ and GatPoly meet theirs.
+- The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 18) measures 8.2% on
+  TopMetal1 against the kit's 25% minimum and 13.1 to 30.6% on Metal1 to Metal5 against 35%; Activ and GatPoly meet theirs.
   The whole sign-off run does not check density.
-- One mutant survives (`!ans_full_q` in the crossing), in a state that the channel's handshake cannot reach.
-- The worst paths are weak drivers on wires that grow at extraction (bank select into the lane data registers, +0.907 ns after
-  route in the flow). The placed and global-route repairs see estimates, and the final stage's timing ECO acts only on negative
-  slack. A scripted tree for the bank select was tried and moved the worst path elsewhere (run 14).
-- The flow repairs capacitance against the extracted value, while sign-off scales the slow corner's by 1.12. Run 15 passes the
-  electrical check, but one earlier layout failed it on one net by 2%, and a repair with that margin cost 0.26 ns of setup
-  (run 14).
+- One mutant survives (`!ans_full_q` stuck at 1 in the crossing), in a state that the channel's handshake cannot reach.
+- The global route ends four tracks over the adjusted capacity on four gcell edges, all with free tracks, and detailed routing
+  is clean.
+- The worst paths are weak drivers on long wires that repair leaves alone while they meet timing: in release 1.1 a coefficient
+  service byte register into the decode builder (+0.796 ns at sign-off), in release 1.0 the bank select into the lane data
+  registers (+0.907 ns in the flow). A scripted tree for the bank select was tried and moved the worst path elsewhere (run 14).
+
+Weaknesses, written down here:
+
+- The SRAM's Liberty gives its output capacitance limit as 6.4e-14 in picofarads, which the flow reads as almost zero and
+  sign-off as 64 fF, so the flow counts the 576 SRAM outputs as over their limit and cannot act on them (run 17).
+- The sign-off RTL check proves 37,675 of 37,687 compare points and rests the other 12 (decode builder failure counter) on
+  20,000 random cycles; `make equiv` proves the final netlist equal to the RTL in full.
 - The stripe buffer macros stay on the immediate core reset, so a reset just before an edge can write one stray beat into a
   bank. `make reset_race` (checks f to h) shows that the next group always writes such a word again before reading it.
 - Spare cells stand in the lanes, the centre band and the north band, and none in the west column, so a fix to the ingest must
   reach a cluster through a channel.
 - The functional ECO path (a patch in eco/ with its own sign-off configuration) is not built yet; the timing ECO is the final
-  stage of the flow, which left the release layout unchanged because timing was met.
+  stage of the flow, which left the release layout unchanged because timing was met and no load was over its limit.
 
 ## Using it
 
