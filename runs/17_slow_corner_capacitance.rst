@@ -49,8 +49,8 @@ all paths           +0.907 ns            +0.803 ns            +0.085 ns    +0.08
 
 The worst path is now in the decode builder, from a coefficient service byte register (sdfrbpq_1, 187 fF) through a
 capacitance buffer (buf_1, 145 fF) and an a221oi_1 with a 1.31 ns slew into rows_q, and not a class of the plan. The
-capacitance of the worst driver at the slow corner, read as sign-off reads it, is 85% of its limit (a coefficient byte
-register driving 251 fF of the coefficient hop, limit 300 fF), against 84% in run 15. The setup cost of the change is
+worst load at the slow corner is 85% of its limit (a coefficient byte register driving 255.4 fF of the coefficient hop, limit
+300 fF, in the sign-off electrical check of run 18), against 84% on the layout of run 15 by the flow's own scaled reading. The setup cost of the change is
 0.104 ns of the worst slack, against 0.26 ns for the flat margin.
 
 Not changed
