@@ -195,7 +195,7 @@ All registers are 16 bits and in the ring domain. Unused bits read 0.
 ======= =========== ====== ========== ===========================================================================
 address name        access reset      contents
 ======= =========== ====== ========== ===========================================================================
-0x00    ID          R      0xec01     block identifier
+0x00    ID          R      0xec02     block identifier and revision
 0x01    STATUS      R/W1C  see bits   [0] CORE_IN_RESET (R), [1] RESET_SEEN (W1C), [2] CMD_PENDING (R),
                                       [3] ANS_VALID (R), [4] ANS_ERROR (R), [5] CMD_ABORTED (W1C)
 0x02    COMMAND     R/W    0          write issues a core command: [3:0] opcode, [6:4] slot, [11:7] strip index
@@ -242,10 +242,12 @@ opcode name             argument                                                
 0x7    DECODE_BUILD     [31:0] failure mask, [34:32] source slot; the command   [3:0] rows f, [31:16] build cycles; error if
                         slot is the destination                                 the build failed
 0x8    ENGINE_READ      none                                                    [15:0] groups completed, [31:16] groups with
-                                                                                error (counters since core reset, wrapping)
+                                                                                error (counters since core reset)
 ====== ================ ======================================================= ============================================
 
-A group is counted as completed when its TLAST beat is taken on m_axis.
+A group is counted as completed when its TLAST beat is taken on m_axis, and as in error when that beat has m_axis_tuser[6] set.
+Both counters are cleared by a core reset. The count of groups completed wraps from 0xffff to 0. The count of groups in error
+stops at 0xffff and holds there until the next core reset, so that it never reads lower than the true count.
 
 Decode build
 ~~~~~~~~~~~~
