@@ -11,6 +11,9 @@ INVALID_OPERATION = 3
 OFFSETS = 8
 BEAT_BYTES = 32
 
+BLOCK_ID = 0xEC02
+COUNT_MASK = 0xFFFF
+
 
 @dataclass
 class Group:
@@ -137,3 +140,27 @@ def output_stream(groups, memory, field=FIELD):
     for group in groups:
         beats += group_beats(group, memory, field)
     return beats
+
+
+class EngineCounters:
+    """The ENGINE_READ answer: groups completed, wrapping, and groups in error, held at all ones."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.completed = 0
+        self.failed = 0
+
+    def count(self, error):
+        self.completed = (self.completed + 1) & COUNT_MASK
+        if error:
+            self.failed = min(self.failed + 1, COUNT_MASK)
+
+    def count_beats(self, beats):
+        for beat in beats:
+            if beat.last:
+                self.count(beat.error)
+
+    def answer(self):
+        return self.failed << 16 | self.completed

@@ -4,8 +4,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from model import (ENCODE, FIELD, INVALID_OPERATION, REBUILD, Beat, CoefficientMemory, Group,  # noqa: E402
-                   apply_matrix, encode_slot, group_beats, groups_from_beats, ingest_beats)
+from model import (BLOCK_ID, ENCODE, FIELD, INVALID_OPERATION, REBUILD, Beat, CoefficientMemory,  # noqa: E402
+                   EngineCounters, Group, apply_matrix, encode_slot, group_beats, groups_from_beats, ingest_beats)
 
 
 class FieldKnownAnswers(unittest.TestCase):
@@ -173,6 +173,40 @@ class StreamKnownAnswers(unittest.TestCase):
             self.assertEqual(len(beats), 64)
             self.assertTrue(all(beat.error for beat in beats))
             self.assertTrue(beats[-1].last)
+
+
+class EngineCounterKnownAnswers(unittest.TestCase):
+    # source: Interface specification of ec_engine, core commands, ENGINE_READ
+    def test_error_count_stops_at_all_ones(self):
+        counters = EngineCounters()
+        for _ in range(0x10005):
+            counters.count(error=True)
+        self.assertEqual(counters.failed, 0xFFFF)
+        self.assertEqual(counters.completed, 0x0005)
+        self.assertEqual(counters.answer(), 0xFFFF0005)
+
+    def test_completed_count_wraps(self):
+        counters = EngineCounters()
+        for _ in range(0x10000):
+            counters.count(error=False)
+        self.assertEqual(counters.answer(), 0)
+        counters.count(error=True)
+        self.assertEqual(counters.answer(), 0x00010001)
+
+    def test_counted_on_the_tlast_beat(self):
+        counters = EngineCounters()
+        counters.count_beats([Beat(0, 0x40, False), Beat(0, 0x40, True), Beat(0, 0, True)])
+        self.assertEqual(counters.answer(), 0x00010002)
+
+    def test_reset_clears_both(self):
+        counters = EngineCounters()
+        counters.count(error=True)
+        counters.reset()
+        self.assertEqual(counters.answer(), 0)
+
+    # source: Interface specification of ec_engine, ring register map, ID
+    def test_block_id(self):
+        self.assertEqual(BLOCK_ID, 0xEC02)
 
 
 if __name__ == "__main__":
