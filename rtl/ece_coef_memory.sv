@@ -85,6 +85,7 @@ module ece_coef_memory
   logic [3:0]   parity_strips_q;
   logic [15:0]  completed_q;
   logic [15:0]  failed_q;
+  logic         failed_full;
 
   logic         grant_q;
   logic         macro_enable_q;
@@ -272,13 +273,16 @@ module ece_coef_memory
   assign parity_strips = parity_strips_q;
 
   // engine counters
+  // The error count stops at all ones, because a wrapped count would understate the errors.
+  assign failed_full = &failed_q;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       completed_q <= '0;
       failed_q <= '0;
     end else if (group_done) begin
       completed_q <= completed_q + 16'd1;
-      failed_q <= failed_q + {15'd0, group_done_error};
+      failed_q <= failed_q + {15'd0, group_done_error & ~failed_full};
     end
   end
 

@@ -35,7 +35,7 @@ module ece_ring_node (
   localparam logic [7:0] ADDR_ANSWER_TAG = 8'h0c;
   localparam logic [7:0] ADDR_SCRATCH = 8'h0d;
 
-  localparam logic [15:0] BLOCK_ID = 16'hec01;
+  localparam logic [15:0] BLOCK_ID = 16'hec02;
 
   // frame status codes
   localparam logic [1:0] STATUS_ACCEPTED = 2'd1;

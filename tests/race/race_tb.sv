@@ -1594,7 +1594,7 @@ module race_tb;
     ring_rst_n = 1'b1;
     wait_until(now_ps() + 5 * RING_PERIOD);
     ring_read(REG_ID, value);
-    if (value !== 16'hec01)
+    if (value !== 16'hec02)
       bench_error($sformatf("ID reads %h", value));
     wait_ring_ready();
 
