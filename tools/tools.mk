@@ -26,6 +26,7 @@ EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 EQUIV_STAGE ?= 11_final
+EQUIV_HINTS ?= $(BUILD)/synth/stages
 equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -33,7 +34,7 @@ equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	perl -0pe 's/,\s*scan_out\);/);/; s/output \[8:0\] scan_out;/wire [8:0] scan_out;/' \
 	  $(BUILD)/$(EQUIV_STAGE).v > $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	sed -e 's|@STDCELL_LIB@|$(word 1,$(EQUIV_LIBS))|; s|@SRAM_LIB@|$(word 2,$(EQUIV_LIBS))|' \
 	  -e 's|@CONSTANTS@|{scan_en: 0}|' tools/eqcheck_job.yml > $(EQUIV_DIR)/job.yml
 	cd $(EQUIV_DIR) && $(TIME) -o time.txt $(EQUIV_TOOL) --config job.yml > run.log 2>&1 \
