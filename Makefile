@@ -164,3 +164,4 @@ include checks.mk
 include race.mk
 include ci.mk
 include handoff.mk
+include eco.mk

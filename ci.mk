@@ -5,7 +5,7 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices \
   reset_race
 
-.PHONY: ci model_test signoff_function signoff signoff_checks power_sources
+.PHONY: ci model_test signoff_function signoff_respin signoff_checks power_sources
 
 # reference model known-answer and property tests
 model_test:
@@ -26,8 +26,8 @@ ci:
 power_sources: $(BUILD)/11_final.def
 	$(PYTHON) scripts/power_sources.py $< signoff/$(DESIGN).power.toml
 
-# clean rebuild to GDS, then the whole sign-off run, every own check and the hand-off views, each
-# run even when one before it has failed
+# the respin: clean rebuild of the current RTL to GDS, then the whole sign-off run, every own check
+# and the hand-off views, each run even when one before it has failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check_floorplan check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices path_class_table \
@@ -37,7 +37,7 @@ SIGNOFF_STATUS := build/checks/signoff_run.status
 
 # The sign-off run has a line of its own, because make -n carries out every line that calls make
 # and must not start it.
-signoff:
+signoff_respin:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/checks
 	$(MAKE) --no-print-directory flow
 	@mkdir -p build/checks
@@ -52,7 +52,7 @@ signoff:
 	  2>/dev/null || echo none`; \
 	status=`cat $(SIGNOFF_STATUS) 2>/dev/null || echo none`; \
 	[ "$$status" = 0 ] || failed=1; \
-	echo "signoff: verdict $$verdict (exit $$status)$$summary"; \
+	echo "signoff: respin verdict $$verdict (exit $$status)$$summary"; \
 	exit $$failed
 
 signoff_checks: $(SIGNOFF_CHECKS)
