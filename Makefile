@@ -165,3 +165,4 @@ include race.mk
 include ci.mk
 include handoff.mk
 include eco.mk
+include mask.mk

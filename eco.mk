@@ -71,16 +71,24 @@ eco_check: $(ECO_BUILD)/11_final.odb $(BUILD)/synth/$(DESIGN).v
 eco_gds: $(ECO_BUILD)/11_final.odb
 	@$(ECO_MAKE) gds
 
+# the masks that the ECO changes, and a base layer that differs fails (mask.mk)
+MASK_BASE_GDS ?= $(RELEASE_BUILD)/11_final.gds
+MASK_ECO_GDS ?= $(ECO_BUILD)/11_final.gds
+MASK_REPORT ?= $(ECO_BUILD)/reports/mask_layers.tsv
+
 # own checks on the ECO layout: the same as the respin's, against the ECO's sign-off run
 ECO_CHECKS := check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices path_classes \
   density_report netlist_bench reset_race
 ECO_CHECK_VARS := SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECK_DIR=build/checks_eco EQUIV_HINTS=$(BUILD)/synth/stages \
   RACE_NETLIST=$(BUILD)/synth/$(DESIGN).v RACE_DIR=build/checks_eco/race FLOORPLAN_STAGE=11_final
 eco_checks:
-	@failed=0; for part in check_floorplan $(ECO_CHECKS) eco_check mask_list; do \
+	@failed=0; for part in check_floorplan $(ECO_CHECKS); do \
 	  echo "== $$part"; \
-	  if [ $$part = eco_check ] || [ $$part = mask_list ]; then $(MAKE) --no-print-directory $$part || failed=1; \
-	  else $(ECO_MAKE) $(ECO_CHECK_VARS) $$part || failed=1; fi; \
+	  $(ECO_MAKE) $(ECO_CHECK_VARS) $$part || failed=1; \
+	done; \
+	for part in eco_check mask_list mask_diff_selftest; do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed=1; \
 	done; exit $$failed
 
 eco_handoff:
