@@ -300,3 +300,24 @@ Two more faults came to light in release 1.0. Both changed the bench or the flow
      - Each repair lowers the limit of the drivers that the slow corner's scale would break, by the growth of their wire, and
        the final stage runs the routed ECO for any left after extraction.
      - sign-off electrical; the final stage with the scale raised to 1.40 (two drivers over, none after its ECO); run 17
+
+One change to the register map followed release 1.1, made on the released layout by a metal-only ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-32
+     - The ENGINE_READ count of groups in error wrapped at 65,536. After 65,536 groups in error it read 0, and a host that
+       polls it saw fewer errors than had happened, with nothing to tell it so. The block identifier could not tell a
+       fixed part from release 1.1.
+     - moderate
+     - The count of groups in error stops at 0xffff until the next core reset, and the count of groups completed still
+       wraps. ID reads 0xec02. Release 1.2 carries the change by spare cells and metal only.
+     - bench run malformed (65,600 groups in error through the ports), ``make revision_mutants``, ``make eco_check``,
+       sign-off equiv against the resynthesized RTL; run 19

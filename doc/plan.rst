@@ -626,8 +626,9 @@ Sign-off
 --------
 
 The block is one flat level, so its sign-off timing is already flat timing and no separate flat run is needed.
-``make signoff`` rebuilds it from a clean checkout, and ``signoff run signoff/ec_engine.toml`` checks it against the locked
-limits, in the modes func and shift, at the slow and fast corners with extracted parasitics. Scripts of the project cover what
+``make signoff`` rebuilds release 1.2 (Functional ECO) from a clean checkout and checks it with
+``signoff run signoff/ec_engine_eco.toml``, and ``make signoff_respin`` rebuilds the current RTL from scratch and checks it with
+signoff/ec_engine.toml. Both hold the layout to the locked limits, in the modes func and shift, at the slow and fast corners with extracted parasitics. Scripts of the project cover what
 the command does not measure: utilization, skew, insertion delay and macro advance, slice placement, current density, the scan
 shift simulation, the four-state check that no control output is unknown after reset, and a gate-level reset race
 (``make reset_race``) in which a random half of each reset's flip-flops sees the reset just after an edge and the rest just
@@ -667,9 +668,34 @@ database goes to GDS as it is. The stage logs which case applied (``routed: setu
 release 1.1 run (run 18) the routed layout met timing by the flow's extraction (setup +0.803 ns, hold +0.086 ns) and no driver
 was over its limit, so the ECO left every cell and wire unchanged.
 
-A functional ECO is a patch in eco/ that make applies to a copy of the frozen RTL and scripts, with its own sign-off
-configuration, the same limits and a [frozen] table against the released layout. That path is built with the first functional
-change after the release.
+Functional ECO
+~~~~~~~~~~~~~~
+
+A change of function after a release is made by spare cells and metal only on the released routed database, so that every base
+layer keeps its masks. Release 1.2 is the first such change (DR-32). rtl/ holds the changed design, and ``make flow`` builds it
+from scratch as the respin. The released layout is rebuilt from its own commit: ``make release_1_1`` extracts commit a35b11b with
+``git archive`` into build/release_1_1/src and runs that commit's own ``make flow`` there at eight threads, and
+``make release_1_1_check`` holds the DEF to the released checksum (md5 73c3384744773d5f93e6ae68d495f29b, run 18). A clone
+without that commit in its history fails.
+
+The patch is derived from the netlists. ``make eco_derive`` simulates the release's final netlist and the netlist synthesized
+from the changed RTL on the same biased random values of every register, macro output and input (scripts/eco_cones.py). It
+lists the registers whose next state differs, the cones of both netlists, and the gates of the new netlist that no net of the
+release matches by value. For release 1.2 exactly 18 D pins differ: the 16 bits of u_coef_memory.failed_q and bits 0 and 1 of
+u_ring_node.out_data_q. eco/patch.tcl gives each change with its old and new logic, the spare cells used and the nets cut and
+joined. The ECO stage (flow/eco.tcl, ``make eco``) loads the released database, makes the edits inside an incremental global
+route, removes the wires of every net that gained or lost a pin, routes them in detail, and then extracts, times and writes the
+database, DEF and netlist as the final stage does. It stops with an error if a cell was added, removed, moved, turned or
+resized. A path of the patch that misses timing gets other spares or another mapping, never a new cell. ``make eco_check``
+holds the patched netlist to the resynthesized one on every register's next state, and the sign-off equivalence check proves it.
+
+The ECO has its own sign-off configuration, signoff/ec_engine_eco.toml, with the same locked limits and a [frozen] table against
+the release's DEF. Ports, pins, pin order, outline, placement, base layers, clock tree and netlist are held, and so are the
+TopVia1 and TopMetal1 layers. Only the spare cells of the patch and the four cells whose input pin moves to a spare's output may
+change their connections. Its own goals are that no cell is added, removed, resized or moved, and that the bench's saturation
+run sends at least 65,536 groups in error. ``make signoff`` builds and signs off release 1.2, and ``make signoff_respin`` does
+the same for the respin. ``make mask_list`` compares the GDS of release 1.1 and of the ECO layer by layer, lists the mask layers
+that differ with their shapes removed and added, and fails if a base layer differs.
 
 Size
 ----
