@@ -107,7 +107,12 @@ module ec_engine_tb;
     forever #(10.0) bus.ring_clk = ~bus.ring_clk;
   end
 
+  // The malformed run fills the 16-bit error count at eight cycles a group, which takes about
+  // 3.5 ms, so its watchdog is longer.
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "malformed")
+      watchdog_us = 6000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("BENCH FAIL: watchdog after %0.0f us", watchdog_us);

@@ -297,8 +297,8 @@ package ece_tb_bench_pkg;
         end
       end
       if (expected.last) begin
-        groups_completed++;
-        if (error)
+        groups_completed = (groups_completed + 1) & COUNT_MASK;
+        if (error && groups_in_error != COUNT_MASK)
           groups_in_error++;
       end
     endfunction

@@ -1,6 +1,6 @@
 package ece_tb_pkg;
 
-  localparam int MAX_GROUPS = 512;
+  localparam int MAX_GROUPS = 1 << 17;
 
   localparam int STRIPS = 32;
   localparam int ROWS = 8;
@@ -24,7 +24,10 @@ package ece_tb_pkg;
   localparam logic [7:0] REG_ANSWER_TAG = 8'h0c;
   localparam logic [7:0] REG_SCRATCH = 8'h0d;
 
-  localparam logic [15:0] ID_VALUE = 16'hec01;
+  localparam logic [15:0] ID_VALUE = 16'hec02;
+
+  // engine counters of ENGINE_READ
+  localparam int COUNT_MASK = 16'hffff;
 
   // STATUS bits
   localparam int ST_CORE_IN_RESET = 0;

@@ -791,6 +791,9 @@ package ece_tb_runs_pkg;
     task run_malformed();
       int g;
       int other;
+      int first;
+      int completed;
+      int sent;
       start_run(1'b0);
       load_encode_slot(0, 24, 8, 24);
       slot_write(0, 8, 1'b1);
@@ -884,6 +887,39 @@ package ece_tb_runs_pkg;
       void'(queue_group(OP_ENCODE, 0));
       wait_idle();
       engine_expect("after the malformed groups");
+
+      // error count up to all ones and held there, while the completed count wraps
+      first = group_count;
+      completed = groups_completed;
+      send_error_groups(COUNT_MASK - 1 - groups_in_error);
+      engine_expect("one error group before the error count is full");
+      send_error_groups(1);
+      if (groups_in_error != COUNT_MASK)
+        fail($sformatf("the bench counts %0d groups in error, not all ones", groups_in_error));
+      engine_expect("error count full");
+      send_error_groups(300);
+      sent = group_count - first;
+      if (completed + sent <= COUNT_MASK)
+        fail($sformatf("%0d groups completed in all, so the completed count did not wrap", completed + sent));
+      engine_expect("300 error groups after the error count filled");
+      $display("FIGURE saturation_groups %0d", sent);
+    endtask
+
+    // single-beat groups on slot 1, which is not valid, queued in batches that keep the source busy
+    task send_error_groups(input int count);
+      int first;
+      int g;
+      first = group_count;
+      for (int i = 0; i < count; i++) begin
+        g = new_group(1, 1, 1'b0);
+        push_beat({rng.next(), rng.next(), rng.next(), rng.next()}, rng.below(STRIPS), 1, OP_ENCODE, 1'b1, 0, g);
+        push_expected(g, 1, SET, 1'b0);
+        if (source_queue.size() >= 128)
+          #(512.0 * core_period);
+      end
+      wait_idle();
+      note($sformatf("%0d single-beat groups accepted in %0d cycles", count,
+                     group_last_edge[group_count - 1] - group_offer_edge[first] + 1));
     endtask
 
     // resets alone and together, in traffic and in commands
