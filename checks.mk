@@ -147,3 +147,5 @@ density_report: $(BUILD)/11_final.gds
 	  grep -h "Violated rules are" $(DENSITY_DIR)/run.log | sed 's/^.*| //'; \
 	  test "`grep -hc 'Density % =' $(DENSITY_DIR)/*_density.log`" -ge 9 \
 	    || { echo "FAIL: the density run gave no figures (see $(DENSITY_DIR))"; exit 1; }
+
+include tests/mutants/mutants.mk
