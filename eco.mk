@@ -47,7 +47,9 @@ eco_derive: $(RELEASE_BUILD)/11_final.odb $(BUILD)/synth/$(DESIGN).v
 	$(ECO_CONES) --old $(RELEASE_BUILD)/11_final.v --new $(BUILD)/1_synth.v > $(ECO_BUILD)/reports/eco_cones.txt
 	@sed -n '1,/^$$/p' $(ECO_BUILD)/reports/eco_cones.txt
 
-# the ECO stage: the patch on the released routed database, routed, extracted and timed
+# the ECO stage: the patch on the released routed database, routed, extracted and timed (not
+# defined in the sub-makes that check the ECO layout as their build)
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/stamps/eco: FORCE $(RELEASE_BUILD)/11_final.odb
 	@mkdir -p $(ECO_BUILD)/stamps
 	@$(STAMP) $@ flow/eco.tcl eco/patch.tcl $(FLOW_COMMON) $(RELEASE_BUILD)/11_final.odb
@@ -61,6 +63,7 @@ $(ECO_BUILD)/11_final.odb: $(ECO_BUILD)/stamps/eco
 	@grep "^eco: [0-9]\|^final:" $(ECO_BUILD)/logs/eco.log
 	cp $(RELEASE_BUILD)/4_place.def $(RELEASE_BUILD)/scan_order.tsv $(ECO_BUILD)/
 	cp $(RELEASE_BUILD)/reports/scan_chains.rpt $(RELEASE_BUILD)/reports/spare_cells.rpt $(ECO_BUILD)/reports/
+endif
 
 eco: $(ECO_BUILD)/11_final.odb
 
