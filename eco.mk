@@ -61,7 +61,8 @@ $(ECO_BUILD)/11_final.odb: $(ECO_BUILD)/stamps/eco
 	  $(TIME) -o $(ECO_BUILD)/logs/eco.time $(PNR) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/eco.log; exit 1; }
 	@grep "^eco: [0-9]\|^final:" $(ECO_BUILD)/logs/eco.log
-	cp $(RELEASE_BUILD)/4_place.def $(RELEASE_BUILD)/scan_order.tsv $(ECO_BUILD)/
+	# floorplan, scan and spare records of the release, which the ECO keeps, for the checks
+	cp $(RELEASE_BUILD)/4_place.def $(RELEASE_BUILD)/scan_order.tsv $(RELEASE_BUILD)/channels.tcl $(ECO_BUILD)/
 	cp $(RELEASE_BUILD)/reports/scan_chains.rpt $(RELEASE_BUILD)/reports/spare_cells.rpt $(ECO_BUILD)/reports/
 endif
 

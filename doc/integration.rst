@@ -9,7 +9,27 @@ specified in the Interface specification of ec_engine.
 
 The figures below come from run 18 (runs/18_release_1_1.rst), the release run of commit a35b11b: ``make signoff`` from a fresh
 clone, which builds the layout, runs the whole sign-off and the project's own checks, and writes and reads back the hand-off
-views. Each table names the part of that run that gave the figure.
+views. Each table names the part of that run that gave the figure. Release 1.2 is that layout with 19 spare cells joined by
+metal (Revisions). Its ports, pins, placement, base layers, clock tree and scan chains are those of release 1.1, which the
+sign-off frozen check of its release run holds.
+
+Revisions
+---------
+
+The ID register of the ring (address 0x00) gives the revision. Software should read it before it relies on the ENGINE_READ
+error count.
+
+======== ======= ======================================================================== =====================================
+release  ID      layout                                                                   ENGINE_READ count of groups in error
+======== ======= ======================================================================== =====================================
+1.0      0xec01  commit a5bb5de, run 15                                                   wraps at 0xffff
+1.1      0xec01  commit a35b11b, run 18                                                   wraps at 0xffff
+1.2      0xec02  release 1.1 with a metal-only ECO (Metal1 to Metal5, Via1 to Via4)       stops at 0xffff until a core reset
+======== ======= ======================================================================== =====================================
+
+Only the masks of Metal1 to Metal5 and Via1 to Via4 differ between releases 1.1 and 1.2 (``make mask_list``, run 19). Ports,
+timing arcs and pin positions are unchanged, so a chip that holds release 1.1 takes release 1.2 without a change of its own
+floorplan or routing.
 
 Pins
 ----
@@ -324,3 +344,16 @@ lanes        867 to 2,275, one cluster per lane   94 to 1,440
 centre       937 to 2,165                         669 to 851
 north        289 to 2,026                         1,482 to 1,497
 ============ ==================================== ===================================
+
+Release 1.2 uses 19 of the 828 spare cells, all in four clusters near the logic that they change, and leaves 809 (eco/patch.tcl,
+run 19). The spare flip-flops, the ties and the other clusters are untouched. A cluster's tie-low net still holds the inputs of
+its unused cells, and the multiplexer of lane cluster 1 keeps A1 on it as the constant 0.
+
+=================== =============================================== ================================================
+cluster             cells used                                      left in the cluster
+=================== =============================================== ================================================
+centre 2            nand2 x2, a21oi, nor2 x2, and2                  flop, inv x2, or2, xor2, mux2, buf
+centre 6            nand2 x2, a21oi, nor2 x2, and2                  flop, inv x2, or2, xor2, mux2, buf
+centre 7            nand2 x2, o21ai, and2                           flop, nor2 x2, inv x2, or2, xnor2, mux2, buf
+lane 1              and2, mux2, or2                                 flop, nand2 x2, nor2 x2, inv x2, xnor2, o21ai, buf
+=================== =============================================== ================================================
