@@ -17,3 +17,22 @@ ec_engine,setup_slack_ns,0.795877
 ec_engine,synth_cells,71887
 ec_engine,timed_endpoints,50054
 ec_engine,wire_length_um,4.48707e+06
+ec_engine_eco,bench_decode_build_cycles,706
+ec_engine_eco,bench_delta_beats_per_cycle,1
+ec_engine_eco,bench_equal_beats_per_cycle,1
+ec_engine_eco,bench_offset_latency_cycles,4
+ec_engine_eco,bench_saturation_groups,65826
+ec_engine_eco,bench_sustained_beats_per_cycle,1
+ec_engine_eco,cell_area_um2,1.48141e+06
+ec_engine_eco,core_area_um2,3.47991e+06
+ec_engine_eco,die_area_um2,3.5305e+06
+ec_engine_eco,excepted_endpoints,2352
+ec_engine_eco,exceptions,10
+ec_engine_eco,hold_slack_ns,0.08247
+ec_engine_eco,max_delays_ns,6.451
+ec_engine_eco,period_ns,6.451
+ec_engine_eco,power_mw,102.816
+ec_engine_eco,setup_slack_ns,0.796408
+ec_engine_eco,synth_cells,71798
+ec_engine_eco,timed_endpoints,50054
+ec_engine_eco,wire_length_um,4.49137e+06
