@@ -28,6 +28,8 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 16_bench_input_drive          sign-off bench  -       -      -       -         -    RTL and netlists of run 15
 17_slow_corner_capacitance    GDS             +0.803  0      +0.086  4         0    2,320,033 (67%)
 18_release_1_1                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
+19_revision_eco               ECO, sign-off   +0.796  0      +0.082  4         0    1,481,410 (67%)
+20_release_1_2                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -62,3 +64,9 @@ netlists of run 15, before and after. Run 17 is the flow's repair of capacitance
 own extraction; its area is the flow's design area. Run 18 is release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
 clone at commit a35b11b, the layout of run 17, with every own check and the hand-off read-back passing (SIGNOFF PASS, 29 checks
 passed), which renewed runs/signoff.csv. Its area is the sign-off cell area without fill.
+
+Run 19 is the revision of release 1.2 made as a metal-only ECO on the routed database of release 1.1, rebuilt from its commit:
+19 spare cells joined by metal, no cell added, moved or resized. Its figures are from the sign-off groups logic, timing and
+layout on the ECO layout, and the overflow is that of release 1.1's global route, which the ECO does not repeat. Run 20 is
+release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at commit d632b44, which rebuilt release 1.1, applied
+the ECO and signed off the ECO layout with signoff/ec_engine_eco.toml. Its area is the sign-off cell area without fill.
