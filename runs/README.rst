@@ -30,6 +30,7 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 18_release_1_1                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
 19_revision_eco               ECO, sign-off   +0.796  0      +0.082  4         0    1,481,410 (67%)
 20_release_1_2                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
+21_respin_signoff             sign-off        +0.472  0      +0.083  15        0    1,477,790 (67%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -70,3 +71,6 @@ Run 19 is the revision of release 1.2 made as a metal-only ECO on the routed dat
 layout on the ECO layout, and the overflow is that of release 1.1's global route, which the ECO does not repeat. Run 20 is
 release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at commit d632b44, which rebuilt release 1.1, applied
 the ECO and signed off the ECO layout with signoff/ec_engine_eco.toml. Its area is the sign-off cell area without fill.
+Run 21 is the respin, the current RTL built from scratch by ``make signoff_respin SIGNOFF_FLAGS=--record`` in a fresh clone at
+commit d632b44 (SIGNOFF PASS, 29 checks passed), which renewed the ec_engine rows of runs/signoff.csv. Its area is the sign-off
+cell area without fill.

@@ -89,7 +89,7 @@ Changed since release 1.1 (DR-32, [runs/19_revision_eco.rst](runs/19_revision_ec
 | layout | what it is | built by | signed off by |
 |---|---|---|---|
 | release 1.2 | release 1.1 rebuilt from commit `a35b11b`, then `eco/patch.tcl` by spare cells and metal | `make release_1_1 eco eco_gds` into `build/ec_engine_eco/` | `make signoff`, signoff/ec_engine_eco.toml |
-| respin | the current RTL built from scratch, a new draw of every layer | `make flow` into `build/ec_engine/`, and CI | `make signoff_respin`, signoff/ec_engine.toml |
+| respin | the current RTL built from scratch, a new draw of every layer | `make flow` into `build/ec_engine/`, and CI | `make signoff_respin`, signoff/ec_engine.toml (SIGNOFF PASS, run 21) |
 
 The ECO's equivalence check and gate simulation compare the ECO layout with the respin's synthesized netlist, which is the
 changed RTL. Release 1.1 stays buildable from its commit (`make release_1_1`, or `make signoff` at `a35b11b`).
@@ -166,8 +166,10 @@ Open, each with its reason:
   register into the decode builder (+0.796 ns at sign-off), and in release 1.0 the bank select into the lane data registers.
 - The bench's twelve runs take 44.9 s on the RTL, over the sign-off command's 40 s aim, because the malformed run fills the
   16-bit error count through the ports at eight cycles a group (3.4 ms of simulated time).
-- The respin (`make flow`) is built by CI and its flow checks pass, but its whole sign-off (`make signoff_respin`) has not
-  been run at this commit, and runs/signoff.csv holds release 1.1's figures under its name.
+- The respin (`make flow`, the current RTL from scratch) is not a release. Its whole sign-off at commit `d632b44` ends in
+  SIGNOFF PASS with every own check passing (run 21, setup +0.472 ns, hold +0.083 ns, 103.4 mW), on a new draw whose worst
+  path, the ingest's FIFO count into a stripe-buffer write data register, has 0.32 ns less slack than release 1.2, and whose
+  global route ends 15 tracks over the adjusted capacity on 15 gcell edges, all with free tracks.
 
 Weaknesses, written down here:
 
