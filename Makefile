@@ -7,19 +7,35 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 STAMP = $(PYTHON) scripts/stamp.py
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(SDC_BODY)
+# core period of the grade that the layout is closed at; the SDC gives 6.451 ns where it is unset
+CORE_PERIOD ?= 5.555
+export CORE_PERIOD
+
+# run-time copies of the SRAM's Liberty views
+MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
+MACRO_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+export MACRO_LIB_DIR := $(abspath build/lib)
+MACRO_LIBS = $(foreach corner,$(MACRO_CORNERS),build/lib/$(MACRO)_$(corner).lib)
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(SDC_BODY) $(MACRO_LIBS) env:CORE_PERIOD
 FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(BUILD))/synth/$(DESIGN).v \
   SDC_FILE=$(abspath $(SDC)) FLOW_HOME=$(FLOW_HOME) $(PNR_ENV)
 TIME = /usr/bin/time -f "%e s, %M KB"
 
 include tools/tools.mk
 
-.PHONY: count check_clock check_routed gds image congestion route flow flow_ci cts groute droute final equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch spare_cells placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
+.PHONY: macro_libs count check_clock check_routed gds image congestion route flow flow_ci cts groute droute final equiv synth floorplan scan_swap pdn place slice_place slice scan_stitch stitch spare_cells placed placed_reports check_floorplan check_sdc signoff_early flow_clean FORCE
 FORCE:
+
+build/lib/$(MACRO)_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(MACRO)_%.lib scripts/macro_liberty.py
+	@mkdir -p build/lib
+	$(PYTHON) scripts/macro_liberty.py $< $@
+
+macro_libs: $(MACRO_LIBS)
 
 # synthesis
 $(BUILD)/stamps/synth: FORCE
-	@$(STAMP) $@ $(RTL) $(SDC) $(SDC_BODY) tools/synth.tcl
+	@$(STAMP) $@ $(RTL) $(SDC) $(SDC_BODY) tools/synth.tcl env:CORE_PERIOD
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs
@@ -33,7 +49,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 
 # layout stages: name, inputs, database written
 define stage
-$(BUILD)/stamps/$(1): FORCE $(2)
+$(BUILD)/stamps/$(1): FORCE $(2) $(MACRO_LIBS)
 	@$(STAMP) $$@ flow/$(1).tcl $(FLOW_COMMON) $(2)
 
 $(BUILD)/$(3): $(BUILD)/stamps/$(1)
@@ -71,7 +87,7 @@ placed_reports: $(BUILD)/7_placed.odb
 # the extracted final layout (or CLOCK_ODB=$(BUILD)/8_cts.odb CLOCK_PARASITICS=placement)
 CLOCK_ODB ?= $(BUILD)/11_final.odb
 CLOCK_PARASITICS ?= extract
-check_clock: $(CLOCK_ODB)
+check_clock: $(CLOCK_ODB) $(MACRO_LIBS)
 	@mkdir -p $(BUILD)/checks/clock
 	@$(FLOW_ENV) CHECK_ODB=$(abspath $(CLOCK_ODB)) CHECK_DIR=$(abspath $(BUILD))/checks/clock \
 	  CHECK_PARASITICS=$(CLOCK_PARASITICS) $(PNR) scripts/check_clock.tcl > $(BUILD)/checks/clock/clock.log 2>&1; \
@@ -83,7 +99,6 @@ stitch: scan_stitch
 # floorplan and scan targets of the placed design, or of another given as FLOORPLAN_STAGE
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PLATFORM_LEF = $(PLATFORM_DIR)/lef
-MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
 FLOORPLAN_STAGE ?= 7_placed
 check_floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -103,7 +118,7 @@ check_sdc: $(BUILD)/$(SDC_STAGE).odb
 # routed layout: supplies, wiring, router rules and antennas once, then slack in each mode and
 # corner; rule violations and slack may stand as open items in signoff/pending
 ROUTED_STAGE ?= 10_droute
-check_routed: $(BUILD)/$(ROUTED_STAGE).odb
+check_routed: $(BUILD)/$(ROUTED_STAGE).odb $(MACRO_LIBS)
 	@mkdir -p $(BUILD)/checks/routed
 	@failed=0; layout=1; for mode in func shift; do for corner in slow fast; do \
 	  log=$(BUILD)/checks/routed/$$mode.$$corner.log; \
@@ -155,7 +170,7 @@ flow_ci: $(BUILD)/10_droute.odb
 
 # constraints and taps of the placed design, in every mode and corner
 signoff_early: $(BUILD)/7_placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_placed.def --out build/signoff/early
+	signoff run signoff/$(DESIGN)_f180.toml --early $(BUILD)/7_placed.def --out build/signoff/early
 
 flow_clean:
 	rm -rf $(BUILD)
@@ -164,5 +179,3 @@ include checks.mk
 include race.mk
 include ci.mk
 include handoff.mk
-include eco.mk
-include mask.mk

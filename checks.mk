@@ -4,7 +4,7 @@ CHECK_DIR ?= build/checks
 FINAL_ODB ?= $(BUILD)/11_final.odb
 FINAL_GDS ?= $(BUILD)/11_final.gds
 STITCH_REPORT ?= $(BUILD)/reports/scan_chains.rpt
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)_f180
 CHECK_SDC_DIR ?= constraints
 XCHECK_RTL_LIST ?= tests/xcheck/rtl.f
 KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -94,9 +94,10 @@ PATH_CLASS_DIR = $(CHECK_DIR)/path_classes
 # the table of the plan: placed and final stages
 path_class_table:
 	@$(MAKE) --no-print-directory path_classes PATH_CLASS_STAGE=7_placed
+	@$(MAKE) --no-print-directory path_classes PATH_CLASS_STAGE=8_cts
 	@$(MAKE) --no-print-directory path_classes PATH_CLASS_STAGE=11_final
 
-path_classes:
+path_classes: $(MACRO_LIBS)
 	@test -f $(BUILD)/$(PATH_CLASS_STAGE).odb || { echo "FAIL: $(BUILD)/$(PATH_CLASS_STAGE).odb does not exist"; exit 1; }
 	@mkdir -p $(PATH_CLASS_DIR) && rm -f $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).*
 	@spef=$(abspath $(BUILD))/$(PATH_CLASS_STAGE).spef; test -f $$spef || spef=""; \
@@ -125,7 +126,7 @@ netlist_bench:
 	@failed=0; count=0; while read -r run; do \
 	  count=$$((count + 1)); \
 	  log=$(NETLIST_BENCH_DIR)/run$$count.log; \
-	  $(SIM) $(SIM_NETLIST_FLAGS) -F $(NETLIST_BENCH_DIR)/files.f --top ec_engine_tb $$run +period_ns=6.451 > $$log 2>&1; \
+	  $(SIM) $(SIM_NETLIST_FLAGS) -F $(NETLIST_BENCH_DIR)/files.f --top ec_engine_tb $$run +period_ns=$(CORE_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status = 0 ] && [ "`grep '^BENCH' $$log | tail -1`" = "BENCH PASS" ]; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run (see $$log)"; failed=$$((failed + 1)); fi; \

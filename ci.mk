@@ -1,6 +1,6 @@
 # continuous integration and sign-off entry points
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_f180.toml
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices \
   reset_race
@@ -26,33 +26,58 @@ ci:
 power_sources: $(BUILD)/11_final.def
 	$(PYTHON) scripts/power_sources.py $< signoff/$(DESIGN).power.toml
 
-# the respin: clean rebuild of the current RTL to GDS, then the whole sign-off run, every own check
-# and the hand-off views, each run even when one before it has failed
+# Release 2.0: clean rebuild to GDS, the whole sign-off run of each grade on that layout, every own
+# check at the layout's grade (180 MHz) and the hand-off views, each part run even when one before
+# it has failed. The two runs go side by side where memory allows, the 155 MHz one started later so
+# that their records are not written at once.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_GRADE := $(DESIGN)_f180
+SIGNOFF_GRADES := $(SIGNOFF_GRADE) $(DESIGN)
+SIGNOFF_SIDE_BY_SIDE_GB ?= 40
+SIGNOFF_STAGGER_S ?= 600
 SIGNOFF_CHECKS := check_floorplan check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices path_class_table \
   density_report \
   netlist_bench reset_race
-SIGNOFF_STATUS := build/checks/signoff_run.status
+SIGNOFF_STATUS_DIR := build/checks/signoff_runs
 
-# The sign-off run has a line of its own, because make -n carries out every line that calls make
-# and must not start it.
-signoff_respin:
-	rm -rf $(BUILD) build/signoff/$(DESIGN) build/checks
+# The sign-off runs have a line of their own, because make -n carries out every line that calls
+# make and must not start them.
+signoff:
+	rm -rf $(BUILD) build/lib $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)) build/checks
 	$(MAKE) --no-print-directory flow
-	@mkdir -p build/checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS_DIR)
+	@free_gb=`awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo`; \
+	if [ $$free_gb -ge $(SIGNOFF_SIDE_BY_SIDE_GB) ]; then \
+	  echo "signoff: $$free_gb GB free, both grades side by side"; \
+	  { signoff run signoff/$(SIGNOFF_GRADE).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$(SIGNOFF_GRADE).log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS_DIR)/$(SIGNOFF_GRADE).status; } & \
+	  sleep $(SIGNOFF_STAGGER_S); \
+	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$(DESIGN).log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS_DIR)/$(DESIGN).status; wait; \
+	else \
+	  echo "signoff: $$free_gb GB free, one grade after the other"; \
+	  for grade in $(SIGNOFF_GRADES); do \
+	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$$grade.log 2>&1; \
+	    echo $$? > $(SIGNOFF_STATUS_DIR)/$$grade.status; \
+	  done; \
+	fi; \
+	for grade in $(SIGNOFF_GRADES); do tail -3 $(SIGNOFF_STATUS_DIR)/$$grade.log; done
 	@failed=0; summary=""; \
 	for part in $(SIGNOFF_CHECKS) handoff; do \
 	  echo "== $$part"; \
 	  if $(MAKE) --no-print-directory $$part; then summary="$$summary, $$part pass"; \
 	  else summary="$$summary, $$part FAIL"; failed=1; fi; \
 	done; \
-	verdict=`$(PYTHON) -c "import json; print(json.load(open('$(SIGNOFF_DIR)/report.json'))['verdict'])" \
-	  2>/dev/null || echo none`; \
-	status=`cat $(SIGNOFF_STATUS) 2>/dev/null || echo none`; \
-	[ "$$status" = 0 ] || failed=1; \
-	echo "signoff: respin verdict $$verdict (exit $$status)$$summary"; \
+	verdicts=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  verdict=`$(PYTHON) -c "import json; print(json.load(open('build/signoff/$$grade/report.json'))['verdict'])" \
+	    2>/dev/null || echo none`; \
+	  status=`cat $(SIGNOFF_STATUS_DIR)/$$grade.status 2>/dev/null || echo none`; \
+	  [ "$$status" = 0 ] || failed=1; \
+	  verdicts="$$verdicts $$grade $$verdict (exit $$status),"; \
+	done; \
+	echo "signoff:$$verdicts$$summary"; \
 	exit $$failed
 
 signoff_checks: $(SIGNOFF_CHECKS)

@@ -3,11 +3,20 @@ if {![info exists sdc_mode] || $sdc_mode ni {func shift flow}} {
   error "read func.sdc, shift.sdc or flow.sdc, which set sdc_mode"
 }
 
+# core period of the grade: 6.451 ns (155 MHz) unless CORE_PERIOD gives another, such as 5.555 (180 MHz)
+if {[info exists ::CORE_PERIOD]} {
+  set grade_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set grade_period $::env(CORE_PERIOD)
+} else {
+  set grade_period 6.451
+}
+
 # core clock
 if {$sdc_mode eq "shift"} {
   set core_period 40.0
 } else {
-  set core_period 6.451
+  set core_period $grade_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -22,6 +31,9 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 # clock-tree slew, every pin of both trees in both modes
 # The limit also bounds the macro clock pins, whose hold budget allows 0.2 ns.
 set_max_transition -clock_path 0.14 [get_clocks {core_clk ring_clk}]
+
+# data transitions, about 13.5% of the 180 MHz period
+set_max_transition 0.75 [current_design]
 
 # margins and on-chip variation
 set_clock_uncertainty -setup 0.2 [all_clocks]
@@ -105,7 +117,7 @@ set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 # Both resets are asserted asynchronously and released through synchronizers (or reach the flops
 # directly in test mode), so each is bounded by one core period to every pin and has no hold check.
-set_max_delay 6.451 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # the release is synchronized, so no hold relation exists at the reset pins
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
@@ -122,9 +134,9 @@ if {$sdc_mode eq "flow"} {
 # crossings between core_clk and ring_clk
 # The clocks are asynchronous and meet only in handshake channels whose payload is stable while the
 # request is high, so each crossing gets one core period of wire and logic and no hold check.
-set_max_delay 6.451 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # same bound from the ring side
-set_max_delay 6.451 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # the handshake holds the payload, so no hold relation exists between the clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # same for the other direction

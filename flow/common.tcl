@@ -25,8 +25,28 @@ proc load_stage {odb} {
     read_liberty $lib
   }
   read_db $odb
-  read_sdc $::env(SDC_FILE)
+  read_flow_sdc 1
   source $platform/setRC.tcl
+}
+
+# the constraints, with the flow's own margins on top
+proc read_flow_sdc {ideal_lead} {
+  global flow_max_slew macro_lead_target macro_master
+  read_sdc $::env(SDC_FILE)
+
+  # Sign-off reads the slow corner with the wider capacitance of corner_capacitance, which the
+  # flow's nominal wires do not show, so repair aims under the SDC's data transition limit.
+  set_max_transition $flow_max_slew [current_design]
+
+  # Until the tree is built the clocks are ideal, and the macros would lose the lead that their
+  # own branch gives them. The planned lead stands in as an ideal latency on their clock pins, so
+  # that placement and its repair see the SRAM read and the macro inputs as the tree will leave
+  # them. The stages from the clock tree on read the constraints without it.
+  if {$ideal_lead} {
+    set lead [expr {([lindex $macro_lead_target 0] + [lindex $macro_lead_target 1]) / 2.0}]
+    set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == A_CLK"]
+    set_clock_latency [expr {-$lead}] $clock_pins
+  }
 }
 
 # slice row of data bit d: 64 rows per pair, centred on the pair's channel, bit 0 north
@@ -50,14 +70,14 @@ proc load_corners {odb {tree_built 1}} {
   define_corners slow fast
   foreach corner {slow fast} {
     read_liberty -corner $corner $platform/lib/[dict get $stdcell_libs $corner]
-    read_liberty -corner $corner $platform/lib/[dict get $macro_libs $corner]
+    read_liberty -corner $corner [dict get $macro_libs $corner]
   }
   read_db $odb
   if {$tree_built} {
     keep_clock_branch
   }
   set ::clock_tree_built $tree_built
-  read_sdc $::env(SDC_FILE)
+  read_flow_sdc 0
   source $platform/setRC.tcl
 
   # estimates foretell extraction from here on, so that the tree is balanced on the wire
@@ -208,6 +228,16 @@ proc limit_slow_capacitance {{wire_scale 1.0}} {
     }
   }
   puts "capacitance at the slow corner: $count drivers over their limit with wires scaled by $scale"
+  return $count
+}
+
+# Data transitions over the SDC's limit, counted with the slow corner's scaled wires loaded. The
+# flow's own tighter limit is set again afterwards.
+proc slow_slew_faults {} {
+  global sdc_max_slew flow_max_slew
+  set_max_transition $sdc_max_slew [current_design]
+  set count [sta::max_slew_violation_count]
+  set_max_transition $flow_max_slew [current_design]
   return $count
 }
 

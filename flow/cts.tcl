@@ -64,7 +64,7 @@ set_propagated_clock [all_clocks]
 
 # Macro branch: a driver at the clock pin and one at the mouth of the coefficient channel, then
 # one driver north, one south and one beside it, and a leaf under the pins of each channel. The
-# first two form a pair, so the trunk cell may be an inverter.
+# two trunk drivers form a pair, so the trunk cell may be an inverter.
 proc branch_cell {name master x y input} {
   global block
   set inst [odb::dbInst_create $block [find_master $master] $name]
@@ -105,7 +105,12 @@ lassign [pin_point [lindex [[$block findBTerm core_clk] getBPins] 0]] entry_x en
 set entry_y [expr {$entry_y - 2 * $row_height}]
 
 set trunk [branch_cell macro_clock_root $macro_trunk_cell $entry_x $entry_y $clock_net]
-set spine [branch_cell macro_clock_spine $macro_trunk_cell $spine_x [channel_middle coef] $trunk]
+
+# The trunk from the entry to the coefficient channel is about a millimetre long, and one driver
+# left 0.15 ns at its end against the 0.14 ns clock-path limit, so a repeater halves it.
+set repeater [branch_cell macro_clock_trunk $macro_branch_cell [expr {($entry_x + $spine_x) / 2}] \
+  [expr {($entry_y + [channel_middle coef]) / 2}] $trunk]
+set spine [branch_cell macro_clock_spine $macro_trunk_cell $spine_x [channel_middle coef] $repeater]
 foreach {side channels} {north {pair0 pair1} coef coef south {pair2 pair3}} {
   set y [expr {([channel_middle [lindex $channels 0]] + [channel_middle [lindex $channels end]]) / 2}]
   set feed [branch_cell macro_clock_$side $macro_branch_cell $spine_x $y $spine]
@@ -187,7 +192,7 @@ keep_clock_branch
 
 # port budgets now count from the mean register arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_flow_sdc 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -12,16 +12,22 @@ read_corner_parasitics $build_dir/11_final.spef {slow fast}
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set capacitance_faults [limit_slow_capacitance [dict get $corner_capacitance slow]]
-puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+set slew_faults [slow_slew_faults]
+puts [format "routed: setup %.3f ns, hold %.3f ns, %d capacitance and %d slew faults at the slow corner" \
+  $setup_slack $hold_slack $capacitance_faults $slew_faults]
 
 # Repair extracts with the nominal rules, so it aims past zero by the setup lost to the slow
 # corner's wider capacitance, and meets the limits that were lowered above for the same reason.
-if {$setup_slack < 0 || $hold_slack < 0 || $capacitance_faults > 0} {
+# Its slew limit is the flow's, under the SDC's by the same scale.
+if {$setup_slack < 0 || $hold_slack < 0 || $capacitance_faults > 0 || $slew_faults > 0} {
   routed_timing_eco -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
     -route_args [list -droute_time_limit $droute_time_limit] -extract_args [list -ext_model_file $extraction_rules]
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $build_dir/11_final.spef
   read_corner_parasitics $build_dir/11_final.spef {slow fast}
+  set slew_faults [slow_slew_faults]
+  puts [format "after the routed ECO: setup %.3f ns, hold %.3f ns, %d slew faults at the slow corner" \
+    [worst_slack -max] [worst_slack -min] $slew_faults]
 }
 restore_capacitance_limits
 
@@ -35,6 +41,7 @@ write_def $build_dir/11_final.def
 write_verilog -remove_cells $fill_cells $build_dir/11_final.v
 
 report_slack final
+set_max_transition $sdc_max_slew [current_design]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 check_setup -verbose > $reports/final_check_setup.rpt
 report_design_area

@@ -8,7 +8,7 @@ set view $::env(HANDOFF_VIEW)
 
 # the repair corners of the flow, and the typical corner for the views only
 dict set stdcell_libs typ sg13g2_stdcell_typ_1p20V_25C.lib
-dict set macro_libs typ ${macro_master}_typ_1p20V_25C.lib
+dict set macro_libs typ $macro_lib_dir/${macro_master}_typ_1p20V_25C.lib
 # the extraction rules are nominal, so the typical corner takes the extracted capacitance unscaled
 dict set corner_capacitance typ 1.0
 set corners {slow typ fast}
@@ -22,7 +22,7 @@ proc corner_name {corner} {
 proc read_corner_libs {corner args} {
   global platform stdcell_libs macro_libs
   read_liberty {*}$args $platform/lib/[dict get $stdcell_libs $corner]
-  read_liberty {*}$args $platform/lib/[dict get $macro_libs $corner]
+  read_liberty {*}$args [dict get $macro_libs $corner]
 }
 
 proc file_text {path} {

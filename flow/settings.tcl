@@ -7,11 +7,14 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_lef $platform/lef/$macro_master.lef
+# The SRAM views are run-time copies (make macro_libs) whose output capacitance limit is written in
+# the library's unit, so that repair sees the 64 fF that sign-off checks.
+set macro_lib_dir $::env(MACRO_LIB_DIR)
 set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $platform/lib/${macro_master}_slow_1p08V_125C.lib]
+  $macro_lib_dir/${macro_master}_slow_1p08V_125C.lib]
 set stdcell_libs {slow sg13g2_stdcell_slow_1p08V_125C.lib fast sg13g2_stdcell_fast_1p32V_m40C.lib}
-set macro_libs [list slow ${macro_master}_slow_1p08V_125C.lib fast ${macro_master}_fast_1p32V_m55C.lib]
+set macro_libs [list slow $macro_lib_dir/${macro_master}_slow_1p08V_125C.lib fast $macro_lib_dir/${macro_master}_fast_1p32V_m55C.lib]
 set extraction_rules $platform/rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
 set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
@@ -57,6 +60,10 @@ set top_strap_width 4.0
 set top_strap_pitch 100.0
 set top_strap_spacing 10.0
 
+# data transition limit of the flow's repair, under the SDC's 0.75 ns by the slow corner's scale
+set flow_max_slew 0.67
+set sdc_max_slew 0.75
+
 # placement
 set target_density 0.70
 set signal_layers Metal2-Metal5
@@ -82,7 +89,7 @@ set known_outputs {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tuser[*] ring
 set sync_first_stage {\.stage1_q(\$|$)}
 
 # spare cells, one cluster in each lane and grids of columns by lines in the centre and north
-# bands (a pair in braces alternates from cluster to cluster)
+# bands and in the west column (a pair in braces alternates from cluster to cluster)
 set spare_prefix spare_
 set spare_mix {
   sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_inv_2
@@ -91,6 +98,7 @@ set spare_mix {
 }
 set spare_centre_grid {5 2}
 set spare_north_grid {4 1}
+set spare_west_grid {1 4}
 set spare_clock core_clk
 set spare_tied_high {RESET_B}
 set spare_tie_fanout 8
@@ -117,7 +125,7 @@ set macro_clock_slew 0.2
 set port_register_spread 0.300
 
 # routing
-set route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+set route_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -17,11 +17,14 @@ proc row_of {y} {
 }
 
 # regions: the lane array east of the macro column, the centre band between the slice groups of
-# pairs 1 and 2, and the north band above the slices of pair 0
+# pairs 1 and 2, the north band above the slices of pair 0, and the west column between the
+# west edge and the macros, which holds the ingest
 set column_east 0
+set column_west $core_east
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set column_east [expr {max($column_east, [ord::dbu_to_microns [[$inst getBBox] xMax]] + $macro_halo)}]
+    set column_west [expr {min($column_west, [ord::dbu_to_microns [[$inst getBBox] xMin]] - $macro_halo)}]
   }
 }
 set lanes [expr {$slice_bits / 8}]
@@ -38,9 +41,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set rows [list [slice_row [expr {8 * $lane + 7}]] [slice_row [expr {8 * $lane}]]]
   lappend centres [list lane $lane $x [slice_row [expr {8 * $lane + 4}]] {*}$rows]
 }
-foreach {region west bottom top} [list centre $column_east $centre_bottom $centre_top north $core_west $north_bottom $top_row] {
+foreach {region west east bottom top} [list centre $column_east $core_east $centre_bottom $centre_top \
+    north $core_west $core_east $north_bottom $top_row west $core_west $column_west 0 $top_row] {
   lassign [set spare_${region}_grid] columns lines
-  set pitch [expr {($core_east - $west) / $columns}]
+  set pitch [expr {($east - $west) / $columns}]
   set number 0
   for {set line 0} {$line < $lines} {incr line} {
     set row [expr {$bottom + int(($line + 0.5) * ($top - $bottom + 1) / $lines)}]

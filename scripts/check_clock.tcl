@@ -15,7 +15,7 @@ if {[info exists ::env(CHECK_LIMITS)]} {
 define_corners slow fast
 foreach corner {slow fast} {
   read_liberty -corner $corner $platform/lib/[dict get $stdcell_libs $corner]
-  read_liberty -corner $corner $platform/lib/[dict get $macro_libs $corner]
+  read_liberty -corner $corner [dict get $macro_libs $corner]
 }
 read_db $odb_file
 read_sdc constraints/func.sdc

@@ -37,7 +37,7 @@ proc judge {key pendable message} {
 }
 
 read_liberty $platform/lib/[dict get $stdcell_libs $corner]
-read_liberty $platform/lib/[dict get $macro_libs $corner]
+read_liberty [dict get $macro_libs $corner]
 read_db $odb_file
 set block [ord::get_db_block]
 

@@ -9,7 +9,7 @@ set stage [file rootname [file tail $odb_file]]
 define_corners slow fast
 foreach corner {slow fast} {
   read_liberty -corner $corner $platform/lib/[dict get $stdcell_libs $corner]
-  read_liberty -corner $corner $platform/lib/[dict get $macro_libs $corner]
+  read_liberty -corner $corner [dict get $macro_libs $corner]
 }
 read_db $odb_file
 
@@ -20,6 +20,11 @@ source $platform/setRC.tcl
 use_extraction_rules $extraction_rules
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+} else {
+  # the planned macro lead as an ideal latency, as placement sees it
+  set lead [expr {([lindex $macro_lead_target 0] + [lindex $macro_lead_target 1]) / 2.0}]
+  set_clock_latency [expr {-$lead}] [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == A_CLK"]
+  puts [format "ideal clocks, macro clock pins %.3f ns early" $lead]
 }
 
 # extracted wires where the stage has them, else placement estimates
@@ -97,6 +102,16 @@ if {$mode eq "func"} {
 # Crossings are bounded by set_max_delay alone and have no hold check.
 set without_hold {crossings}
 
+# endpoints of a selection with negative slack at one corner
+proc failing_endpoints {side corner selection} {
+  set ends {}
+  foreach path [find_timing_paths {*}$selection -path_delay $side -scenes $corner -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  return $ends
+}
+
 # worst path of a selection at one corner: slack, start and end
 proc worst_path {side corner selection} {
   set worst {}
@@ -111,10 +126,12 @@ proc worst_path {side corner selection} {
 
 set failures {}
 set out [open $table w]
-puts $out "stage\tmode\tclass\tsetup_slow_ns\thold_fast_ns\tsetup_from\tsetup_to\thold_from\thold_to\tparasitics"
+puts $out "stage\tmode\tclass\tsetup_slow_ns\tsetup_failing\thold_fast_ns\thold_failing\tsetup_from\tsetup_to\thold_from\thold_to\tparasitics"
 foreach {class selections} $classes {
   set setup {}
   set hold {}
+  set setup_ends {}
+  set hold_ends {}
   foreach selection $selections {
     set empty [lmap {option value} $selection { expr {[llength $value] ? [continue] : $option} }]
     if {[llength $empty]} {
@@ -122,6 +139,7 @@ foreach {class selections} $classes {
       continue
     }
     foreach {side corner name} {max slow setup min fast hold} {
+      lappend ${name}_ends {*}[failing_endpoints $side $corner $selection]
       set path [worst_path $side $corner $selection]
       if {[llength $path] && (![llength [set $name]] || [lindex $path 0] < [lindex [set $name] 0])} {
         set $name $path
@@ -138,8 +156,12 @@ foreach {class selections} $classes {
     setup_slack setup_from setup_to hold_slack hold_from hold_to
   set setup_text [if {$setup_slack eq "-"} { list - } else { format %.3f $setup_slack }]
   set hold_text [if {$hold_slack eq "-"} { list - } else { format %.3f $hold_slack }]
-  puts [format "%s %-17s setup %8s ns (slow)  hold %8s ns (fast)  %s -> %s" $mode $class $setup_text $hold_text $setup_from $setup_to]
-  puts $out [join [list $stage $mode $class $setup_text $hold_text $setup_from $setup_to $hold_from $hold_to $parasitics] \t]
+  set setup_failing [llength [lsort -unique $setup_ends]]
+  set hold_failing [llength [lsort -unique $hold_ends]]
+  puts [format "%s %-17s setup %8s ns (slow) %6d failing  hold %8s ns (fast) %6d failing  %s -> %s" $mode $class \
+    $setup_text $setup_failing $hold_text $hold_failing $setup_from $setup_to]
+  puts $out [join [list $stage $mode $class $setup_text $setup_failing $hold_text $hold_failing $setup_from $setup_to \
+    $hold_from $hold_to $parasitics] \t]
 }
 close $out
 puts "$mode: $stage with $parasitics, table in $table"

@@ -2,8 +2,18 @@ include = ["signoff/ec_engine.limits.toml", "signoff/ec_engine.power.toml", "sig
 design = "design.json"
 patience = 3
 
-# the respin: the current RTL built from scratch by make flow
+# the specification's grade, 155 MHz, on the layout of make flow (closed at 180 MHz)
 [files]
 synth = "build/ec_engine/1_synth.v"
 def = "build/ec_engine/11_final.def"
 gds = "build/ec_engine/11_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "6.451" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "6.451" }

@@ -1,0 +1,25 @@
+include = ["signoff/ec_engine.limits.toml", "signoff/ec_engine.power.toml", "signoff/ec_engine.common.toml"]
+name = "ec_engine_f180"
+design = "design_f180.json"
+patience = 3
+
+# the 180 MHz grade on the same layout as signoff/ec_engine.toml
+[files]
+synth = "build/ec_engine/1_synth.v"
+def = "build/ec_engine/11_final.def"
+gds = "build/ec_engine/11_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "5.555" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "5.555" }
+
+# the grade's own bar on top of the specification's limits
+[[goal]]
+figure = "period_ns"
+max = 5.555
