@@ -6,8 +6,14 @@ HANDOFF_RUN = $(FLOW_ENV) HANDOFF_DIR=$(abspath $(HANDOFF)) $(PNR) flow/handoff.
 
 .PHONY: handoff handoff_check handoff_clean
 
+# constraints of both grades: the specification's 155 MHz, and 180 MHz, at which the layout is closed
+SPEC_PERIOD := 6.451
+F180_PERIOD := 5.555
+HANDOFF_PERIODS = HANDOFF_SPEC_PERIOD=$(SPEC_PERIOD) HANDOFF_F180_PERIOD=$(F180_PERIOD)
+
 handoff_views := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
-  $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+  $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
+  $(HANDOFF)/$(DESIGN)_f180_func.sdc $(HANDOFF)/$(DESIGN)_f180_shift.sdc
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/11_final.gds
 	@mkdir -p $(HANDOFF)
@@ -52,8 +58,13 @@ $(eval $(call handoff_corner,fast,fast_1p32V_m40C))
 
 $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef constraints/%.sdc $(SDC_BODY) $(HANDOFF_SCRIPT)
 	@mkdir -p $(HANDOFF)/logs
-	HANDOFF_VIEW=$* $(HANDOFF_RUN) > $(HANDOFF)/logs/$*.log 2>&1 \
+	HANDOFF_VIEW=$* $(HANDOFF_PERIODS) $(HANDOFF_RUN) > $(HANDOFF)/logs/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_f180_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef constraints/%.sdc $(SDC_BODY) $(HANDOFF_SCRIPT)
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=f180_$* $(HANDOFF_PERIODS) $(HANDOFF_RUN) > $(HANDOFF)/logs/f180_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/f180_$*.log; exit 1; }
 
 $(handoff_views) handoff_check: PNR_THREADS = 4
 
@@ -66,7 +77,7 @@ handoff: $(handoff_views)
 #   mkdir /tmp/bad && cp -s $PWD/build/ec_engine/handoff/ec_engine* /tmp/bad && rm /tmp/bad/ec_engine.lef
 #   head -n 3000 build/ec_engine/handoff/ec_engine.lef > /tmp/bad/ec_engine.lef
 #   make handoff_check HANDOFF=/tmp/bad
-HANDOFF_READS := abstract models netlist func shift parasitics
+HANDOFF_READS := abstract models netlist func shift f180_func f180_shift parasitics
 DIE_SIZE = $(shell sed -n 's/^set die_\(width\|height\) //p' flow/settings.tcl)
 
 handoff_check:
@@ -79,7 +90,7 @@ handoff_check:
 	if [ $$status != 0 ]; then failed=1; grep -q "^FAIL" $$log || echo "FAIL: $(DESIGN).gds: $$(tail -1 $$log)"; fi; \
 	for read in $(HANDOFF_READS); do \
 	  log=$(HANDOFF)/logs/read_$$read.log; \
-	  $(FLOW_ENV) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=read_$$read \
+	  $(FLOW_ENV) $(HANDOFF_PERIODS) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=read_$$read \
 	    openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/handoff.tcl > $$log 2>&1; status=$$?; \
 	  grep "^$(DESIGN)\|^FAIL" $$log; \
 	  if [ $$status != 0 ]; then failed=1; \

@@ -124,13 +124,19 @@ if {$view eq "abstract"} {
   exit
 }
 
-# constraints of one mode as read, with the reference pins of the slow corner
-if {$view in {func shift}} {
+# core period of each grade's constraints
+proc grade_period {grade} {
+  expr {$grade eq "f180_" ? $::env(HANDOFF_F180_PERIOD) : $::env(HANDOFF_SPEC_PERIOD)}
+}
+
+# constraints of one mode and grade as read, with the reference pins of the slow corner
+if {[regexp {^(f180_)?(func|shift)$} $view -> grade mode]} {
   read_corner_libs slow
   read_db $build_dir/11_final.odb
   read_spef $handoff_dir/${design}_slow.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$view.sdc
+  set ::CORE_PERIOD [grade_period $grade]
+  read_sdc constraints/$mode.sdc
   write_sdc $handoff_dir/${design}_$view.sdc
   exit
 }
@@ -538,12 +544,26 @@ if {$view eq "read_netlist"} {
   exit
 }
 
-# constraints of one mode, read against the netlist: every name that they use is found
-if {[regexp {^read_(func|shift)$} $view -> mode]} {
-  set constraints ${design}_$mode.sdc
+# constraints of one mode and grade, read against the netlist: every name that they use is found,
+# and the core period (in func) or the one-period bounds of the crossings and resets (in shift)
+# are the grade's
+if {[regexp {^read_((f180_)?(func|shift))$} $view -> name grade mode]} {
+  set constraints ${design}_$name.sdc
   puts "views: $constraints"
   if {![present $constraints] || ![present $design.v]} {
     stop_on_failures
+  }
+  set period [grade_period $grade]
+  set text [file_text $handoff_dir/$constraints]
+  if {$mode eq "func"} {
+    set found [regexp -all -inline -line {^create_clock -name core_clk -period (\S+)} $text]
+  } else {
+    set found [regexp -all -inline -line {^set_max_delay .* (\S+)$} [string map [list "\\\n" " "] $text]]
+  }
+  set values [lsort -unique -real [lmap {match value} $found {set value}]]
+  if {[llength $values] != 1 || abs([lindex $values 0] - $period) > 0.0005} {
+    fail $constraints "gives [expr {$mode eq "func" ? "core_clk periods" : "one-period bounds"}] of\
+      [expr {[llength $values] ? [join $values {, }] : "none"}] ns where the grade has $period ns"
   }
   link_netlist slow
   sta::redirect_string_begin
@@ -576,7 +596,7 @@ if {[regexp {^read_(func|shift)$} $view -> mode]} {
   }
   set counts [lmap kind [lsort [dict keys $references]] {format "%d %s" [dict size [dict get $references $kind]] $kind}]
   stop_on_failures
-  puts "$constraints: read against $design.v, [join $counts {, }], every name found"
+  puts "$constraints: read against $design.v, [join $counts {, }], every name found, [expr {$mode eq "func" ? "core_clk period" : "one-period bounds"}] $period ns"
   exit
 }
 
