@@ -63,7 +63,7 @@ clock_tree_synthesis -max_skew $clock_tree_skew
 set_propagated_clock [all_clocks]
 
 # Macro branch: a driver at the clock pin and one at the mouth of the coefficient channel, then
-# one driver north, one south and one beside it, and a leaf under the pins of each channel. The
+# one driver north, one south and one beside it, and a leaf in each channel. The
 # two trunk drivers form a pair, so the trunk cell may be an inverter.
 proc branch_cell {name master x y input} {
   global block
@@ -116,8 +116,10 @@ foreach {side channels} {north {pair0 pair1} coef coef south {pair2 pair3}} {
   set feed [branch_cell macro_clock_$side $macro_branch_cell $spine_x $y $spine]
   foreach channel $channels {
     set pins [lmap inst [channel_macros $channel] { $inst findITerm A_CLK }]
-    set leaf [branch_cell macro_clock_leaf_$channel $macro_leaf_cell [lindex [pin_point [lindex $pins 0]] 0] \
-      [channel_middle $channel] $feed]
+    # halfway between the mouth and the clock pins, so that neither the shared feed nor the leaf
+    # drives the whole 400 um of channel (0.20 ns at the leaf input with the leaf under the pins)
+    set leaf_x [expr {([lindex [pin_point [lindex $pins 0]] 0] + $spine_x) / 2}]
+    set leaf [branch_cell macro_clock_leaf_$channel $macro_leaf_cell $leaf_x [channel_middle $channel] $feed]
     foreach pin $pins {
       $pin connect $leaf
     }

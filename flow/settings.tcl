@@ -80,6 +80,10 @@ set queue_entries 5
 set copies_per_row 6
 set data_drive_cell sg13g2_buf_8
 set data_fanout_cell sg13g2_buf_2
+set select_drive_cell sg13g2_buf_8
+set select_middle_cell sg13g2_buf_4
+set select_leaf_cell sg13g2_buf_2
+set select_fanout 8
 
 # scan
 set core_chains 8

@@ -83,6 +83,54 @@ foreach register $data_registers {
   }
 }
 puts "lane data trees: [llength $data_registers] registers"
+
+# The bank select register of each slice group drives the 129 byte multiplexers under the macro
+# pins, along the whole channel. Repair left chains of up to eleven buffers on these nets, so
+# each gets a tree of its own: a driver beside the register, a middle buffer for every eight
+# leaves and a leaf at the centre of every eight loads, all in the order of the loads along the
+# channel.
+proc centre_of {iterms} {
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc by_x {first second} {
+  expr {[lindex [[$first getInst] getLocation] 0] - [lindex [[$second getInst] getLocation] 0]}
+}
+
+set select_registers [lmap inst [$block getInsts] {
+  expr {[regexp {^u_lane_array\.g_group\[\d+\]\.bank_b_q} [string map {\\ ""} [$inst getName]]] ? $inst : [continue]}
+}]
+foreach register $select_registers {
+  regexp {g_group\[(\d+)\]} [string map {\\ ""} [$register getName]] -> group
+  set net [[$register findITerm Q] getNet]
+  set loads [lsort -command by_x [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  lassign [lmap value [$register getLocation] { ord::dbu_to_microns $value }] register_x register_y
+  set root [make_buffer bank_select_drive_$group $select_drive_cell [expr {$register_x + $slot_width}] $register_y $net]
+  set leaves {}
+  set leaf_index 0
+  for {set first 0} {$first < [llength $loads]} {incr first $select_fanout} {
+    lappend leaves [lrange $loads $first [expr {$first + $select_fanout - 1}]]
+  }
+  for {set first 0} {$first < [llength $leaves]} {incr first $select_fanout} {
+    set part [lrange $leaves $first [expr {$first + $select_fanout - 1}]]
+    set middle [make_buffer bank_select_middle_${group}_[expr {$first / $select_fanout}] $select_middle_cell \
+      {*}[centre_of [concat {*}$part]] $root]
+    foreach iterms $part {
+      set leaf [make_buffer bank_select_leaf_${group}_$leaf_index $select_leaf_cell {*}[centre_of $iterms] $middle]
+      incr leaf_index
+      foreach iterm $iterms {
+        $iterm connect $leaf
+      }
+    }
+  }
+  puts "bank select tree of group $group: [llength $loads] loads, [llength $leaves] leaves"
+}
 global_connect
 
 detailed_placement
