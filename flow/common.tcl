@@ -31,12 +31,13 @@ proc load_stage {odb} {
 
 # the constraints, with the flow's own margins on top
 proc read_flow_sdc {ideal_lead} {
-  global flow_max_slew macro_lead_target macro_master
+  global flow_max_slew flow_clock_slew macro_lead_target macro_master
   read_sdc $::env(SDC_FILE)
 
   # Sign-off reads the slow corner with the wider capacitance of corner_capacitance, which the
-  # flow's nominal wires do not show, so repair aims under the SDC's data transition limit.
+  # flow's nominal wires do not show, so the tree and repair aim under the SDC's transition limits.
   set_max_transition $flow_max_slew [current_design]
+  set_max_transition -clock_path $flow_clock_slew [all_clocks]
 
   # Until the tree is built the clocks are ideal, and the macros would lose the lead that their
   # own branch gives them. The planned lead stands in as an ideal latency on their clock pins, so
@@ -231,13 +232,15 @@ proc limit_slow_capacitance {{wire_scale 1.0}} {
   return $count
 }
 
-# Data transitions over the SDC's limit, counted with the slow corner's scaled wires loaded. The
-# flow's own tighter limit is set again afterwards.
+# Transitions over the SDC's limits, counted with the slow corner's scaled wires loaded. The
+# flow's own tighter limits are set again afterwards.
 proc slow_slew_faults {} {
-  global sdc_max_slew flow_max_slew
+  global sdc_max_slew sdc_clock_slew flow_max_slew flow_clock_slew
   set_max_transition $sdc_max_slew [current_design]
+  set_max_transition -clock_path $sdc_clock_slew [all_clocks]
   set count [sta::max_slew_violation_count]
   set_max_transition $flow_max_slew [current_design]
+  set_max_transition -clock_path $flow_clock_slew [all_clocks]
   return $count
 }
 

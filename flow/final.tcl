@@ -42,6 +42,7 @@ write_verilog -remove_cells $fill_cells $build_dir/11_final.v
 
 report_slack final
 set_max_transition $sdc_max_slew [current_design]
+set_max_transition -clock_path $sdc_clock_slew [all_clocks]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 check_setup -verbose > $reports/final_check_setup.rpt
 report_design_area

@@ -60,12 +60,15 @@ set top_strap_width 4.0
 set top_strap_pitch 100.0
 set top_strap_spacing 10.0
 
-# data transition limit of the flow's repair, under the SDC's 0.75 ns by the slow corner's scale
+# transition limits of the flow's tree and repair, under the SDC's 0.75 ns (data) and 0.14 ns
+# (clock paths) by the slow corner's scale
 set flow_max_slew 0.67
+set flow_clock_slew 0.13
 set sdc_max_slew 0.75
+set sdc_clock_slew 0.14
 
 # placement
-set target_density 0.70
+set target_density 0.68
 set signal_layers Metal2-Metal5
 set utilization_target 0.62
 
