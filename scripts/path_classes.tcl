@@ -20,8 +20,8 @@ source $platform/setRC.tcl
 use_extraction_rules $extraction_rules
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
-} else {
-  # the planned macro lead as an ideal latency, as placement sees it
+} elseif {![info exists ::env(CHECK_IDEAL_LEAD)] || $::env(CHECK_IDEAL_LEAD)} {
+  # the planned macro lead as an ideal latency, as placement sees it (CHECK_IDEAL_LEAD=0 leaves it out)
   set lead [expr {([lindex $macro_lead_target 0] + [lindex $macro_lead_target 1]) / 2.0}]
   set_clock_latency [expr {-$lead}] [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == A_CLK"]
   puts [format "ideal clocks, macro clock pins %.3f ns early" $lead]
