@@ -87,6 +87,8 @@ set select_drive_cell sg13g2_buf_8
 set select_middle_cell sg13g2_buf_4
 set select_leaf_cell sg13g2_buf_2
 set select_fanout 8
+set wide_net_loads 24
+set wide_net_span 400.0
 
 # scan
 set core_chains 8
@@ -132,7 +134,7 @@ set macro_clock_slew 0.2
 set port_register_spread 0.300
 
 # routing
-set route_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+set route_adjustments {Metal2 0.35 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
