@@ -30,10 +30,10 @@ SIM_MODEL_NOTE = $(if $(SIM_NETLIST_FLAGS),,@echo "note: SIM_NETLIST_FLAGS is no
 xcheck: check_netlist
 	$(SIM_MODEL_NOTE)
 	@mkdir -p $(CHECK_DIR)/xcheck/rtl $(CHECK_DIR)/xcheck/netlist
-	@cd $(CHECK_DIR)/xcheck/rtl && $(SIM) $(SIM_NETLIST_FLAGS) -F $(abspath $(XCHECK_RTL_LIST)) --top xcheck_tb > sim.log 2>&1; \
+	@cd $(CHECK_DIR)/xcheck/rtl && $(SIM) $(SIM_NETLIST_FLAGS) -F $(abspath $(XCHECK_RTL_LIST)) --top xcheck_tb +period_ns=$(CORE_PERIOD) > sim.log 2>&1; \
 	  echo $$? > status
 	@cd $(CHECK_DIR)/xcheck/netlist && $(SIM) $(SIM_NETLIST_FLAGS) -F $(CURDIR)/tests/xcheck/netlist.f \
-	  $(abspath $(CHECK_DIR))/netlist/ec_engine.v --top xcheck_tb > sim.log 2>&1; echo $$? > status
+	  $(abspath $(CHECK_DIR))/netlist/ec_engine.v --top xcheck_tb +period_ns=$(CORE_PERIOD) > sim.log 2>&1; echo $$? > status
 	@failed=0; for view in rtl netlist; do \
 	  log=$(CHECK_DIR)/xcheck/$$view/sim.log; \
 	  grep -h "^xcheck:\|unknown, \|during reset$$" $$log | sed "s/^/$$view: /"; \

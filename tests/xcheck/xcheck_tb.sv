@@ -2,7 +2,8 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD = 6.451;
+  // core period of the grade, 6.451 ns unless +period_ns gives another
+  real core_period = 6.451;
   localparam real RING_PERIOD = 20.0;
   localparam real CORE_RESET_NS = 100.0;
   localparam real RING_RESET_NS = 60.0;
@@ -49,8 +50,9 @@ module xcheck_tb;
 
   // clocks, ring offset so that no edges coincide
   initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", core_period));
     forever begin
-      #(CORE_PERIOD / 2) core_clk = ~core_clk;
+      #(core_period / 2) core_clk = ~core_clk;
     end
   end
 
