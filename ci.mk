@@ -28,14 +28,15 @@ power_sources: $(BUILD)/11_final.def
 
 # Release 2.0: clean rebuild to GDS, the whole sign-off run of each grade on that layout, every own
 # check at the layout's grade (180 MHz) and the hand-off views, each part run even when one before
-# it has failed. The two runs go side by side where memory allows, the 155 MHz one started later so
-# that their records are not written at once.
+# it has failed. A whole run takes about 23 GB for its first ten minutes and about 11 GB in the DRC
+# that fills most of the rest, so the two go side by side where 40 GB are free, the 155 MHz one
+# started 15 minutes later, which also keeps their records from being written at once.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE := $(DESIGN)_f180
 SIGNOFF_GRADES := $(SIGNOFF_GRADE) $(DESIGN)
 SIGNOFF_SIDE_BY_SIDE_GB ?= 40
-SIGNOFF_STAGGER_S ?= 600
+SIGNOFF_STAGGER_S ?= 900
 SIGNOFF_CHECKS := check_floorplan check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices path_class_table \
   density_report \
   netlist_bench reset_race

@@ -321,3 +321,50 @@ One change to the register map followed release 1.1, made on the released layout
        wraps. ID reads 0xec02. Release 1.2 carries the change by spare cells and metal only.
      - bench run malformed (65,826 groups in error through the ports), ``make revision_mutants``, ``make eco_check``,
        sign-off equiv against the resynthesized RTL; run 19
+
+The 180 MHz grade (release 2.0) was reviewed against the plan, the path-class table at 155 MHz and the grade's targets by a
+reader who looked for what would stop it from signing off. Four findings stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SG-1
+     - A second list of open items in tb/ beside signoff/pending. Sign-off refuses two lists, and the routed check of CI reads
+       only signoff/pending, so every landing with a listed negative slack would fail CI.
+     - serious
+     - signoff/pending stays the only list, and the project keeps no tb/pending. The locked list has the single row ``*``,
+       under which any row of the project passes the lock.
+     - ``signoff run --only lock`` with a listed setup miss in signoff/pending passes (2 of 2), and with a tb/pending beside
+       it stops with "there are two lists of open items"; run 23
+   * - SG-2
+     - After three failed attempts the grade's release would be withheld, against the rule that hand-off and the release go
+       on from the best routed database with the miss listed.
+     - serious
+     - A miss that three attempts leave stays listed with its best period and cause, release 2.0 is cut from the best layout,
+       and the README says which grade is signed off.
+     - release record, run 24
+   * - SG-3
+     - The 0.75 ns data transition limit is judged at the slow corner with 1.12 times the nominal wire capacitance, while the
+       flow repaired at nominal and its final ECO started only on setup, hold and capacitance faults, so a net left just under
+       0.75 ns would fail sign-off's electrical check.
+     - serious
+     - The flow repairs slew against 0.67 ns and builds the clock tree to 0.13 ns (under the 0.14 ns clock-path limit). The
+       final stage counts data and clock-path slew against the SDC's limits on the scaled slow wires and starts its routed ECO
+       on any. The scripted lane-data and bank-select trees keep their worst load under 0.30 ns there. The coefficient
+       copies have no scripted tree, and repair sizes their nets.
+     - sign-off electrical at slow; the final stage's slew count (0 in run 24); run 23
+   * - SG-4
+     - Before the tree the macros get no lead, so at 5.555 ns the SRAM read reads about -0.94 ns at placement on all 576
+       outputs although it keeps about +0.33 ns routed, and placement's repair chases endpoints that it cannot fix while
+       the macro inputs read 1 ns too good.
+     - serious
+     - Until the tree is built, the flow gives the macro clock pins the planned lead (1.025 ns) as an ideal latency, and the
+       path-class table does the same at placement. The stages from the tree on read the constraints without it.
+     - path-class table at placement, at the tree and after route; with the lead left out the placed table reads the SRAM
+       read at -0.415 ns on 640 endpoints; runs 22 and 23

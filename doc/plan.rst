@@ -594,10 +594,10 @@ a few gates of control logic, inverts or gates a signal, or adds a register stag
 so every lane has a cluster of its own within its slice rows, in accumulator column l mod 8, and a fix that repeats in every
 lane finds one cluster per lane. The centre band holds the control (read sequencer, output control, coefficient memory logic,
 decode builder, and the ring node and crossing where the placer puts them) and gets a grid of five columns by two lines. The
-north band holds the reset synchronizers and the clock entry and gets one line of four. The west column (ingest strip and
-channels) gets none, because the channels' room is kept for the capture and write data registers and for delay cells on the
-macro inputs. A fix to the ingest must therefore reach the nearest lane or centre cluster through a channel's east end, which
-is a weakness of this choice.
+north band holds the reset synchronizers and the clock entry and gets one line of four. The west column, the strip between the
+west edge and the macros that holds the ingest, gets one column of four clusters, so that a fix to the ingest finds spares
+beside it. The channels get none, because their room is kept for the capture and write data registers and for delay cells on
+the macro inputs.
 
 ======================================== ========= ============================================================
 cell                                     per       use
@@ -620,7 +620,8 @@ high and every other input low. The gates and ties are kept out of repair (dont_
 rewires a spare), while the flops stay free, since the tree builder must drive their clock pins. The spare flops are on no scan
 chain, because a chain through them would add scan wiring that a metal fix has to cut. The floorplan and scan checks know the
 spares by their prefix (spare_), and the list of spares, with type, region and place, is written to reports/spare_cells.rpt.
-The 46 clusters hold 828 cells (1.2% of the synthesized cells, 0.28% of the core area).
+The 50 clusters hold 900 cells (1.3% of the synthesized cells): 576 in the lanes, 180 in the centre band, 72 in the north band
+and 72 in the west column.
 
 Sign-off
 --------
