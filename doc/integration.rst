@@ -279,9 +279,11 @@ ec_engine_fast_1p32V_m40C.lib       timing model in func mode at the fast corner
 ec_engine_slow.spef                 final extraction with its capacitance scaled by 1.12 (maximum RC)
 ec_engine_typ.spef                  final extraction, capacitance unscaled
 ec_engine_fast.spef                 final extraction with its capacitance scaled by 0.88 (minimum RC)
-ec_engine_func.sdc                  constraints of func mode as read at the slow corner, with the port budgets
-                                    referenced to a register clock pin near the mean clock arrival
-ec_engine_shift.sdc                 constraints of shift mode, written in the same way
+ec_engine_func.sdc                  constraints of func mode at 155 MHz (6.451 ns) as read at the slow corner, with
+                                    the port budgets referenced to a register clock pin near the mean clock arrival
+ec_engine_shift.sdc                 constraints of shift mode at 155 MHz, written in the same way
+ec_engine_f180_func.sdc             constraints of func mode at 180 MHz (5.555 ns), written in the same way
+ec_engine_f180_shift.sdc            constraints of shift mode at 180 MHz, written in the same way
 ec_engine_pin_order.tsv             every signal port with its edge, order along the edge, layer and centre
 ec_engine_scan_chains.tsv           every scan chain with the position and name of each flip-flop
 =================================== ==================================================================================
@@ -302,7 +304,8 @@ where its content is wrong:
 - each SPEF reads against the netlist with one net for each net of the netlist and every driver annotated, and the ratios of
   the capacitance units match the corners
 - the netlist links with the kit's cells and nine SRAM macros, and every cell has a Liberty model
-- both SDC files read against the netlist without a warning, and every pin, port and clock that they name is found
+- the four SDC files read against the netlist without a warning, every pin, port and clock that they name is found, and
+  each gives its grade's core period (func) or one-period bounds of the crossings and resets (shift)
 - the pin order lists every port once, on the edge and in the order of the abstract
 - the scan chains are the nine chains, each numbered from 1, and name every scan flip-flop of the netlist once, the spare
   flip-flops aside

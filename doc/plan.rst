@@ -2,7 +2,7 @@ Design of ec_engine
 ===================
 
 ec_engine is the striped erasure-coding engine of the mass-memory controller, hardened as one flat block on IHP SG13G2 at
-155 MHz. A group of up to 32 strips of 256 bytes arrives on the west edge as 256-bit AXI4-Stream beats and is written into one
+155 MHz, and closed in the same outline at a faster grade of 180 MHz (Grades). A group of up to 32 strips of 256 bytes arrives on the west edge as 256-bit AXI4-Stream beats and is written into one
 bank of a ping-pong stripe buffer, while the other bank is read back in offset-major order into 32 byte lanes. Each lane
 multiplies its byte by eight GF(2^8) coefficients per cycle and accumulates eight output rows. The results leave on the east
 edge, one 256-bit beat per cycle. Encode, delta update and rebuild are all linear combinations of the strips of a group, so they
@@ -190,7 +190,7 @@ Clocks, resets and modes
 ======== ============ ========= ===============================================================
 clock    port         period    domain
 ======== ============ ========= ===============================================================
-core     core_clk     6.451 ns  datapath, all nine macros, decode builder, core side of ece_cdc
+core     core_clk     6.451 ns  datapath, all nine macros, decode builder, core side of ece_cdc (5.555 ns at 180 MHz)
 ring     ring_clk     20.0 ns   ring node, ring side of ece_cdc, asynchronous to core_clk
 shift    both ports   40.0 ns   scan shift at 25 MHz
 ======== ============ ========= ===============================================================
@@ -469,11 +469,101 @@ later. The layout is a new draw from there on, and its worst routed setup is 0.1
 +0.907 ns), which is the setup that the change cost, against 0.26 ns for a flat 12% margin on every net. The worst driver at
 the slow corner, read as sign-off reads it, carries 85% of its limit.
 
+The SRAM's Liberty views give the output limit of A_DOUT as 6.4e-14 in a library whose unit is the picofarad, which the flow read
+as almost zero (RSZ-9601 on all 576 SRAM outputs) and sign-off reads as 64 fF. ``make macro_libs`` writes run-time copies of the
+three views with the limit as 0.064 pF (scripts/macro_liberty.py), which the flow reads and which both sign-off configurations
+name under [[macro]], so the flow now repairs the SRAM outputs against the limit that sign-off checks.
+
+Grades
+------
+
+The block has two grades on one layout: the specification's 155 MHz (core period 6.451 ns) and a faster grade of 180 MHz
+(5.555 ns). Everything but the core period is the same in both, the ports, pins, outline, modes, cycle behaviour and the port
+budgets in nanoseconds among them, because the neighbours' delays do not shrink with the clock. A layout closed at 180 MHz
+therefore meets 155 MHz too. One SDC serves both grades. constraints/ec_engine.sdc takes the core period from CORE_PERIOD, as a
+Tcl or an environment variable, and gives 6.451 ns where it is unset. The one-period bounds of the crossings and of the reset
+ports follow it. Every SDC of the block also limits data transitions to 0.75 ns, about 13.5% of the faster period, beside the
+0.14 ns of the clock paths.
+
+The make flow closes the layout at 5.555 ns (CORE_PERIOD in the Makefile), so synthesis, placement, the tree, every repair and
+the own checks work at 180 MHz. signoff/ec_engine_f180.toml (design_f180.json, with a goal of period_ns at most 5.555) and
+signoff/ec_engine.toml (6.451 ns) sign off the same layout against the same locked limits.
+
+The table gives each class's budget at both periods and what the faster grade changed for it. No class missed 5.555 ns in the
+baseline (run 22), so the RTL, the read schedule and the pipeline are as at 155 MHz, and no register was moved, duplicated or
+added. The changes are in the clock, the buffer trees and the flow's limits.
+
+===================== =========================== =========================== ============================================
+class                 at 6.451 ns                 at 5.555 ns                 change for 180 MHz
+===================== =========================== =========================== ============================================
+SRAM read             1.337 ns for the wire with  0.441 ns for the wire with  trunk repeater and channel leaves halfway to
+                      the macros 1.0 ns ahead     the macros 1.0 ns ahead     the pins keep the lead at 1.0 to 1.1 ns
+                                                                              without delay cells; ideal lead before the
+                                                                              tree (Placement with the lead)
+macro inputs          about 4.5 ns setup, +0.16   about 3.6 ns setup, +0.16   none; the hold budget does not depend on the
+                      ns hold                     ns hold                     period
+bank select           one cycle                   one cycle                   scripted trees on the select and on its
+                                                                              complement (Long nets)
+coefficient hop       about 2.5 ns of path        about 2.5 ns of path        none
+lane data fanout      about 3.5 ns of path        about 3.5 ns of path        none; its scripted trees meet 0.75 ns
+m_axis_tready         3.31 ns left after 2.6 ns   2.41 ns left after 2.6 ns   none
+west ports            3.01 ns left after 2.9 ns   2.11 ns left after 2.9 ns   none
+east ports            3.65 ns left after 2.6 ns   2.75 ns left after 2.6 ns   none
+ring ports            9.5 ns left after 10 ns     9.5 ns left after 10 ns     none
+crossings             set_max_delay of 6.451 ns   set_max_delay of 5.555 ns   the bound follows the period
+reset release         one core period             one core period             none
+scan shift            40 ns, 10 ns at the ports   40 ns, 10 ns at the ports   none
+decode builder,       one cycle                   one cycle                   trees on every long net of many loads (Long
+ingest                                                                        nets)
+===================== =========================== =========================== ============================================
+
+The SRAM read budget at 5.555 ns is the table of SRAM read and hold less the 0.896 ns by which the period shrinks: 0.441 ns for
+the wire with the macros 1.0 ns ahead, 0.291 ns at the low end of the lead window (0.85 ns) and 0.591 ns at its high end. The
+window therefore stays as planned, and the tree aims at its upper half. The port figures are those of Ports less 0.896 ns.
+
+Placement with the lead
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the tree is built the clocks are ideal, and the macros would lose the lead that their own branch gives them. At 5.555
+ns the SRAM read then reads about -0.4 ns at placement on every macro output, and the macro inputs 1 ns too good. Until the tree
+is built the flow therefore sets the planned lead (1.025 ns, the middle of the tree's target of 0.95 to 1.10 ns) as an ideal
+latency on the nine macro clock pins (read_flow_sdc in flow/common.tcl), so that placement and its repair see the budget that
+the tree will give. The stages from the tree on read the constraints without it, and the tree builder never sees it. The
+path-class table does the same at placement (``CHECK_IDEAL_LEAD=0`` leaves it out). The lead is the slow corner's, so hold into
+the macros at the fast corner, where the lead is about 0.42 ns, reads optimistic before the tree and is judged from the tree
+stage on.
+
+Long nets
+~~~~~~~~~
+
+Repair buffers a net for slew, capacitance and fanout as it finds it, and on a long net with many loads that becomes a chain of
+small buffers whose delay grows at every later stage. Where the net's loads and span are known from the floorplan, the slice
+placement stage builds the tree instead and keeps it out of repair. Each lane data bit has the tree of Coefficient hop and lane
+fanout. The bank select of each slice group, and its complement through one inverter that moves beside the register, each get
+a driver (sg13g2_buf_8), a middle buffer (sg13g2_buf_4) for every eight leaves and a leaf (sg13g2_buf_2) at the centre of every
+eight loads, in the order of the loads along the channel. Every other signal net of at least 24 loads over at least 400 um
+whose driver is a cell gets a tree of the same cells, with the loads grouped by halving the longer side of their box (about 100
+nets: the ingest's head selects over the four channels, the sequencer's flags to every slice group, the decode builder's operand
+bytes and the core reset after its bypass multiplexer among them). The scan enable and the tie nets are left out.
+
+Transitions at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every net to the SDC's 0.75 ns at the slow corner with 1.12 times the nominal wire capacitance, and the clock
+paths to 0.14 ns. The flow's estimates and extraction are nominal, so the flow sets its own limits under the SDC's by that scale:
+0.67 ns for data and 0.13 ns for the clock tree, which the tree builder also aims at. The final stage counts the transitions over
+the SDC's limits on the scaled slow extraction and starts its routed ECO on any, as it does for setup, hold and capacitance, and
+its report of electrical faults uses the SDC's limits. The scripted trees, which repair does not change, keep their worst load
+well under 0.75 ns there (run 24).
+
 Clock tree
 ----------
 
 The core clock enters on the north edge near the middle, runs on a trunk to the centre band and is balanced over the lane array
-and the channels. The nine macro clock pins hang on a shorter branch that leaves the trunk early. The ring clock has its own small
+and the channels. The nine macro clock pins hang on a shorter branch that leaves the trunk early: an inverter at the clock
+entry, a repeater halfway down the millimetre to the coefficient channel, a second inverter at that channel's mouth, one feed
+for the two northern channels, one for the two southern ones and one for the coefficient channel, and in each channel a leaf
+halfway between its mouth and the clock pins, which drives the two macros of the channel. The ring clock has its own small
 tree in the north band. No vertical layer crosses a macro, so a clock net that joined two channels would have to leave one
 channel at its east end and enter the other there, a detour that the tree builder's wire estimate does not see. Before the tree
 is built, the clock sinks of each channel (capture and write data gates, coefficient memory gates, about 200 a pair channel)
@@ -505,8 +595,8 @@ path like skew that no skew figure shows. Of the 150 ps register skew budget, th
 and kept 56 ps for routing, which leaves 34 ps. With the routed median of 0.064 ns at slow (run 13), the register pins may
 therefore reach 0.064 + 0.034 / 0.44 = 0.14 ns. The buffers, inverters and clock gates of the tree move their delay by a similar
 0.43 ns per ns of input slew (sg13g2_buf_8), so the same figure serves them. The SDC of both modes sets one clock-path limit of
-0.14 ns on core_clk and ring_clk (set_max_transition -clock_path), which also covers the macro pins, and the tree builder aims at
-it. ``make check_clock_slew`` reads the slew at every pin of both trees (ports, buffers, inverters, clock gates, register and
+0.14 ns on core_clk and ring_clk (set_max_transition -clock_path), which also covers the macro pins. The tree builder and the
+flow's repairs aim at 0.13 ns, so that the limit holds on the slow corner's wider wires (Transitions at the slow corner). ``make check_clock_slew`` reads the slew at every pin of both trees (ports, buffers, inverters, clock gates, register and
 macro clock pins) on the extracted final layout at the slow, typical and fast corners in both modes, and fails where one is over
 the limit. Run 13, before the limit was set, measured at most 0.112 ns at slow, at the clock port with the assumed driver, and
 0.092 ns at a register clock pin.
@@ -627,9 +717,9 @@ Sign-off
 --------
 
 The block is one flat level, so its sign-off timing is already flat timing and no separate flat run is needed.
-``make signoff`` rebuilds release 1.2 (Functional ECO) from a clean checkout and checks it with
-``signoff run signoff/ec_engine_eco.toml``, and ``make signoff_respin`` rebuilds the current RTL from scratch and checks it with
-signoff/ec_engine.toml. Both hold the layout to the locked limits, in the modes func and shift, at the slow and fast corners with extracted parasitics. Scripts of the project cover what
+``make signoff`` rebuilds the layout from a clean checkout and checks it with both grades' configurations,
+signoff/ec_engine_f180.toml at 5.555 ns and signoff/ec_engine.toml at 6.451 ns (Grades). Both hold the layout to the locked
+limits, in the modes func and shift, at the slow and fast corners with extracted parasitics. Scripts of the project cover what
 the command does not measure: utilization, skew, insertion delay and macro advance, slice placement, current density, the scan
 shift simulation, the four-state check that no control output is unknown after reset, and a gate-level reset race
 (``make reset_race``) in which a random half of each reset's flip-flops sees the reset just after an edge and the rest just
@@ -659,44 +749,28 @@ ECO
 ---
 
 The final stage of the flow (flow/final.tcl) is the timing ECO on the routed database. It extracts the routed layout with the
-kit's rules and times it at the slow and fast corners, each with its own capacitance. Where setup or hold slack is negative, or a
-driver breaks its capacitance limit at the slow corner's scale (Capacitance at the slow corner), it repairs on the extracted
+kit's rules and times it at the slow and fast corners, each with its own capacitance. Where setup or hold slack is negative, a
+driver breaks its capacitance limit at the slow corner's scale (Capacitance at the slow corner), or a transition breaks the
+SDC's limit there (Transitions at the slow corner), it repairs on the extracted
 parasitics (resizing, buffering and hold buffers), routes only the touched nets again, extracts again and
 undoes any round that makes timing worse. It aims at 0.4 ns of setup, the slack that the slow corner's wider capacitance takes
 from the nominal extraction, and at 0.05 ns of hold. It then checks placement, antennas, wiring and the router's rules and writes
 the final database, DEF and netlist. When the routed layout already meets timing, the ECO changes nothing, and the routed
-database goes to GDS as it is. The stage logs which case applied (``routed: setup ..., hold ...`` in logs/final.log). In the
-release 1.1 run (run 18) the routed layout met timing by the flow's extraction (setup +0.803 ns, hold +0.086 ns) and no driver
-was over its limit, so the ECO left every cell and wire unchanged.
+database goes to GDS as it is. The stage logs which case applied (``routed: setup ..., hold ..., N capacitance and N slew
+faults at the slow corner`` in logs/final.log, and the same after an ECO).
 
 Functional ECO
 ~~~~~~~~~~~~~~
 
 A change of function after a release is made by spare cells and metal only on the released routed database, so that every base
-layer keeps its masks. Release 1.2 is the first such change (DR-32). rtl/ holds the changed design, and ``make flow`` builds it
-from scratch as the respin. The released layout is rebuilt from its own commit: ``make release_1_1`` extracts commit a35b11b with
-``git archive`` into build/release_1_1/src and runs that commit's own ``make flow`` there at eight threads, and
-``make release_1_1_check`` holds the DEF to the released checksum (md5 73c3384744773d5f93e6ae68d495f29b, run 18). A clone
-without that commit in its history fails.
-
-The patch is derived from the netlists. ``make eco_derive`` simulates the release's final netlist and the netlist synthesized
-from the changed RTL on the same biased random values of every register, macro output and input (scripts/eco_cones.py). It
-lists the registers whose next state differs, the cones of both netlists, and the gates of the new netlist that no net of the
-release matches by value. For release 1.2 exactly 18 D pins differ: the 16 bits of u_coef_memory.failed_q and bits 0 and 1 of
-u_ring_node.out_data_q. eco/patch.tcl gives each change with its old and new logic, the spare cells used and the nets cut and
-joined. The ECO stage (flow/eco.tcl, ``make eco``) loads the released database, makes the edits inside an incremental global
-route, removes the wires of every net that gained or lost a pin, routes them in detail, and then extracts, times and writes the
-database, DEF and netlist as the final stage does. It stops with an error if a cell was added, removed, moved, turned or
-resized. A path of the patch that misses timing gets other spares or another mapping, never a new cell. ``make eco_check``
-holds the patched netlist to the resynthesized one on every register's next state, and the sign-off equivalence check proves it.
-
-The ECO has its own sign-off configuration, signoff/ec_engine_eco.toml, with the same locked limits and a [frozen] table against
-the release's DEF. Ports, pins, pin order, outline, placement, base layers, clock tree and netlist are held, and so are the
-TopVia1 and TopMetal1 layers. Only the spare cells of the patch and the four cells whose input pin moves to a spare's output may
-change their connections. Its own goals are that no cell is added, removed, resized or moved, and that the bench's saturation
-run sends at least 65,536 groups in error. ``make signoff`` builds and signs off release 1.2, and ``make signoff_respin`` does
-the same for the respin. ``make mask_list`` compares the GDS of release 1.1 and of the ECO layer by layer, lists the mask layers
-that differ with their shapes removed and added, and fails if a base layer differs.
+layer keeps its masks. Release 1.2 was such a change (DR-32) on the layout of release 1.1. Its patch was derived by simulating
+the release's final netlist against the netlist synthesized from the changed RTL, and the register next states that differed
+(the 16 bits of u_coef_memory.failed_q and two bits of u_ring_node.out_data_q) were rebuilt from 19 spare cells by a script on
+the routed database, which then routed the touched nets, extracted and timed the result and stopped if any cell was added,
+removed, moved or resized. Its own sign-off configuration held ports, pins, outline, placement, base layers, clock tree and
+netlist in a [frozen] table against release 1.1's DEF, and the changed masks were listed by comparing the two GDS layer by layer.
+Those scripts and that configuration stand at the release's commit, d632b44, whose ``make signoff`` rebuilds release 1.1 from its
+own commit, applies the ECO and signs it off. Release 2.0 is a new layout of the same RTL, not an ECO, so every mask changes.
 
 Size
 ----
