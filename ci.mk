@@ -5,7 +5,7 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices \
   reset_race
 
-.PHONY: ci model_test signoff_function signoff_respin signoff_checks power_sources
+.PHONY: ci model_test signoff_function signoff signoff_checks power_sources
 
 # reference model known-answer and property tests
 model_test:
