@@ -78,7 +78,7 @@ signoff:
 	  [ "$$status" = 0 ] || failed=1; \
 	  verdicts="$$verdicts $$grade $$verdict (exit $$status),"; \
 	done; \
-	echo "signoff:$$verdicts$$summary"; \
+	echo "signoff:$${verdicts%,}$$summary"; \
 	exit $$failed
 
 signoff_checks: $(SIGNOFF_CHECKS)

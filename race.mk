@@ -6,13 +6,14 @@ RACE_DIR ?= $(BUILD)/race
 RACE_SEED ?= 1
 RACE_PLUSARGS ?=
 RACE_CHECKS := a b c d e f g h
+RACE_PERIOD_PS = $(shell $(PYTHON) -c "print(round($(CORE_PERIOD) * 1000))")
 
 .PHONY: reset_race
 reset_race: $(RACE_NETLIST)
 	@mkdir -p $(RACE_DIR)
 	$(PYTHON) scripts/race_netlist.py $(RACE_NETLIST) --out $(RACE_DIR)/netlist.v --index $(RACE_DIR)/flops.tsv \
 	  --package $(RACE_DIR)/race_flops_pkg.sv --domain core=core_rst_n --domain ring=ring_rst_n
-	@{ echo "+define+FUNCTIONAL"; echo "-F $(CURDIR)/tests/xcheck/cells.f"; echo "$(abspath $(RACE_DIR))/race_flops_pkg.sv"; \
+	@{ echo "+define+FUNCTIONAL"; echo "+define+CORE_PERIOD_PS=$(RACE_PERIOD_PS)"; echo "-F $(CURDIR)/tests/xcheck/cells.f"; echo "$(abspath $(RACE_DIR))/race_flops_pkg.sv"; \
 	  echo "$(abspath $(RACE_DIR))/netlist.v"; echo "$(CURDIR)/tests/race/race_tb.sv"; } > $(RACE_DIR)/files.f
 	cd $(RACE_DIR) && $(SIM) $(SIM_NETLIST_FLAGS) -F $(abspath $(RACE_DIR))/files.f --top race_tb +seed=$(RACE_SEED) \
 	  $(RACE_PLUSARGS) > sim.log 2>&1; echo $$? > status

@@ -3,9 +3,14 @@
 module race_tb;
   import race_flops_pkg::*;
 
-  // times in ps, core edge k at CORE_FIRST + k * CORE_PERIOD and ring edge k at RING_FIRST + k * RING_PERIOD
+  // times in ps, core edge k at CORE_FIRST + k * CORE_PERIOD and ring edge k at RING_FIRST + k * RING_PERIOD;
+  // the core period is the grade's (CORE_PERIOD_PS), 6451 ps where none is given
+`ifdef CORE_PERIOD_PS
+  localparam longint CORE_PERIOD = `CORE_PERIOD_PS;
+`else
   localparam longint CORE_PERIOD = 6451;
-  localparam longint CORE_HIGH = 3225;
+`endif
+  localparam longint CORE_HIGH = CORE_PERIOD / 2;
   localparam longint CORE_FIRST = CORE_PERIOD - CORE_HIGH;
   localparam longint RING_PERIOD = 20000;
   localparam longint RING_FIRST = 13700;
