@@ -319,7 +319,7 @@ One change to the register map followed release 1.1, made on the released layout
      - moderate
      - The count of groups in error stops at 0xffff until the next core reset, and the count of groups completed still
        wraps. ID reads 0xec02. Release 1.2 carries the change by spare cells and metal only.
-     - bench run malformed (65,826 groups in error through the ports), ``make revision_mutants``, ``make eco_check``,
+     - bench run malformed (65,826 groups in error through the ports), ``make revision_mutants``, ``make eco_check`` (at commit d632b44),
        sign-off equiv against the resynthesized RTL; run 19
 
 The 180 MHz grade (release 2.0) was reviewed against the plan, the path-class table at 155 MHz and the grade's targets by a

@@ -7,29 +7,44 @@ resets, the register ring and scan enter on the north edge, and the south edge h
 supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the ports and the ring register map are
 specified in the Interface specification of ec_engine.
 
-The figures below come from run 18 (runs/18_release_1_1.rst), the release run of commit a35b11b: ``make signoff`` from a fresh
-clone, which builds the layout, runs the whole sign-off and the project's own checks, and writes and reads back the hand-off
-views. Each table names the part of that run that gave the figure. Release 1.2 is that layout with 19 spare cells joined by
-metal (Revisions). Its ports, pins, placement, base layers, clock tree and scan chains are those of release 1.1, which the
-sign-off frozen check of its release run holds.
+The figures below come from run 24 (runs/24_release_2_0.rst), the release run of commit dd7cb47: ``make signoff`` from a
+fresh clone, which builds the layout, runs the whole sign-off at both grades and the project's own checks, and writes and reads
+back the hand-off views. Each table names the part of that run that gave the figure.
+
+Grades
+------
+
+Release 2.0 is closed at a core clock of 180 MHz (5.555 ns) and signed off at 180 MHz and at the specification's 155 MHz
+(6.451 ns) on the same layout. Only the core period differs between the grades. The port budgets are the same in nanoseconds at
+both, so the neighbours on the west and east edges keep their timing whichever grade the chip runs. The hand-off gives the
+constraints of each grade, and the timing models, which hold arcs rather than a period, serve both.
+
+========== ================ ============================== ======================================
+grade      core_clk period  constraints                    sign-off configuration
+========== ================ ============================== ======================================
+180 MHz    5.555 ns         ec_engine_f180_func.sdc,       signoff/ec_engine_f180.toml
+                            ec_engine_f180_shift.sdc
+155 MHz    6.451 ns         ec_engine_func.sdc,            signoff/ec_engine.toml
+                            ec_engine_shift.sdc
+========== ================ ============================== ======================================
 
 Revisions
 ---------
 
-The ID register of the ring (address 0x00) gives the revision. Software should read it before it relies on the ENGINE_READ
-error count.
+The ID register of the ring (address 0x00) gives the revision of the function. Software should read it before it relies on the
+ENGINE_READ error count. The grade is a property of the layout and is not in the ID.
 
 ======== ======= ======================================================================== =====================================
 release  ID      layout                                                                   ENGINE_READ count of groups in error
 ======== ======= ======================================================================== =====================================
-1.0      0xec01  commit a5bb5de, run 15                                                   wraps at 0xffff
-1.1      0xec01  commit a35b11b, run 18                                                   wraps at 0xffff
+1.0      0xec01  commit a5bb5de, run 15, 155 MHz                                          wraps at 0xffff
+1.1      0xec01  commit a35b11b, run 18, 155 MHz                                          wraps at 0xffff
 1.2      0xec02  release 1.1 with a metal-only ECO (Metal1 to Metal5, Via1 to Via4)       stops at 0xffff until a core reset
+2.0      0xec02  commit dd7cb47, run 24, a new layout closed at 180 MHz                  stops at 0xffff until a core reset
 ======== ======= ======================================================================== =====================================
 
-Only the masks of Metal1 to Metal5 and Via1 to Via4 differ between releases 1.1 and 1.2 (``make mask_list``, run 19). Ports,
-timing arcs and pin positions are unchanged, so a chip that holds release 1.1 takes release 1.2 without a change of its own
-floorplan or routing.
+Release 2.0 keeps the outline, the pins and their places, the supply straps and the ports' cycle behaviour of release 1.2,
+so a chip floorplan made for release 1.2 takes it. Every mask differs, since it is a new layout, and the timing models are new.
 
 Pins
 ----
@@ -46,12 +61,12 @@ Each group of 64 data bits enters at the height of the channel between the two s
 =============================================== ===================== ========== =====================
 pins, north to south                            y (um)                pitch      source
 =============================================== ===================== ========== =====================
-s_axis_tdata[0] to [63]                         1,355.76 to 1,302.84  0.84 um    run 18, pin order
-s_axis_tdata[64] to [127]                       1,045.80 to 992.88    0.84 um    run 18, pin order
-s_axis_tuser[0] to [9], s_axis_tvalid,          777.42 to 757.26      1.68 um    run 18, pin order
+s_axis_tdata[0] to [63]                         1,355.76 to 1,302.84  0.84 um    run 24, pin order
+s_axis_tdata[64] to [127]                       1,045.80 to 992.88    0.84 um    run 24, pin order
+s_axis_tuser[0] to [9], s_axis_tvalid,          777.42 to 757.26      1.68 um    run 24, pin order
 s_axis_tlast, s_axis_tready
-s_axis_tdata[128] to [191]                      546.84 to 493.92      0.84 um    run 18, pin order
-s_axis_tdata[192] to [255]                      236.88 to 183.96      0.84 um    run 18, pin order
+s_axis_tdata[128] to [191]                      546.84 to 493.92      0.84 um    run 24, pin order
+s_axis_tdata[192] to [255]                      236.88 to 183.96      0.84 um    run 24, pin order
 =============================================== ===================== ========== =====================
 
 East edge
@@ -62,12 +77,12 @@ Each bit of m_axis_tdata leaves beside its own bit-slice row, one pin per 3.78 u
 =============================================== ===================== ========== =====================
 pins, north to south                            y (um)                pitch      source
 =============================================== ===================== ========== =====================
-m_axis_tdata[0] to [63]                         1,449.42 to 1,211.28  3.78 um    run 18, pin order
-m_axis_tdata[64] to [127]                       1,139.46 to 901.32    3.78 um    run 18, pin order
-m_axis_tuser[0] to [6], m_axis_tvalid,          775.74 to 760.62      1.68 um    run 18, pin order
+m_axis_tdata[0] to [63]                         1,449.42 to 1,211.28  3.78 um    run 24, pin order
+m_axis_tdata[64] to [127]                       1,139.46 to 901.32    3.78 um    run 24, pin order
+m_axis_tuser[0] to [6], m_axis_tvalid,          775.74 to 760.62      1.68 um    run 24, pin order
 m_axis_tlast, m_axis_tready
-m_axis_tdata[128] to [191]                      640.50 to 402.36      3.78 um    run 18, pin order
-m_axis_tdata[192] to [255]                      330.54 to 92.40       3.78 um    run 18, pin order
+m_axis_tdata[128] to [191]                      640.50 to 402.36      3.78 um    run 24, pin order
+m_axis_tdata[192] to [255]                      330.54 to 92.40       3.78 um    run 24, pin order
 =============================================== ===================== ========== =====================
 
 North edge
@@ -79,19 +94,19 @@ pair of pins above its own stripe of the block.
 =============================================== ===================== =====================
 pins, west to east                              x (um)                source
 =============================================== ===================== =====================
-scan_in[0], scan_out[0]                         175.44, 187.44        run 18, pin order
-scan_in[1], scan_out[1]                         457.68, 469.68        run 18, pin order
-scan_in[2], scan_out[2]                         740.40, 752.40        run 18, pin order
-scan_in[3], scan_out[3]                         1,022.64, 1,034.64    run 18, pin order
-scan_en, test_mode, core_rst_n, core_clk,       1,131.84 to 1,167.84  run 18, pin order
+scan_in[0], scan_out[0]                         175.44, 187.44        run 24, pin order
+scan_in[1], scan_out[1]                         457.68, 469.68        run 24, pin order
+scan_in[2], scan_out[2]                         740.40, 752.40        run 24, pin order
+scan_in[3], scan_out[3]                         1,022.64, 1,034.64    run 24, pin order
+scan_en, test_mode, core_rst_n, core_clk,       1,131.84 to 1,167.84  run 24, pin order
 ring_clk, ring_rst_n, scan_in[8]
-scan_out[8], ring_in_frame                      1,173.84, 1,179.84    run 18, pin order
-ring_in_data[0] to [15]                         1,185.84 to 1,275.84  run 18, pin order
-ring_out_frame, ring_out_data[0] to [15]        1,281.84 to 1,377.84  run 18, pin order
-scan_in[4], scan_out[4]                         1,384.08, 1,396.08    run 18, pin order
-scan_in[5], scan_out[5]                         1,587.60, 1,599.60    run 18, pin order
-scan_in[6], scan_out[6]                         1,870.32, 1,882.32    run 18, pin order
-scan_in[7], scan_out[7]                         2,152.56, 2,164.56    run 18, pin order
+scan_out[8], ring_in_frame                      1,173.84, 1,179.84    run 24, pin order
+ring_in_data[0] to [15]                         1,185.84 to 1,275.84  run 24, pin order
+ring_out_frame, ring_out_data[0] to [15]        1,281.84 to 1,377.84  run 24, pin order
+scan_in[4], scan_out[4]                         1,384.08, 1,396.08    run 24, pin order
+scan_in[5], scan_out[5]                         1,587.60, 1,599.60    run 24, pin order
+scan_in[6], scan_out[6]                         1,870.32, 1,882.32    run 24, pin order
+scan_in[7], scan_out[7]                         2,152.56, 2,164.56    run 24, pin order
 =============================================== ===================== =====================
 
 Clocks
@@ -100,12 +115,12 @@ Clocks
 Both clocks enter on the north edge. They are asynchronous to each other, and every path between them in the block is a
 handshake crossing, so the chip needs no phase relation between them.
 
-========== ================ ============= ================
-clock      pin x (um)       func period   shift period
-========== ================ ============= ================
-core_clk   1,149.84         6.451 ns      40 ns
-ring_clk   1,155.84         20.0 ns       40 ns
-========== ================ ============= ================
+========== ================ ========================== ================
+clock      pin x (um)       func period                shift period
+========== ================ ========================== ================
+core_clk   1,149.84         5.555 ns or 6.451 ns       40 ns
+ring_clk   1,155.84         20.0 ns                    40 ns
+========== ================ ========================== ================
 
 core_clk runs from its pin on a trunk to the centre band and is balanced over the lane array and the channels. The nine SRAM
 clock pins hang on a shorter branch that leaves the trunk early, so the macros are clocked ahead of the registers. That lead
@@ -118,9 +133,9 @@ slew of 0.0966 ns, one of the models' table points.
 ========== ================ ================ ================ ================ =====================
 corner     core_clk min     core_clk max     ring_clk min     ring_clk max     source
 ========== ================ ================ ================ ================ =====================
-slow       0.493 ns         1.619 ns         0.543 ns         0.554 ns         run 18, models
-typ        0.333 ns         1.025 ns         0.350 ns         0.357 ns         run 18, models
-fast       0.238 ns         0.693 ns         0.233 ns         0.242 ns         run 18, models
+slow       0.592 ns         1.736 ns         0.714 ns         0.722 ns         run 24, models
+typ        0.384 ns         1.101 ns         0.459 ns         0.467 ns         run 24, models
+fast       0.265 ns         0.734 ns         0.313 ns         0.322 ns         run 24, models
 ========== ================ ================ ================ ================ =====================
 
 ``make check_clock`` measures the tree on the extracted layout with the SDC's driving cell and 5% OCV. The lead is that of the
@@ -129,10 +144,10 @@ SRAM clock pins over the mean register arrival.
 ========== ============ =============== =============== =========== ================= ==========================
 corner     clock        mean arrival    latest arrival  skew        SRAM lead         source
 ========== ============ =============== =============== =========== ================= ==========================
-slow       core_clk     1.609 ns        1.775 ns        0.138 ns    0.979 to 1.045 ns run 18, check_clock
-slow       ring_clk     0.605 ns        0.640 ns        0.011 ns                      run 18, check_clock
-fast       core_clk     0.673 ns        0.740 ns        0.058 ns    0.389 to 0.418 ns run 18, check_clock
-fast       ring_clk     0.251 ns        0.268 ns        0.008 ns                      run 18, check_clock
+slow       core_clk     1.737 ns        1.896 ns        0.132 ns    1.016 to 1.077 ns run 24, check_clock
+slow       ring_clk     0.702 ns        0.742 ns        0.008 ns                      run 24, check_clock
+fast       core_clk     0.718 ns        0.783 ns        0.054 ns    0.408 to 0.436 ns run 24, check_clock
+fast       ring_clk     0.293 ns        0.313 ns        0.009 ns                      run 24, check_clock
 ========== ============ =============== =============== =========== ================= ==========================
 
 Resets
@@ -167,12 +182,12 @@ flip-flops of one clock only.
 ========== ======================== ========== ====================== =====================
 chain      scan_in, scan_out        clock      flip-flops             source
 ========== ======================== ========== ====================== =====================
-0 to 7     [0] to [7]               core_clk   1,405 to 1,408 each    run 18, scan chains
-8          [8]                      ring_clk   376                    run 18, scan chains
+0 to 7     [0] to [7]               core_clk   1,405 to 1,408 each    run 24, scan chains
+8          [8]                      ring_clk   376                    run 24, scan chains
 ========== ======================== ========== ====================== =====================
 
 Chain 2 holds 1,407 flip-flops, chain 3 holds 1,408, chain 7 holds 1,406 and the other core chains 1,405, for 11,622 in all
-with chain 8. The 46 spare flip-flops are on no chain. The order within each chain is in ``ec_engine_scan_chains.tsv``.
+with chain 8. The 50 spare flip-flops are on no chain. The order within each chain is in ``ec_engine_scan_chains.tsv``.
 
 The BIST ports of the nine macros are tied inside the SRAM wrapper, and no block port reaches them, so the chip cannot run the
 macros' own BIST.
@@ -194,9 +209,9 @@ TopMetal1 straps, which run north-south.
 ========== ===================================================== ================================ =====================
 net        straps, 4 um wide                                     x of the strap centres (um)      source
 ========== ===================================================== ================================ =====================
-VSS        23 over the full height (6.93 to 1,527.75 um)         62.28 + 100 k, k = 0 to 22       run 18, abstract
-VDD        23 over the full height (7.34 to 1,527.34 um)         76.28 + 100 k, k = 0 to 22       run 18, abstract
-VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  run 18, abstract
+VSS        23 over the full height (6.93 to 1,527.75 um)         62.28 + 100 k, k = 0 to 22       run 24, abstract
+VDD        23 over the full height (7.34 to 1,527.34 um)         76.28 + 100 k, k = 0 to 22       run 24, abstract
+VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  run 24, abstract
 ========== ===================================================== ================================ =====================
 
 The IR-drop figure assumes a chip grid of east-west TopMetal2 straps over the block, with a TopVia2 array at every crossing
@@ -220,15 +235,16 @@ drop from the feed points to its cells. The chip's grid may therefore drop up to
 ========================================= =========================== ===========================================
 figure                                    value                       source
 ========================================= =========================== ===========================================
-block drop, VDD                           1.22 mV (0.11%)             run 18, sign-off ir
-block drop, VSS                           1.46 mV (0.13%)             run 18, sign-off ir
-left to the chip grid up to the feeds     20.1 mV                     21.6 mV less the block's worst drop
-power, slow corner (1.08 V, 125 C), func  102.8 mW (estimate)         run 18, sign-off power
-supply current                            about 95.2 mA per rail      power at 1.08 V
+block drop, VDD, 180 MHz                  1.98 mV (0.18%)             run 24, sign-off ir
+block drop, VSS, 180 MHz                  1.61 mV (0.15%)             run 24, sign-off ir
+left to the chip grid up to the feeds     19.6 mV                     21.6 mV less the block's worst drop
+power, slow corner, func, 180 MHz         116.7 mW (estimate)         run 24, sign-off power
+power, slow corner, func, 155 MHz         105.0 mW (estimate)         run 24, sign-off power
+supply current, 180 MHz                   about 108 mA per rail       power at 1.08 V
 ========================================= =========================== ===========================================
 
 The power comes from the activity of the bench's sustained workload (``+test=workload``, back-to-back 24 + 8 encode groups at
-one beat per cycle), simulated on the final netlist at the 6.451 ns period with extracted parasitics, glitches not counted. It
+one beat per cycle), simulated on the final netlist at each grade's period with extracted parasitics, glitches not counted. It
 is an estimate, because the SRAM power rests on the macro's Liberty tables and its share of the drop on the macro's abstract,
 which has no internal grid.
 
@@ -242,15 +258,15 @@ to the chip's fill, which must cover the block on Metal1 to TopMetal2. The kit's
 ========== ========= ============== ============================= =====================
 layer      density   kit's range    fill to the global minimum    source
 ========== ========= ============== ============================= =====================
-Activ      35.4%     35% to 55%     none                          run 18, density report
-GatPoly    21.9%     at least 15%   none                          run 18, density report
-Metal1     30.6%     35% to 60%     4.4 points                    run 18, density report
-Metal2     15.0%     35% to 60%     20.0 points                   run 18, density report
-Metal3     21.2%     35% to 60%     13.8 points                   run 18, density report
-Metal4     16.0%     35% to 60%     19.0 points                   run 18, density report
-Metal5     13.1%     35% to 60%     21.9 points                   run 18, density report
-TopMetal1  8.2%      25% to 70%     16.8 points                   run 18, density report
-TopMetal2  0%        25% to 70%     25 points                     run 18, density report
+Activ      35.6%     35% to 55%     none                          run 24, density report
+GatPoly    21.8%     at least 15%   none                          run 24, density report
+Metal1     30.9%     35% to 60%     4.1 points                    run 24, density report
+Metal2     15.0%     35% to 60%     20.0 points                   run 24, density report
+Metal3     21.3%     35% to 60%     13.7 points                   run 24, density report
+Metal4     16.7%     35% to 60%     18.3 points                   run 24, density report
+Metal5     13.5%     35% to 60%     21.5 points                   run 24, density report
+TopMetal1  8.2%      25% to 70%     16.8 points                   run 24, density report
+TopMetal2  0%        25% to 70%     25 points                     run 24, density report
 ========== ========= ============== ============================= =====================
 
 The deck reports the global minimum missed on Metal1 to TopMetal2 (M1.j to M5.j, TM1.c, TM2.c) and the 25% minimum of an
@@ -314,49 +330,44 @@ where its content is wrong:
 Spare cells
 -----------
 
-The block carries 828 spare cells in 46 clusters for metal-only fixes. Every input of a spare is tied (RESET_B of the flop high,
+The block carries 900 spare cells in 50 clusters for metal-only fixes. Every input of a spare is tied (RESET_B of the flop high,
 every other input low), its output is unconnected, and the spare flops have their clock pin on core_clk and stand on no scan
 chain. Their names begin with spare_ followed by the region and the cluster number (for example spare_lane_12_nand2_0), and
-``reports/spare_cells.rpt`` of the build lists each with its place. The lane clusters stand inside their own lane's slice rows.
+``reports/spare_cells.rpt`` of the build lists each with its place. The lane clusters stand inside their own lane's slice rows,
+and the west clusters in the strip between the west edge and the macros, beside the ingest.
 
-============================= ======== ========== ======== ========
-cell                          lanes    centre     north    total
-============================= ======== ========== ======== ========
-sg13g2_sdfrbpq_1              32       10         4        46
-sg13g2_nand2_1                64       20         8        92
-sg13g2_nor2_1                 64       20         8        92
-sg13g2_inv_2                  64       20         8        92
-sg13g2_and2_1                 32       10         4        46
-sg13g2_or2_1                  32       10         4        46
-sg13g2_xor2_1                 16       5          2        23
-sg13g2_xnor2_1                16       5          2        23
-sg13g2_mux2_1                 32       10         4        46
-sg13g2_a21oi_1                16       5          2        23
-sg13g2_o21ai_1                16       5          2        23
-sg13g2_buf_2                  32       10         4        46
-sg13g2_tielo                  128      40         16       184
-sg13g2_tiehi                  32       10         4        46
-clusters                      32       10         4        46
-all cells                     576      180        72       828
-============================= ======== ========== ======== ========
+============================= ======== ========== ======== ======== ========
+cell                          lanes    centre     north    west     total
+============================= ======== ========== ======== ======== ========
+sg13g2_sdfrbpq_1              32       10         4        4        50
+sg13g2_nand2_1                64       20         8        8        100
+sg13g2_nor2_1                 64       20         8        8        100
+sg13g2_inv_2                  64       20         8        8        100
+sg13g2_and2_1                 32       10         4        4        50
+sg13g2_or2_1                  32       10         4        4        50
+sg13g2_xor2_1                 16       5          2        2        25
+sg13g2_xnor2_1                16       5          2        2        25
+sg13g2_mux2_1                 32       10         4        4        50
+sg13g2_a21oi_1                16       5          2        2        25
+sg13g2_o21ai_1                16       5          2        2        25
+sg13g2_buf_2                  32       10         4        4        50
+sg13g2_tielo                  128      40         16       16       200
+sg13g2_tiehi                  32       10         4        4        50
+clusters                      32       10         4        4        50
+all cells                     576      180        72       72       900
+============================= ======== ========== ======== ======== ========
 
 ============ ==================================== ===================================
 region       x (um)                               y (um)
 ============ ==================================== ===================================
-lanes        867 to 2,275, one cluster per lane   94 to 1,440
-centre       937 to 2,165                         669 to 851
+lanes        889 to 2,275, one cluster per lane   95 to 1,440
+centre       964 to 2,165                         684 to 847
 north        289 to 2,026                         1,482 to 1,497
+west         6 to 45, one column of four          189 to 1,346
 ============ ==================================== ===================================
 
-Release 1.2 uses 19 of the 828 spare cells, all in four clusters near the logic that they change, and leaves 809 (eco/patch.tcl,
-run 19). The spare flip-flops, the ties and the other clusters are untouched. A cluster's tie-low net still holds the inputs of
-its unused cells, and the multiplexer of lane cluster 1 keeps A1 on it as the constant 0.
+Where the west strip is full, a west cluster takes the nearest free sites, and four cells of west cluster 1 stand at the west
+end of pair 2's channel (x 37 to 45 um, y 525 um).
 
-=================== =============================================== ================================================
-cluster             cells used                                      left in the cluster
-=================== =============================================== ================================================
-centre 2            nand2 x2, a21oi, nor2 x2, and2                  flop, inv x2, or2, xor2, mux2, buf
-centre 6            nand2 x2, a21oi, nor2 x2, and2                  flop, inv x2, or2, xor2, mux2, buf
-centre 7            nand2 x2, o21ai, and2                           flop, nor2 x2, inv x2, or2, xnor2, mux2, buf
-lane 1              and2, mux2, or2                                 flop, nand2 x2, nor2 x2, inv x2, xnor2, o21ai, buf
-=================== =============================================== ================================================
+Every spare of release 2.0 is unused. Release 1.2 joined 19 spare cells of release 1.1 by metal for its revision (run 19).
+Release 2.0 carries that revision in its synthesized logic instead, so all 900 spares are free.

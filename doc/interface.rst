@@ -49,7 +49,7 @@ Ports
 ========================= ===== ===== ========== ==========================================================
 port                      dir   width clock      function
 ========================= ===== ===== ========== ==========================================================
-core_clk                  in    1                core clock, 155 MHz (6.451 ns)
+core_clk                  in    1                core clock, 155 MHz (6.451 ns), or 180 MHz (5.555 ns) in that grade
 core_rst_n                in    1     async      core reset, active low
 ring_clk                  in    1                ring clock, 50 MHz, asynchronous to core_clk
 ring_rst_n                in    1     async      ring reset, active low

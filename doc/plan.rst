@@ -366,7 +366,8 @@ With repeaters it is planned at about 2.5 ns of 6.45 ns (estimate).
 
 Each data_q bit feeds 64 AND gates along its slice (eight output bits in each of eight columns) through a buffer tree within
 fanout 8, which the slice-placement script builds: a driver (sg13g2_buf_8) beside the register feeds one buffer (sg13g2_buf_2)
-at the centre of each column's eight loads, 2,304 buffers in all, which repair may not change. Left to repair, each data net
+at the centre of each column's loads (256 drivers and 1,984 such buffers in release 2.0, where some bits have no load in one
+column), which repair may not change. Left to repair, each data net
 became a chain of up to 14 slew buffers along the slice, which took 1.8 to 3.5 ns. The path through the tree, the AND-XOR product, the accumulating XOR and the first-strip select into acc_q is planned at
 about 3.5 ns (estimate). Both paths are register to register and take no part in the nine-cycle bound.
 
@@ -418,45 +419,47 @@ Path classes
 ~~~~~~~~~~~~
 
 ``make path_class_table`` reports the worst setup slack at the slow corner and the worst hold slack at the fast corner of each
-class of path, selected by the names of its registers, macro pins and ports. The table gives the layout of release 1.1 (run
-18), at placement with ideal clocks and placement estimates, and after route with the flow's extraction and each corner's
-capacitance, and beside it the routed setup of release 1.0 (run 15). Bank select is the path from the capture registers and
-the group's bank select through the data multiplexer into data_q, which the plan gives no budget of its own.
+class of path, selected by the names of its registers, macro pins and ports, and the number of endpoints of each class that
+fail. It reads the placed stage with ideal clocks, the macro lead as an ideal latency and placement estimates, the clock-tree
+stage with propagated clocks on placement estimates, and the routed stage with the flow's extraction and each corner's
+capacitance. The table gives release 2.0 (run 24) at 5.555 ns, with no failing endpoint in any class at any stage, and beside
+it the routed setup of release 1.1 at 6.451 ns (run 18). The same layout at 6.451 ns has 0.896 ns more on every class but the
+ring ports and scan shift. Bank select is the path from the capture registers and the group's bank select through the data
+multiplexer into data_q, which the plan gives no budget of its own.
 
-=================== ================================== ============ ============ ============ ============
-class               planned                            setup,       setup,       setup,       hold, fast,
-                                                       placed       routed       routed 1.0   routed
-=================== ================================== ============ ============ ============ ============
-SRAM read           1.337 ns for the wire              -0.044 ns    +1.226 ns    +1.262 ns    +1.337 ns
-bank select         one cycle                          +1.261 ns    +1.698 ns    +0.907 ns    +0.225 ns
-macro inputs        about 4.5 ns setup, +0.16 ns hold  +4.855 ns    +3.462 ns    +3.623 ns    +0.093 ns
-coefficient hop     about 2.5 ns of path               +2.902 ns    +2.409 ns    +2.482 ns    +0.228 ns
-lane data fanout    about 3.5 ns of path               +2.054 ns    +1.555 ns    +1.515 ns    +0.475 ns
-m_axis_tready       3.31 ns left after 2.6 ns          +1.233 ns    +1.308 ns    +1.277 ns    +0.149 ns
-west ports          3.01 ns left after 2.9 ns          +1.922 ns    +1.777 ns    +1.819 ns    +0.086 ns
-east ports          3.65 ns left after 2.6 ns          +2.597 ns    +2.238 ns    +2.228 ns    +0.131 ns
-ring ports          9.5 ns left after 10 ns            +6.328 ns    +6.106 ns    +6.137 ns    +0.150 ns
-crossings           set_max_delay of 6.451 ns          +3.939 ns    +4.368 ns    +4.008 ns    no check
-reset release       one core period                    +2.274 ns    +1.771 ns    +2.016 ns    +0.373 ns
-scan shift (shift)  40 ns, 10 ns at the ports          +28.128 ns   +27.820 ns   +27.829 ns   +0.099 ns
-all paths           6.451 ns                           -0.044 ns    +0.803 ns    +0.907 ns    +0.086 ns
-=================== ================================== ============ ============ ============ ============
+=================== ============ ============ ============ ============ ============ ==============
+class               setup,       setup,       setup,       hold, fast,  setup at     note
+                    placed       tree         routed       routed       6.451 ns,
+                                                                        release 1.1
+=================== ============ ============ ============ ============ ============ ==============
+SRAM read           +0.610 ns    +0.477 ns    +0.464 ns    +1.308 ns    +1.226 ns    lead 1.02 ns
+bank select         +2.189 ns    +1.832 ns    +1.517 ns    +0.243 ns    +1.698 ns    scripted trees
+macro inputs        +2.992 ns    +2.603 ns    +2.445 ns    +0.085 ns    +3.462 ns
+coefficient hop     +2.823 ns    +2.794 ns    +2.728 ns    +0.251 ns    +2.409 ns
+lane data fanout    +1.952 ns    +1.604 ns    +1.438 ns    +0.463 ns    +1.555 ns
+m_axis_tready       +0.630 ns    +0.429 ns    +0.458 ns    +0.114 ns    +1.308 ns
+west ports          +1.240 ns    +0.788 ns    +0.662 ns    +0.070 ns    +1.777 ns
+east ports          +1.914 ns    +1.790 ns    +1.817 ns    +0.124 ns    +2.238 ns
+ring ports          +6.229 ns    +6.162 ns    +5.971 ns    +0.138 ns    +6.106 ns
+crossings           +2.738 ns    +2.883 ns    +2.821 ns    no check     +4.368 ns    5.555 ns bound
+reset release       +0.968 ns    +1.103 ns    +0.864 ns    +0.475 ns    +1.771 ns
+scan shift (shift)  +28.428 ns   +27.923 ns   +27.984 ns   +0.110 ns    +27.820 ns
+all paths           +0.419 ns    +0.429 ns    +0.415 ns    +0.070 ns    +0.803 ns    decode builder
+=================== ============ ============ ============ ============ ============ ==============
 
-The SRAM read path is negative at placement only because the clocks are still ideal there, and the macro lead of the clock tree
-(1.0 ns) gives it its margin. Its hold is the capture register's, far from binding, while the macro inputs keep +0.09 ns of hold
-at fast only through the lead, as planned. The worst path after route is in no class of the plan. It runs in the decode
-builder, from a coefficient service byte register (sdfrbpq_1 driving 187 fF) through a capacitance buffer (buf_1, 145 fF) and
-an a221oi_1 with a 1.31 ns slew into rows_q. Like the bank select paths of release 1.0, it is a weak driver on a long wire that
-repair leaves alone while the path meets timing.
+With the lead as an ideal latency, the SRAM read reads at placement about what the tree gives it (+0.610 against +0.477 ns),
+and the macro inputs 0.39 ns more than after the tree; without it the placed table read the SRAM read at -0.415 ns on 640
+endpoints (run 22). The worst path after route is logic depth in the decode builder, from operand_q through a tree of the
+operand byte, the GF multiply and the reduction into mem_wdata_q, and it is in no class of the plan. The worst hold path at
+the fast corner runs from a port: sign-off times a port budget from the register nearest the mean clock arrival of each corner,
+while the flow, with both corners in one session, takes one register for both, so the flow can read these paths more generous
+than sign-off: by 0.006 ns in release 2.0 (+0.070 against +0.064 ns) and by 0.046 ns in an earlier draw of run 23.
 
-Bank select lost 1.04 ns from placement to route in release 1.0, in three steps of similar size: 0.53 ns at the clock tree,
-0.39 ns in the repair on the global routes and 0.12 ns at extraction. Its register drives the 64 data multiplexers of eight
-lanes, half of them through an inverter, and repair makes each of these two nets a chain of weak buffers that drives the last
-wire from the channel's east end to data_q. A scripted tree for it, like that of the lane data, was tried and not kept (run
-14). In release 1.1 the same class gains 0.44 ns from placement to route, from the new draw. The coefficient hop loses about
-0.5 ns from placement to route on its 2.1 mm wires, and the lane data fanout about 0.5 ns, at the tree and at extraction. The
-west and east ports lose 0.1 to 0.4 ns at the tree, because their budgets count from the mean register arrival and the port
-registers' own arrival moves with it.
+Bank select lost 1.04 ns from placement to route in release 1.0, in three steps of similar size, and a scripted tree on its
+true net alone was tried in run 14 and not kept. With trees on both the select and its complement (Long nets) it keeps +1.517
+ns routed. The coefficient hop loses 0.1 ns from placement to route on its 2.1 mm wires, and the lane data fanout about 0.5 ns,
+at the tree and at extraction. The west and east ports lose 0.1 to 0.5 ns at the tree, because their budgets count from the
+mean register arrival and the port registers' own arrival moves with it.
 
 Capacitance at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,7 +545,7 @@ placement stage builds the tree instead and keeps it out of repair. Each lane da
 fanout. The bank select of each slice group, and its complement through one inverter that moves beside the register, each get
 a driver (sg13g2_buf_8), a middle buffer (sg13g2_buf_4) for every eight leaves and a leaf (sg13g2_buf_2) at the centre of every
 eight loads, in the order of the loads along the channel. Every other signal net of at least 24 loads over at least 400 um
-whose driver is a cell gets a tree of the same cells, with the loads grouped by halving the longer side of their box (about 100
+whose driver is a cell gets a tree of the same cells, with the loads grouped by halving the longer side of their box (99
 nets: the ingest's head selects over the four channels, the sequencer's flags to every slice group, the decode builder's operand
 bytes and the core reset after its bypass multiplexer among them). The scan enable and the tie nets are left out.
 
@@ -554,7 +557,8 @@ paths to 0.14 ns. The flow's estimates and extraction are nominal, so the flow s
 0.67 ns for data and 0.13 ns for the clock tree, which the tree builder also aims at. The final stage counts the transitions over
 the SDC's limits on the scaled slow extraction and starts its routed ECO on any, as it does for setup, hold and capacitance, and
 its report of electrical faults uses the SDC's limits. The scripted trees, which repair does not change, keep their worst load
-well under 0.75 ns there (run 24).
+well under 0.75 ns there: in release 2.0 the lane data trees 0.21 ns, the bank select trees 0.21 ns and the trees on long nets
+0.41 ns at the slow corner with the scaled wires, and no data transition is over 0.75 ns.
 
 Clock tree
 ----------
@@ -686,8 +690,9 @@ lane finds one cluster per lane. The centre band holds the control (read sequenc
 decode builder, and the ring node and crossing where the placer puts them) and gets a grid of five columns by two lines. The
 north band holds the reset synchronizers and the clock entry and gets one line of four. The west column, the strip between the
 west edge and the macros that holds the ingest, gets one column of four clusters, so that a fix to the ingest finds spares
-beside it. The channels get none, because their room is kept for the capture and write data registers and for delay cells on
-the macro inputs.
+beside it. The channels get no cluster of their own, because their room is kept for the capture and write data registers and
+for delay cells on the macro inputs, although a west cluster whose rows are full in the strip can spill a few cells into the
+west end of a channel.
 
 ======================================== ========= ============================================================
 cell                                     per       use

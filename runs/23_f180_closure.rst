@@ -33,7 +33,7 @@ clock tree to 0.125 ns, density 0.68                      +0.313    +0.082   0  
 tree -max_skew 0.050 to 0.030                             +0.313    +0.082   0          no change, not kept
 clock tree to 0.13 ns, density 0.68                       +0.373    +0.087   0          kept (8159d6e), skew 107 ps
 bank select complement tree                               +0.278    +0.077   1          kept (5f1102f)
-trees on every wide net (100 nets)                        +0.263    +0.082   1          kept (5f1102f), sign-off timing
+trees on every wide net (99 nets)                         +0.263    +0.082   1          kept (5f1102f), sign-off timing
                                                                                         +0.277 ns setup, +0.071 ns hold
 Metal2 adjustment 0.4 to 0.35                             +0.415    +0.070   0          kept (5f1102f), skew 132 ps
 tree -may_skew 0                                          +0.415    +0.070   0          no change in skew, not kept
@@ -72,7 +72,7 @@ bank select reads +1.448 ns routed.
 The ingest's FIFO count then came up as the worst path (+0.284 ns): the head select and its complement reach 256 multiplexers
 in the four channels, and repair had strung thirteen buffers on the way. The same kind of tree now goes on every signal net of
 24 or more loads over at least 400 um whose driver is a cell, with the loads grouped by halving the longer side of their box:
-100 nets, among them the ingest's selects, the sequencer's flags to every slice group and the decode builder's operand bytes.
+99 nets, among them the ingest's selects, the sequencer's flags to every slice group and the decode builder's operand bytes.
 The ingest path left the list of worst paths, and the worst path is now logic depth in the decode builder (operand_q through
 the GF multiply and reduction into mem_wdata_q).
 

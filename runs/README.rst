@@ -31,6 +31,9 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 19_revision_eco               ECO, sign-off   +0.796  0      +0.082  4         0    1,481,410 (67%)
 20_release_1_2                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
 21_respin_signoff             sign-off        +0.472  0      +0.083  15        0    1,477,790 (67%)
+22_f180_baseline              sign-off timing +0.222  0      +0.082  1         0    not recorded
+23_f180_closure               sign-off timing +0.421  0      +0.064  0         0    2,353,382 (68%)
+24_release_2_0                sign-off        +0.421  0      +0.064  0         0    1,514,757 (68%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -74,3 +77,11 @@ the ECO and signed off the ECO layout with signoff/ec_engine_eco.toml. Its area 
 Run 21 is the respin, the current RTL built from scratch by ``make signoff_respin SIGNOFF_FLAGS=--record`` in a fresh clone at
 commit d632b44 (SIGNOFF PASS, 29 checks passed), which renewed the ec_engine rows of runs/signoff.csv. Its area is the sign-off
 cell area without fill.
+
+Runs 22 to 24 are at the 180 MHz grade (5.555 ns), with slack at that period. Run 22 is the baseline, the RTL of release 1.2
+built by the flow as it stood with the grade's constraints; its figures are from the sign-off groups timing and its area was not
+kept. Run 23 is the closure, one full flow run for each step; its figures are those of its last step, which is the layout of
+release 2.0, with sign-off timing and the flow's design area. Run 24 is release 2.0: ``make signoff SIGNOFF_FLAGS=--record``
+from a fresh clone at commit dd7cb47, both grades SIGNOFF PASS (29 checks each), every own check and the hand-off read-back
+passing, and ``signoff run --release`` SIGNOFF PASS (30 checks). The same layout has +1.317 ns of setup at 155 MHz. Its area is
+the sign-off cell area without fill.

@@ -5,19 +5,19 @@ ec_engine,bench_equal_beats_per_cycle,1
 ec_engine,bench_offset_latency_cycles,4
 ec_engine,bench_saturation_groups,65826
 ec_engine,bench_sustained_beats_per_cycle,1
-ec_engine,cell_area_um2,1.47779e+06
+ec_engine,cell_area_um2,1.51476e+06
 ec_engine,core_area_um2,3.47991e+06
 ec_engine,die_area_um2,3.5305e+06
 ec_engine,excepted_endpoints,2352
 ec_engine,exceptions,10
-ec_engine,hold_slack_ns,0.082717
+ec_engine,hold_slack_ns,0.064093
 ec_engine,max_delays_ns,6.451
 ec_engine,period_ns,6.451
-ec_engine,power_mw,103.412
-ec_engine,setup_slack_ns,0.471499
-ec_engine,synth_cells,71798
+ec_engine,power_mw,105.025
+ec_engine,setup_slack_ns,1.31668
+ec_engine,synth_cells,71946
 ec_engine,timed_endpoints,50054
-ec_engine,wire_length_um,4.4403e+06
+ec_engine,wire_length_um,4.69276e+06
 ec_engine_eco,bench_decode_build_cycles,706
 ec_engine_eco,bench_delta_beats_per_cycle,1
 ec_engine_eco,bench_equal_beats_per_cycle,1
@@ -37,3 +37,22 @@ ec_engine_eco,setup_slack_ns,0.796408
 ec_engine_eco,synth_cells,71798
 ec_engine_eco,timed_endpoints,50054
 ec_engine_eco,wire_length_um,4.49137e+06
+ec_engine_f180,bench_decode_build_cycles,706
+ec_engine_f180,bench_delta_beats_per_cycle,1
+ec_engine_f180,bench_equal_beats_per_cycle,1
+ec_engine_f180,bench_offset_latency_cycles,4
+ec_engine_f180,bench_saturation_groups,65826
+ec_engine_f180,bench_sustained_beats_per_cycle,1
+ec_engine_f180,cell_area_um2,1.51476e+06
+ec_engine_f180,core_area_um2,3.47991e+06
+ec_engine_f180,die_area_um2,3.5305e+06
+ec_engine_f180,excepted_endpoints,2352
+ec_engine_f180,exceptions,10
+ec_engine_f180,hold_slack_ns,0.064093
+ec_engine_f180,max_delays_ns,5.555
+ec_engine_f180,period_ns,5.555
+ec_engine_f180,power_mw,116.729
+ec_engine_f180,setup_slack_ns,0.420681
+ec_engine_f180,synth_cells,71946
+ec_engine_f180,timed_endpoints,50054
+ec_engine_f180,wire_length_um,4.69276e+06
