@@ -79,7 +79,8 @@ written, 08:15 to 08:27::
    SIGNOFF PASS ec_engine_f180: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Its DRC ran the kit's main rules only, its own choice above 10,000 cells; the extra rules ran clean in both runs of
-``make signoff`` above. The 155 MHz configuration was not given a run with --release of its own.
+``make signoff`` above. ``signoff run signoff/ec_engine.toml --release`` on the same layout afterwards also ended in SIGNOFF
+PASS, with 30 checks passed and the record 21 of 21 (703 s).
 
 Not checked here
 ----------------

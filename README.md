@@ -51,8 +51,9 @@ signoff/ec_engine.toml at 155 MHz, each with the kit's extra DRC rules), every o
 every hand-off view. Both grades ended in **SIGNOFF PASS** with 29 checks passed each,
 and every own check and the hand-off read-back passed, so release 2.0 is signed off at 180 MHz and at 155 MHz.
 `signoff run signoff/ec_engine_f180.toml --release` on the same layout also ended in SIGNOFF PASS, with 30 checks passed, the
-record check among them (21 of 21); its DRC ran the kit's main rules only, its own choice above 10,000 cells, and the extra
-rules ran clean in both runs of `make signoff` ([runs/24_release_2_0.rst](runs/24_release_2_0.rst)). The reset race of that
+record check among them (21 of 21), and so did the same run for signoff/ec_engine.toml at 155 MHz; their DRC ran the kit's
+main rules only, its own choice above 10,000 cells, and the extra rules ran clean in both runs of `make signoff`
+([runs/24_release_2_0.rst](runs/24_release_2_0.rst)). The reset race of that
 run still timed its bench at 6.451 ns; it runs on the synthesized netlist, and after the release it takes the grade's period
 and passed at 5.555 ns as well (6,650 trials, 0 failures).
 
