@@ -160,6 +160,7 @@ module ec_engine
   ece_ingest u_ingest (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tvalid(s_axis_tvalid),
@@ -314,6 +315,7 @@ module ec_engine
   ece_output u_output (
     .clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .load_valid(load_valid),
     .load_rows(load_rows),
     .load_offset(load_offset),
@@ -334,6 +336,7 @@ module ec_engine
   ece_decode_builder u_decode_builder (
     .clk(core_clk),
     .rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
     .start(build_start),
     .src_slot(build_source),
     .dst_slot(build_target),
@@ -378,6 +381,7 @@ module ec_engine
     .core_clk(core_clk),
     .core_rst_n(rst_n),
     .core_rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_opcode(cmd_opcode),

@@ -2,6 +2,7 @@ module ece_cdc (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_rst_sync_n,
+  input  logic        scan_en,
   output logic        cmd_valid,
   input  logic        cmd_ready,
   output logic [3:0]  cmd_opcode,
@@ -195,20 +196,10 @@ module ece_cdc (
       cmd_ack_q <= 1'b0;
       cmd_held_q <= 1'b0;
       cmd_busy_q <= 1'b0;
-      cmd_opcode_q <= '0;
-      cmd_slot_q <= '0;
-      cmd_index_q <= '0;
-      cmd_data_q <= '0;
-      cmd_tag_q <= '0;
     end else begin
       if (cmd_capture) begin
         cmd_ack_q <= 1'b1;
         cmd_held_q <= 1'b1;
-        cmd_opcode_q <= send_opcode_q;
-        cmd_slot_q <= send_slot_q;
-        cmd_index_q <= send_index_q;
-        cmd_data_q <= send_data_q;
-        cmd_tag_q <= send_tag_q;
       end else if (!cmd_req_core) begin
         cmd_ack_q <= 1'b0;
       end
@@ -220,6 +211,37 @@ module ece_cdc (
         cmd_busy_q <= 1'b0;
       end
     end
+  end
+
+  // command payload, behind clock gates that open on a capture or the reset
+  logic       command_load;
+  logic [9:0] command_clk;
+
+  assign command_load = ~core_rst_sync_n | cmd_capture;
+
+  for (genvar i = 0; i < 10; i++) begin : g_command_gate
+    ece_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(command_load),
+      .test_enable(scan_en),
+      .gated_clk(command_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_command_data
+    always_ff @(posedge command_clk[i]) begin
+      cmd_data_q[8*i +: 8] <= core_rst_sync_n ? send_data_q[8*i +: 8] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge command_clk[8]) begin
+    cmd_opcode_q <= core_rst_sync_n ? send_opcode_q : 4'd0;
+    cmd_tag_q <= core_rst_sync_n ? send_tag_q : 4'd0;
+  end
+
+  always_ff @(posedge command_clk[9]) begin
+    cmd_slot_q <= core_rst_sync_n ? send_slot_q : 3'd0;
+    cmd_index_q <= core_rst_sync_n ? send_index_q : 5'd0;
   end
 
   assign cmd_opcode = cmd_opcode_q;
@@ -260,12 +282,29 @@ module ece_cdc (
 
   // answer payload, held while the request is high
   // no reset, so that a core reset never changes a payload that the ring may be sampling
-  always_ff @(posedge core_clk) begin
-    if (answer_take && !drop_q) begin
-      ans_tag_q <= ans_tag;
-      ans_error_q <= ans_error;
-      ans_data_q <= ans_data;
+  logic       answer_load;
+  logic [8:0] answer_clk;
+
+  assign answer_load = answer_take & ~drop_q;
+
+  for (genvar i = 0; i < 9; i++) begin : g_answer_gate
+    ece_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(answer_load),
+      .test_enable(scan_en),
+      .gated_clk(answer_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_answer_data
+    always_ff @(posedge answer_clk[i]) begin
+      ans_data_q[8*i +: 8] <= ans_data[8*i +: 8];
     end
+  end
+
+  always_ff @(posedge answer_clk[8]) begin
+    ans_tag_q <= ans_tag;
+    ans_error_q <= ans_error;
   end
 
 endmodule

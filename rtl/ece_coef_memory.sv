@@ -86,6 +86,8 @@ module ece_coef_memory
   logic [15:0]  completed_q;
   logic [15:0]  failed_q;
   logic         failed_full;
+  logic [15:0]  completed_next;
+  logic [15:0]  failed_next;
 
   logic         grant_q;
   logic         macro_enable_q;
@@ -127,13 +129,7 @@ module ece_coef_memory
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state_q <= IDLE;
-      opcode_q <= '0;
-      slot_q <= '0;
-      index_q <= '0;
-      argument_q <= '0;
-      tag_q <= '0;
       cycles_q <= '0;
-      answer_q <= '0;
       answer_error_q <= 1'b0;
     end else begin
       cycles_q <= cycles_q + 16'd1;
@@ -142,17 +138,11 @@ module ece_coef_memory
         IDLE: begin
           if (cmd_valid) begin
             state_q <= DISPATCH;
-            opcode_q <= cmd_opcode;
-            slot_q <= cmd_slot;
-            index_q <= cmd_index;
-            argument_q <= cmd_data;
-            tag_q <= cmd_tag;
             cycles_q <= 16'd1;
           end
         end
 
         DISPATCH: begin
-          answer_q <= '0;
           answer_error_q <= 1'b0;
           case (opcode_q)
             OPCODE_COEF_WRITE,
@@ -165,7 +155,6 @@ module ece_coef_memory
             end
             OPCODE_SLOT_READ: begin
               state_q <= ANSWER;
-              answer_q <= {27'd0, slot_valid_q[slot_q], slot_rows_q[slot_q]};
             end
             OPCODE_GEOMETRY_WRITE: begin
               state_q <= ANSWER;
@@ -173,14 +162,12 @@ module ece_coef_memory
             end
             OPCODE_GEOMETRY_READ: begin
               state_q <= ANSWER;
-              answer_q <= {20'd0, parity_strips_q, 2'b00, data_strips_q};
             end
             OPCODE_DECODE_BUILD: begin
               state_q <= BUILD;
             end
             OPCODE_ENGINE_READ: begin
               state_q <= ANSWER;
-              answer_q <= {failed_q, completed_q};
             end
             default: begin
               state_q <= ANSWER;
@@ -204,7 +191,6 @@ module ece_coef_memory
         BUILD: begin
           if (build_done) begin
             state_q <= ANSWER;
-            answer_q <= {cycles_q, 12'd0, build_rows};
             answer_error_q <= build_error;
           end
         end
@@ -219,6 +205,71 @@ module ece_coef_memory
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // command and answer registers, each behind clock gates that open on a load or the reset
+  logic        command_load;
+  logic        answer_load;
+  logic [31:0] answer_next;
+  logic [9:0]  command_clk;
+  logic [3:0]  answer_clk;
+
+  assign command_load = ~rst_sync_n | ((state_q == IDLE) & cmd_valid);
+  assign answer_load = ~rst_sync_n | (state_q == DISPATCH) | ((state_q == BUILD) & build_done);
+
+  always_comb begin
+    if (!rst_sync_n) begin
+      answer_next = '0;
+    end else if (state_q == BUILD) begin
+      answer_next = {cycles_q, 12'd0, build_rows};
+    end else begin
+      case (opcode_q)
+        OPCODE_SLOT_READ: answer_next = {27'd0, slot_valid_q[slot_q], slot_rows_q[slot_q]};
+        OPCODE_GEOMETRY_READ: answer_next = {20'd0, parity_strips_q, 2'b00, data_strips_q};
+        OPCODE_ENGINE_READ: answer_next = {failed_q, completed_q};
+        default: answer_next = '0;
+      endcase
+    end
+  end
+
+  for (genvar i = 0; i < 10; i++) begin : g_command_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(command_load),
+      .test_enable(scan_en),
+      .gated_clk(command_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_answer_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(answer_load),
+      .test_enable(scan_en),
+      .gated_clk(answer_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_argument
+    always_ff @(posedge command_clk[i]) begin
+      argument_q[8*i +: 8] <= rst_sync_n ? cmd_data[8*i +: 8] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge command_clk[8]) begin
+    opcode_q <= rst_sync_n ? cmd_opcode : 4'd0;
+    tag_q <= rst_sync_n ? cmd_tag : 4'd0;
+  end
+
+  always_ff @(posedge command_clk[9]) begin
+    slot_q <= rst_sync_n ? cmd_slot : 3'd0;
+    index_q <= rst_sync_n ? cmd_index : 5'd0;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_answer
+    always_ff @(posedge answer_clk[i]) begin
+      answer_q[8*i +: 8] <= answer_next[8*i +: 8];
     end
   end
 
@@ -275,14 +326,30 @@ module ece_coef_memory
   // engine counters
   // The error count stops at all ones, because a wrapped count would understate the errors.
   assign failed_full = &failed_q;
+  assign completed_next = completed_q + 16'd1;
+  assign failed_next = failed_q + {15'd0, group_done_error & ~failed_full};
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      completed_q <= '0;
-      failed_q <= '0;
-    end else if (group_done) begin
-      completed_q <= completed_q + 16'd1;
-      failed_q <= failed_q + {15'd0, group_done_error & ~failed_full};
+  logic       count_load;
+  logic [3:0] count_clk;
+
+  assign count_load = ~rst_sync_n | group_done;
+
+  for (genvar i = 0; i < 4; i++) begin : g_count_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(count_load),
+      .test_enable(scan_en),
+      .gated_clk(count_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_count
+    always_ff @(posedge count_clk[i]) begin
+      completed_q[8*i +: 8] <= rst_sync_n ? completed_next[8*i +: 8] : 8'd0;
+    end
+
+    always_ff @(posedge count_clk[2+i]) begin
+      failed_q[8*i +: 8] <= rst_sync_n ? failed_next[8*i +: 8] : 8'd0;
     end
   end
 

@@ -1,6 +1,7 @@
 module ece_decode_builder (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  src_slot,
   input  logic [2:0]  dst_slot,
@@ -315,24 +316,132 @@ module ece_decode_builder (
     end
   end
 
+  // clock gates of the registers that load in one state or step
+  localparam int START_GATES = 7;
+  localparam int SETUP_GATES = 3;
+  localparam int REMAINING_GATES = 4;
+  localparam int FACTOR_GATES = 8;
+  localparam int WDATA_GATES = 8;
+
+  logic                       start_load;
+  logic                       setup_load;
+  logic                       remaining_load;
+  logic                       factor_load;
+  logic [START_GATES-1:0]     start_clk;
+  logic [SETUP_GATES-1:0]     setup_clk;
+  logic [REMAINING_GATES-1:0] remaining_clk;
+  logic [FACTOR_GATES-1:0]    factor_clk;
+  logic [WDATA_GATES-1:0]     wdata_clk;
+
+  assign start_load = (state_q == IDLE) & start;
+  assign setup_load = state_q == SETUP;
+  assign remaining_load = setup_load | ((state_q == PIVOT) & (step_q == PIVOT_VALUE));
+  assign factor_load = (state_q == PIVOT) & ((step_q == PIVOT_PICK) | (step_q == PIVOT_FACTOR));
+
+  for (genvar i = 0; i < START_GATES; i++) begin : g_start_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(start_load),
+      .test_enable(scan_en),
+      .gated_clk(start_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < SETUP_GATES; i++) begin : g_setup_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(setup_load),
+      .test_enable(scan_en),
+      .gated_clk(setup_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < REMAINING_GATES; i++) begin : g_remaining_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(remaining_load),
+      .test_enable(scan_en),
+      .gated_clk(remaining_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < FACTOR_GATES; i++) begin : g_factor_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(factor_load),
+      .test_enable(scan_en),
+      .gated_clk(factor_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < WDATA_GATES; i++) begin : g_wdata_gate
+    ece_clock_gate u_gate (
+      .clk(clk),
+      .enable(write_issue),
+      .test_enable(scan_en),
+      .gated_clk(wdata_clk[i])
+    );
+  end
+
   // build parameters
+  for (genvar i = 0; i < 4; i++) begin : g_mask
+    always_ff @(posedge start_clk[i]) begin
+      mask_q[8*i +: 8] <= mask[8*i +: 8];
+    end
+  end
+
+  always_ff @(posedge start_clk[4]) begin
+    src_slot_q <= src_slot;
+    dst_slot_q <= dst_slot;
+  end
+
+  always_ff @(posedge start_clk[5]) begin
+    data_strips_q <= data_strips;
+  end
+
+  always_ff @(posedge start_clk[6]) begin
+    parity_strips_q <= parity_strips;
+  end
+
+  // failure classification
+  always_ff @(posedge setup_clk[0]) begin
+    code_size_q <= code_size;
+    beyond_q <= |beyond;
+  end
+
+  always_ff @(posedge setup_clk[1]) begin
+    parity_fail_q <= parity_fail;
+  end
+
+  always_ff @(posedge setup_clk[2]) begin
+    failure_count_q <= failure_count;
+  end
+
+  // columns still to pivot, cleared one by one
+  for (genvar i = 0; i < REMAINING_GATES; i++) begin : g_remaining
+    always_ff @(posedge remaining_clk[i]) begin
+      for (int b = 8 * i; b < 8 * i + 8; b++) begin
+        remaining_q[b] <= setup_load ? data_fail[b] : remaining_q[b] & (column_q != 5'(b));
+      end
+    end
+  end
+
+  // pivot row factors
+  for (genvar i = 0; i < FACTOR_GATES; i++) begin : g_factor
+    always_ff @(posedge factor_clk[i]) begin
+      factor_q[8*i +: 8] <= (step_q == PIVOT_PICK) ? mem_rdata[8*i +: 8] : factor_next[8*i +: 8];
+    end
+  end
+
+  // memory write data
+  for (genvar i = 0; i < WDATA_GATES; i++) begin : g_wdata
+    always_ff @(posedge wdata_clk[i]) begin
+      mem_wdata_q[8*i +: 8] <= (state_q == FINAL) ? final_word[8*i +: 8] : eliminated_word[8*i +: 8];
+    end
+  end
+
+  // search and pivot registers
   always_ff @(posedge clk) begin
-    if (state_q == IDLE && start) begin
-      src_slot_q <= src_slot;
-      dst_slot_q <= dst_slot;
-      mask_q <= mask;
-      data_strips_q <= data_strips;
-      parity_strips_q <= parity_strips;
-    end
-
-    if (state_q == SETUP) begin
-      code_size_q <= code_size;
-      remaining_q <= data_fail;
-      parity_fail_q <= parity_fail;
-      beyond_q <= |beyond;
-      failure_count_q <= failure_count;
-    end
-
     if (state_q == CHECK) begin
       needed_q <= data_count[3:0];
       fill_q <= data_count[2:0];
@@ -360,19 +469,13 @@ module ece_decode_builder (
     end
 
     if (state_q == PIVOT && step_q == PIVOT_PICK) begin
-      factor_q <= mem_rdata;
       pivot_q <= pivot_pick;
     end
 
     if (state_q == PIVOT && step_q == PIVOT_VALUE) begin
       candidate_q[pivot_q] <= 1'b0;
-      remaining_q[column_q] <= 1'b0;
       source_row_q[fill_q] <= pivot_q;
       fill_q <= fill_q + 3'd1;
-    end
-
-    if (state_q == PIVOT && step_q == PIVOT_FACTOR) begin
-      factor_q <= factor_next;
     end
 
     if (state_q == SWEEP && step_q == SWEEP_LAST) begin
@@ -397,10 +500,6 @@ module ece_decode_builder (
       mem_addr_q <= {read_slot, read_index};
     end else if (write_issue) begin
       mem_addr_q <= {dst_slot_q, write_index};
-    end
-
-    if (write_issue) begin
-      mem_wdata_q <= (state_q == FINAL) ? final_word : eliminated_word;
     end
   end
 

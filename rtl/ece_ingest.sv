@@ -3,6 +3,7 @@ module ece_ingest
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [BEAT_BITS-1:0]  s_axis_tdata,
   input  logic [9:0]            s_axis_tuser,
@@ -122,11 +123,28 @@ module ece_ingest
     end
   end
 
-  // the free entry is written whenever the input register holds a beat and counts only on a push,
-  // which keeps the wide enable off the take path (a valid input register means at most one entry in use)
-  always_ff @(posedge clk) begin
-    if (in_valid_q) begin
-      fifo_q[fifo_write_q] <= in_beat_q;
+  // an entry is written only on a push, so that both entries stand idle while beats stream through
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic write_entry;
+
+    assign write_entry = push & (fifo_write_q == e[0]);
+
+    for (genvar i = 0; i < (BEAT_WIDTH + 7) / 8; i++) begin : g_byte
+      localparam int LOW = 8 * i;
+      localparam int WIDTH = (BEAT_WIDTH - LOW < 8) ? BEAT_WIDTH - LOW : 8;
+
+      logic byte_clk;
+
+      ece_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_entry),
+        .test_enable(scan_en),
+        .gated_clk(byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        fifo_q[e][LOW +: WIDTH] <= in_beat_q[LOW +: WIDTH];
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module ece_output
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  load_valid,
   input  logic [3:0]            load_rows,
@@ -84,9 +85,22 @@ module ece_output
   // queue, written on every shift
   // the pointers are one-hot rings, so that every register state selects a defined entry
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (shift && write_select_q[e]) begin
-        queue_q[e] <= chain_entry;
+    logic write_entry;
+
+    assign write_entry = shift & write_select_q[e];
+
+    for (genvar i = 0; i < ENTRY_WIDTH / 8; i++) begin : g_byte
+      logic byte_clk;
+
+      ece_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_entry),
+        .test_enable(scan_en),
+        .gated_clk(byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        queue_q[e][8*i +: 8] <= chain_entry[8*i +: 8];
       end
     end
   end

@@ -198,13 +198,24 @@ module ece_stripe_buffer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (strip_write && fill) begin
-        table_q[strip_position] <= strip_index;
-      end
-    end
-
+    // strip table, a clock gate for each entry
     for (genvar s = 0; s < STRIPS; s++) begin : g_entry
+      logic write_entry;
+      logic entry_clk;
+
+      assign write_entry = strip_write & fill & (strip_position == s[4:0]);
+
+      ece_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_entry),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        table_q[s] <= strip_index;
+      end
+
       assign desc_table[k][5*s +: 5] = table_q[s];
     end
 
