@@ -76,6 +76,9 @@ set east_outputs [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axi
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
 set scan_data [pins_named [all_registers -cells] {/SCD$}]
+set gate_cells [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+set gate_enables [pins_named $gate_cells {/GATE$}]
+set fifo_enables [pins_named [get_cells -filter "ref_name == sg13g2_slgcp_1" u_ingest.g_entry*] {/GATE$}]
 
 # each class and its path selections
 if {$mode eq "func"} {
@@ -92,6 +95,8 @@ if {$mode eq "func"} {
     crossings [list [list -from [get_clocks core_clk] -to [get_clocks ring_clk]] \
       [list -from [get_clocks ring_clk] -to [get_clocks core_clk]]] \
     reset_release [list [list -from $reset_release -to [all_registers -async_pins]]] \
+    clock_gate_enables [list [list -to $gate_enables]] \
+    ingest_fifo_enables [list [list -to $fifo_enables]] \
     all_paths [list {}]]
 } else {
   set classes [list \
