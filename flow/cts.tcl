@@ -62,6 +62,26 @@ set_cts_config -sink_clustering_size $clock_max_fanout
 clock_tree_synthesis -max_skew $clock_tree_skew
 set_propagated_clock [all_clocks]
 
+# The tree puts one buffer behind each clock gate, and each gate moves beside its buffer. The gate
+# is the weakest cell on its way (sg13g2_slgcp_1), and its routed wire to a buffer placed among the
+# registers moved single gate groups up to 40 ps later than the tree had them.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match *buf* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  $inst setLocation [expr {$x + [[$buffer getMaster] getWidth]}] $y
+  incr gates_moved
+}
+puts "clock gates moved beside their tree buffer: $gates_moved"
+detailed_placement
+
 # Macro branch: a driver at the clock pin and one at the mouth of the coefficient channel, then
 # one driver north, one south and one beside it, and a leaf in each channel. The
 # two trunk drivers form a pair, so the trunk cell may be an inverter.

@@ -124,6 +124,7 @@ set register_delay_cell sg13g2_buf_8
 set channel_clock_cell sg13g2_buf_8
 set lead_delay_limit 12
 set macro_spine_offset 15.0
+set clock_gate_cell sg13g2_slgcp_1
 set hold_margin 0.1
 
 # clock tree limits as planned, at the slow corner
