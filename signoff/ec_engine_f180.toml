@@ -23,3 +23,8 @@ vars = { CORE_PERIOD = "5.555" }
 [[goal]]
 figure = "period_ns"
 max = 5.555
+
+# power on the sustained workload, no more than release 1.2 drew at 155 MHz
+[[goal]]
+figure = "power_mw"
+max = 102.8
