@@ -81,11 +81,11 @@ set data_column_width 40.0
 set output_column_width 150.0
 set queue_entries 5
 set copies_per_row 6
-set data_drive_cell sg13g2_buf_8
-set data_fanout_cell sg13g2_buf_2
-set select_drive_cell sg13g2_buf_8
-set select_middle_cell sg13g2_buf_4
-set select_leaf_cell sg13g2_buf_2
+set data_drive_cell sg13g2_buf_4
+set data_fanout_cell sg13g2_buf_1
+set select_drive_cell sg13g2_buf_4
+set select_middle_cell sg13g2_buf_2
+set select_leaf_cell sg13g2_buf_1
 set select_fanout 8
 set wide_net_loads 24
 set wide_net_span 400.0
