@@ -78,7 +78,7 @@ proc scripted_site {name} {
     set x [expr {[column_centre $row] + ($bit - 4) * $slot_width}]
     return [list [site_x $x] $middle]
   }
-  if {[regexp {^u_output\.queue_q\[(\d+)\]\[(\d+)\]} $name -> entry bit] && $bit < $slice_bits} {
+  if {[regexp {^u_output\.g_entry\[(\d+)\]\.queue_q\[(\d+)\]} $name -> entry bit] && $bit < $slice_bits} {
     return [list [site_x [expr {$output_west + $site_width + $entry * $slot_width}]] [slice_row $bit]]
   }
   if {[regexp {^u_output\.port_data_q\[(\d+)\]} $name -> bit]} {

@@ -41,7 +41,7 @@ module ece_ingest
   logic                  tready_q;
   logic                  in_valid_q;
   logic [BEAT_WIDTH-1:0] in_beat_q;
-  logic [BEAT_WIDTH-1:0] fifo_q [2];
+  logic [BEAT_WIDTH-1:0] fifo_entry [2];
   logic                  fifo_read_q;
   logic                  fifo_write_q;
   logic [1:0]            fifo_count_q;
@@ -93,7 +93,7 @@ module ece_ingest
   end
 
   // head of the skid fifo, or the input register when it is empty
-  assign head = (fifo_count_q != 2'd0) ? fifo_q[fifo_read_q] : in_beat_q;
+  assign head = (fifo_count_q != 2'd0) ? fifo_entry[fifo_read_q] : in_beat_q;
   assign head_valid = (fifo_count_q != 2'd0) | in_valid_q;
   assign head_last = head[BEAT_WIDTH-1];
   assign head_operation = head[BEAT_BITS+9:BEAT_BITS+8];
@@ -125,7 +125,8 @@ module ece_ingest
 
   // an entry is written only on a push, so that both entries stand idle while beats stream through
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic write_entry;
+    logic                  write_entry;
+    logic [BEAT_WIDTH-1:0] fifo_q;
 
     assign write_entry = push & (fifo_write_q == e[0]);
 
@@ -143,9 +144,11 @@ module ece_ingest
       );
 
       always_ff @(posedge byte_clk) begin
-        fifo_q[e][LOW +: WIDTH] <= in_beat_q[LOW +: WIDTH];
+        fifo_q[LOW +: WIDTH] <= in_beat_q[LOW +: WIDTH];
       end
     end
+
+    assign fifo_entry[e] = fifo_q;
   end
 
   // ready leaves room for every beat still on its way

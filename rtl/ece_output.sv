@@ -33,7 +33,7 @@ module ece_output
   logic                   chain_error_q;
   logic                   chain_group_last_q;
 
-  logic [ENTRY_WIDTH-1:0] queue_q [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] queue_entry [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] write_select_q;
   logic [QUEUE_DEPTH-1:0] read_select_q;
   logic [2:0]             count_q;
@@ -85,7 +85,8 @@ module ece_output
   // queue, written on every shift
   // the pointers are one-hot rings, so that every register state selects a defined entry
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    logic write_entry;
+    logic                   write_entry;
+    logic [ENTRY_WIDTH-1:0] queue_q;
 
     assign write_entry = shift & write_select_q[e];
 
@@ -100,15 +101,17 @@ module ece_output
       );
 
       always_ff @(posedge byte_clk) begin
-        queue_q[e][8*i +: 8] <= chain_entry[8*i +: 8];
+        queue_q[8*i +: 8] <= chain_entry[8*i +: 8];
       end
     end
+
+    assign queue_entry[e] = queue_q;
   end
 
   always_comb begin
     head_entry = '0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      head_entry = head_entry | ({ENTRY_WIDTH{read_select_q[e]}} & queue_q[e]);
+      head_entry = head_entry | ({ENTRY_WIDTH{read_select_q[e]}} & queue_entry[e]);
     end
   end
 

@@ -171,7 +171,6 @@ module ece_stripe_buffer
     logic [2:0]          slot_q;
     logic [3:0]          rows_q;
     logic                error_q;
-    logic [4:0]          table_q [STRIPS];
 
     assign start = group_start & (write_bank == k[0]);
     assign fill = write_bank == k[0];
@@ -200,8 +199,9 @@ module ece_stripe_buffer
 
     // strip table, a clock gate for each entry
     for (genvar s = 0; s < STRIPS; s++) begin : g_entry
-      logic write_entry;
-      logic entry_clk;
+      logic       write_entry;
+      logic       entry_clk;
+      logic [4:0] table_q;
 
       assign write_entry = strip_write & fill & (strip_position == s[4:0]);
 
@@ -213,10 +213,10 @@ module ece_stripe_buffer
       );
 
       always_ff @(posedge entry_clk) begin
-        table_q[s] <= strip_index;
+        table_q <= strip_index;
       end
 
-      assign desc_table[k][5*s +: 5] = table_q[s];
+      assign desc_table[k][5*s +: 5] = table_q;
     end
 
     assign desc_strips[k] = strips_q;

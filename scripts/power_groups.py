@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Register groups by power, from the sign-off power table and the workload activity.
 
-usage: power_groups.py INSTANCES.tsv ACTIVITY.tcl [--top N] [--match REGEX]
+usage: power_groups.py INSTANCES.tsv ACTIVITY.tcl [--top N] [--match REGEX] [--sum NAME=REGEX ...]
 
 INSTANCES.tsv is the per-instance table of the sign-off power run (power/instances.tsv),
 ACTIVITY.tcl the pin activity of the same workload (activity/activity.tcl).
@@ -14,7 +14,7 @@ import sys
 
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 REGISTER_NAME = re.compile(r'^(.*?)\$_(\w+?)_\w*$')
-ENTRY_ARRAYS = ('queue_q', 'fifo_q')
+ENTRY_GROUPS = re.compile(r'^u_(output|ingest)\.g_entry\[\d+\]\.(queue|fifo)_q')
 
 
 def read_activity(path):
@@ -31,9 +31,8 @@ def read_activity(path):
 
 def group_of(register):
     base = re.sub(r'\[\d+\]$', '', register)
-    keep_entry = any(array + '[' in base for array in ENTRY_ARRAYS)
-    if keep_entry:
-        return re.sub(r'(g_\w+)\[\d+\]', r'\1[N]', base)
+    if ENTRY_GROUPS.match(base):
+        return re.sub(r'(g_byte)\[\d+\]', r'\1[N]', base)
     return re.sub(r'\[\d+\]', '[N]', base)
 
 
@@ -43,6 +42,7 @@ def main():
     parser.add_argument('activity')
     parser.add_argument('--top', type=int, default=40)
     parser.add_argument('--match', default='')
+    parser.add_argument('--sum', action='append', default=[])
     arguments = parser.parse_args()
 
     activity = read_activity(arguments.activity)
@@ -103,6 +103,21 @@ def main():
         bits = entry['bits']
         print(f'{key}\t{bits}\t{"/".join(sorted(entry["kind"]))}\t{entry["power"] * 1e3:.3f}\t'
               f'{entry["power"] / bits * 1e6:.2f}\t{entry["clock"] / bits:.4f}\t{entry["toggles"] / bits:.4f}')
+    if arguments.sum:
+        print()
+        print('sum\tbits\tmW\tgates\tgate_mW')
+        for item in arguments.sum:
+            name, _, pattern = item.partition('=')
+            if not pattern:
+                sys.exit(f'power_groups: --sum wants NAME=REGEX, not {item}')
+            chosen = [entry for key, entry in groups.items() if re.search(pattern, key)]
+            chosen_gates = [entry for key, entry in gates.items() if re.search(pattern, key)]
+            if not chosen:
+                sys.exit(f'power_groups: --sum {name} matches no register group')
+            print(f'{name}\t{sum(entry["bits"] for entry in chosen)}\t'
+                  f'{sum(entry["power"] for entry in chosen) * 1e3:.3f}\t'
+                  f'{sum(entry["cells"] for entry in chosen_gates)}\t'
+                  f'{sum(entry["power"] for entry in chosen_gates) * 1e3:.3f}')
     if gates:
         print()
         print('clock_gate\tcells\tmW\topen_per_cycle')
