@@ -119,7 +119,7 @@ set macro_lead_target {0.95 1.10}
 set macro_trunk_cell sg13g2_inv_16
 set macro_branch_cell sg13g2_buf_16
 set macro_leaf_cell sg13g2_buf_8
-set macro_delay_cell sg13g2_buf_2
+set macro_delay_cell sg13g2_buf_8
 set register_delay_cell sg13g2_buf_8
 set channel_clock_cell sg13g2_buf_8
 set lead_delay_limit 12
