@@ -44,3 +44,10 @@ reason = "ring reset pin, asserted asynchronously and released through two flops
 scheme = "reset"
 from = ["u_core_reset_sync.g_async.u_sync.stage2_q", "u_ring_reset_sync.g_async.u_sync.stage2_q"]
 reason = "each domain's reset state crosses to the other domain as a level through a two-flop ece_sync"
+
+# commands that meet a group on its slot, on every slot: the hold at ingest and the group error bit
+[[extra_bench]]
+top = "slot_busy_tb"
+files = ["tb/ece_tb_pkg.sv", "tests/slot_busy/slot_busy_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
