@@ -368,3 +368,37 @@ reader who looked for what would stop it from signing off. Four findings stand.
        path-class table does the same at placement. The stages from the tree on read the constraints without it.
      - path-class table at placement, at the tree and after route; with the lead left out the placed table reads the SRAM
        read at -0.415 ns on 640 endpoints; runs 22 and 23
+
+The power recovery of release 2.1 was reviewed against the plan, the RTL, the records and the per-instance power of release 2.0
+at 180 MHz by a reader who looked for what would stop the power target or break what is signed off. It found no fault in
+function, latency, scan, resets, the ring crossing or the gating checks, and two in the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - PR-1
+     - The plan priced 3,500 registers at 5.2 uW each, about 18 mW. Recomputed from the power table, the groups that its
+       rule gates give about 11 mW: the east port data loads on every cycle, the strip tables have 5-bit entries, several
+       decode builder registers load on every cycle or bit by bit, the ring registers run at 50 MHz, and an open gate costs
+       about 3 uW and the buffer behind it about 3.5 uW. The target would have rested on an unmeasured saving in the tree.
+     - serious
+     - The estimate is about 11 mW for the first rule. Each strip table entry gets a gate, and the ingest FIFO is written only
+       on a push, which gives about 13 to 15 mW on the register side against the 13.9 mW needed.
+     - power split by register group at both grades before (run 25) and after (run 26): the gated groups gave 11.3 mW, the
+       tree 4.5 mW and the logic 0.4 mW, 116.73 to 100.34 mW at 180 MHz; release run 28
+   * - PR-2
+     - The ingest FIFO wrote its free entry whenever the input register held a beat. In a stream with no push, entry 0 loaded
+       on every cycle, so its gates would stand open, and only the other entry was idle. Which entry is idle also flips after
+       an odd number of pushes.
+     - serious
+     - An entry is written only on a push. The ports see no change, because an entry that was never pushed is never read.
+       The enable then depends on take, so its gating slack is read before the change is kept.
+     - power of both FIFO entries in the workload (run 25: 1.90 and 1.76 mW; run 26: 1.04 and 1.03 mW with no gate open,
+       their 68 gates 0.14 mW); gating slack of the FIFO enables in the path-class table (run 26: +0.809, +0.514 and
+       +0.280 ns placed, after the tree and routed at 5.555 ns); bench 16 of 16 and equivalence with the gated RTL

@@ -422,38 +422,46 @@ Path classes
 class of path, selected by the names of its registers, macro pins and ports, and the number of endpoints of each class that
 fail. It reads the placed stage with ideal clocks, the macro lead as an ideal latency and placement estimates, the clock-tree
 stage with propagated clocks on placement estimates, and the routed stage with the flow's extraction and each corner's
-capacitance. The table gives release 2.0 (run 24) at 5.555 ns, with no failing endpoint in any class at any stage, and beside
-it the routed setup of release 1.1 at 6.451 ns (run 18). The same layout at 6.451 ns has 0.896 ns more on every class but the
-ring ports and scan shift. Bank select is the path from the capture registers and the group's bank select through the data
-multiplexer into data_q, which the plan gives no budget of its own.
+capacitance. The table gives the layout of release 2.1 (run 27) at 5.555 ns, with no failing endpoint in any class at any
+stage, and beside it the routed setup of the same layout at 6.451 ns (``make path_class_table CORE_PERIOD=6.451``), which is
+0.896 ns more on every class but the ring ports and scan shift. Bank select is the path from the capture registers and the
+group's bank select through the data multiplexer into data_q, which the plan gives no budget of its own. The clock-gate enables
+end at the GATE pin of every clock gate, and the ingest FIFO enables are those of the FIFO entries alone (Power).
 
 =================== ============ ============ ============ ============ ============ ==============
 class               setup,       setup,       setup,       hold, fast,  setup at     note
                     placed       tree         routed       routed       6.451 ns,
-                                                                        release 1.1
+                                                                        routed
 =================== ============ ============ ============ ============ ============ ==============
-SRAM read           +0.610 ns    +0.477 ns    +0.464 ns    +1.308 ns    +1.226 ns    lead 1.02 ns
-bank select         +2.189 ns    +1.832 ns    +1.517 ns    +0.243 ns    +1.698 ns    scripted trees
-macro inputs        +2.992 ns    +2.603 ns    +2.445 ns    +0.085 ns    +3.462 ns
-coefficient hop     +2.823 ns    +2.794 ns    +2.728 ns    +0.251 ns    +2.409 ns
-lane data fanout    +1.952 ns    +1.604 ns    +1.438 ns    +0.463 ns    +1.555 ns
-m_axis_tready       +0.630 ns    +0.429 ns    +0.458 ns    +0.114 ns    +1.308 ns
-west ports          +1.240 ns    +0.788 ns    +0.662 ns    +0.070 ns    +1.777 ns
-east ports          +1.914 ns    +1.790 ns    +1.817 ns    +0.124 ns    +2.238 ns
-ring ports          +6.229 ns    +6.162 ns    +5.971 ns    +0.138 ns    +6.106 ns
-crossings           +2.738 ns    +2.883 ns    +2.821 ns    no check     +4.368 ns    5.555 ns bound
-reset release       +0.968 ns    +1.103 ns    +0.864 ns    +0.475 ns    +1.771 ns
-scan shift (shift)  +28.428 ns   +27.923 ns   +27.984 ns   +0.110 ns    +27.820 ns
-all paths           +0.419 ns    +0.429 ns    +0.415 ns    +0.070 ns    +0.803 ns    decode builder
+SRAM read           +0.610 ns    +0.466 ns    +0.456 ns    +1.310 ns    +1.352 ns    lead 1.03 ns
+bank select         +2.082 ns    +1.772 ns    +1.564 ns    +0.248 ns    +2.460 ns    scripted trees
+macro inputs        +2.893 ns    +2.703 ns    +2.644 ns    +0.102 ns    +3.540 ns
+coefficient hop     +2.813 ns    +2.636 ns    +2.493 ns    +0.228 ns    +3.389 ns
+lane data fanout    +2.090 ns    +1.794 ns    +1.574 ns    +0.477 ns    +2.470 ns
+m_axis_tready       +0.394 ns    +0.516 ns    +0.477 ns    +0.158 ns    +1.373 ns
+west ports          +1.130 ns    +1.034 ns    +0.984 ns    +0.072 ns    +1.880 ns
+east ports          +1.952 ns    +1.764 ns    +1.801 ns    +0.125 ns    +2.697 ns
+ring ports          +6.110 ns    +6.110 ns    +5.835 ns    +0.124 ns    +5.835 ns
+crossings           +2.421 ns    +2.907 ns    +2.944 ns    no check     +3.840 ns    period bound
+reset release       +0.748 ns    +1.238 ns    +1.077 ns    +0.471 ns    +1.973 ns
+clock-gate enables  +0.539 ns    +0.485 ns    +0.413 ns    +0.205 ns    +1.309 ns    strip table
+ingest FIFO enables +0.668 ns    +0.492 ns    +0.580 ns    +0.600 ns    +1.476 ns    take path
+scan shift (shift)  +28.186 ns   +27.937 ns   +27.970 ns   +0.096 ns    +27.970 ns
+all paths           +0.195 ns    +0.414 ns    +0.413 ns    +0.072 ns    +1.309 ns    gate enable
 =================== ============ ============ ============ ============ ============ ==============
 
-With the lead as an ideal latency, the SRAM read reads at placement about what the tree gives it (+0.610 against +0.477 ns),
-and the macro inputs 0.39 ns more than after the tree; without it the placed table read the SRAM read at -0.415 ns on 640
-endpoints (run 22). The worst path after route is logic depth in the decode builder, from operand_q through a tree of the
-operand byte, the GF multiply and the reduction into mem_wdata_q, and it is in no class of the plan. The worst hold path at
-the fast corner runs from a port: sign-off times a port budget from the register nearest the mean clock arrival of each corner,
-while the flow, with both corners in one session, takes one register for both, so the flow can read these paths more generous
-than sign-off: by 0.006 ns in release 2.0 (+0.070 against +0.064 ns) and by 0.046 ns in an earlier draw of run 23.
+At 6.451 ns the clock-gate enables keep +1.435 ns placed and +1.381 ns after the tree, and the FIFO enables +1.564 and +1.388
+ns. The worst routed path of the layout is the enable of a strip table gate, from the FIFO count through take and the
+strip write into the entry's gate; the worst placed path runs from the read sequencer's bank register to the coefficient
+macro's address register, which the tree and repair then lift to +0.414 ns.
+
+With the lead as an ideal latency, the SRAM read reads at placement about what the tree gives it (+0.610 against +0.466 ns),
+and the macro inputs 0.19 ns more than after the tree; without it the placed table read the SRAM read at -0.415 ns on 640
+endpoints (run 22). In release 2.0 the worst path after route was logic depth in the decode builder, from operand_q into
+mem_wdata_q, which is in no class of the plan. The worst hold path at the fast corner runs from a port: sign-off times a port
+budget from the register nearest the mean clock arrival of each corner, while the flow, with both corners in one session, takes
+one register for both, so the flow can read these paths more generous than sign-off: by 0.006 ns in release 2.0 (+0.070
+against +0.064 ns) and by 0.046 ns in an earlier draw of run 23.
 
 Bank select lost 1.04 ns from placement to route in release 1.0, in three steps of similar size, and a scripted tree on its
 true net alone was tried in run 14 and not kept. With trees on both the select and its complement (Long nets) it keeps +1.517
@@ -577,7 +585,7 @@ which the builder may neither move nor copy, and the builder grows each channel'
 =============================================== ============================ ==========================================
 target                                          value                        judged by
 =============================================== ============================ ==========================================
-insertion delay to registers                    at most 2.0 ns at slow       skew script
+insertion delay to registers                    at most 2.1 ns at slow       skew script
 skew among registers                            at most 150 ps               skew script
 macros ahead of the mean register arrival       0.85 to 1.15 ns at slow      skew script
 clock slew at the macro clock pins              at most 0.2 ns at slow       skew script
@@ -587,6 +595,14 @@ clock slew at every clock pin                   at most 150 ps at typical    sig
 port registers from the mean arrival            at most 300 ps, every corner sign-off timing (clocks)
 fanout of any clock net                         at most 8                    sign-off electrical
 =============================================== ============================ ==========================================
+
+The insertion limit was 2.0 ns up to release 2.0 and is 2.1 ns from release 2.1. The clock gates of Power put a gate and a
+buffer on 373 more branches (1,005 gates in all), and on the layout of release 2.1 the builder balanced every register at
+eleven levels where release 2.0 had nine (1,922 tree buffers against 1,815), for 2.037 ns at slow (run 27). Three trees that stayed under 2.0 ns were tried and cost more than the
+50 ps: inverters allowed in the tree (1.849 ns, but 1.3 mW more power and +0.040 ns of hold), a looser tree skew (1.907 ns,
+but 146 ps of register skew) and a gate for each of the three far-apart tail bits of a FIFO entry (1.853 ns, but +0.048 ns of
+hold). No path class counts from the absolute insertion, since the port budgets count from the mean register arrival and the
+macro lead from the same mean. The chip's tree reads the insertion from the hand-off models.
 
 Clock slew
 ~~~~~~~~~~
@@ -605,8 +621,93 @@ macro clock pins) on the extracted final layout at the slow, typical and fast co
 the limit. Run 13, before the limit was set, measured at most 0.112 ns at slow, at the clock port with the assumed driver, and
 0.092 ns at a register clock pin.
 
-Clock gates (sg13g2_slgcp_1 behind ece_clock_gate) sit on every group of eight accumulator, hold, copy, write data or capture
-registers, so no gate drives more than the kit's fanout limit of eight. Their test enable is scan_en.
+Clock gates (sg13g2_slgcp_1 behind ece_clock_gate) sit on every group of eight accumulator, hold, write data or capture
+registers and on the idle register groups of Power, so no gate drives more than the kit's fanout limit of eight. Their test
+enable is scan_en.
+
+Power
+-----
+
+Power is judged at the slow corner on the sustained workload of the testbench, each grade on its own run of the workload at its
+period. Release 2.0 drew 116.7 mW at 180 MHz and 105.0 mW at 155 MHz (run 24). Leakage is under 0.1 mW, so nearly all of it is
+the clock and switching, and it falls with every register that is not clocked. The 180 MHz grade has a budget of 102.8 mW, the
+figure of release 1.2 at 155 MHz, stated as a goal of its own in signoff/ec_engine_f180.toml. The 155 MHz figure is reported
+beside it.
+
+=============== ================ ================ ======================================================
+part            180 MHz, run 24  155 MHz, run 24  where it goes
+=============== ================ ================ ======================================================
+clock           22.5 mW          19.6 mW          tree buffers and clock gates
+sequential      55.3 mW          48.9 mW          11,622 flops, about 3,500 of them loading through an
+                                                  enable multiplexer and clocked on every edge
+combinational   16.8 mW          15.7 mW          logic, repair buffers and the scripted trees
+macro           22.2 mW          20.9 mW          nine SRAMs, read once a beat
+=============== ================ ================ ======================================================
+
+Clock gates
+~~~~~~~~~~~
+
+A register group that loads through one enable and stands idle on most cycles of the workload sits behind a clock gate
+(sg13g2_slgcp_1 behind ece_clock_gate, test enable on scan_en), one gate for at most eight registers. The group's enable
+multiplexer is gone, so the gate alone holds the register, and the gate's enable is the group's present load condition, which
+keeps the function and every port's cycle behaviour. Each gate costs about 3 uW and the buffer that the tree puts behind it
+about 3.5 uW when it is open. A register clocked on every edge costs 5 to 7 uW, so a gate of eight pays for itself at
+any load rate under about 85%.
+
+=============================== ====== ===== ========================================== =========== ===========
+group                           bits   gates enable                                     release 2.0 expected
+                                                                                        at 180 MHz  recovery
+=============================== ====== ===== ========================================== =========== ===========
+output queue entries            1,320  165   shift and the entry's write select         7.2 mW      6.1 mW
+ingest FIFO entries             534    68    push and the entry's write pointer         3.7 mW      3.2 mW
+strip table entries             320    64    strip write into the entry's bank and      1.9 mW      1.4 mW
+                                             position, a gate for each 5-bit entry
+decode builder                  230    30    build start, setup, pivot steps and write  1.5 mW      1.3 mW
+                                             issue, a gate group for each
+coefficient memory command,     144    18    command taken, answer formed or group      0.8 mW      0.7 mW
+answer and counters                          done, each with the synchronous reset
+crossing payloads, core side    149    19    command capture or reset, answer taken     0.8 mW      0.7 mW
+=============================== ====== ===== ========================================== =========== ===========
+
+Each expected figure is the group's power in release 2.0 (run 25) less 6.5 uW for each gate, with the idle register taken at
+no cost, 13.4 mW in all. In run 26 the gated groups, their new gates counted, gave 11.3 mW, the buffers of the tree behind the
+idle gates 4.5 mW and the logic 0.4 mW, and run 26 gives the loads per cycle in the workload. The ingest FIFO now writes an
+entry only on a push, which the ports cannot see because an entry that was never pushed is never read. Before, the free entry was
+written whenever the input register held a beat, so one entry loaded on every cycle of a stream and which one flipped after an
+odd number of pushes. In the workload no beat is pushed, so both entries stand idle.
+
+A gated register whose D input still changes keeps part of its power, because with its clock held low the master latch is
+open. The idle FIFO entries, under the input register that changes on half of the cycles, read 3.9 uW a bit against 7 uW before
+the gate, while the queue entries read 0.6 uW, which is why the FIFO gave 1.5 mW and not the 3.2 mW expected.
+
+Left alone:
+
+- The east port data (256 bits) loads whenever m_axis_tready is high or the port is empty, which is almost every cycle, and
+  keeps its multiplexer.
+- The coefficient copies and coefficient bytes (2,112 bits, 15.5 mW) change on every cycle of a group, and the input register
+  of ingest and the lane data load on every cycle.
+- The accumulators, hold registers, stripe write data and capture registers had their gates before.
+- The macros take about 22 mW at 180 MHz. The read schedule reads a word every beat, and A_MEN is already low between groups.
+- The ring domain (368 bits, 0.6 mW) runs at 50 MHz, where a register costs about 1.6 uW, less than a gate and its buffer.
+- Registers with several load conditions of their own, such as the slot table, the decode builder's search registers and its
+  word pipeline, and the coefficient memory's cycle counter, which counts on every cycle.
+
+Enables
+~~~~~~~
+
+A gate's enable is timed as a clock-gating check at the gate's GATE pin at both grades. Each comes from registers through a
+short cone, and the path-class table has a class for them (Path classes). The FIFO enable depends on take, which runs through
+the FIFO head, the slot's busy flag and the bank state, so it has a class of its own. On the layout of release 2.1 at 5.555 ns
+the clock-gate enables keep +0.413 ns routed and the FIFO enables +0.580 ns (run 27), and 0.896 ns more at 6.451 ns.
+
+Tree
+~~~~
+
+The tree puts one buffer behind each gate for its eight registers. The gate is the weakest cell on that way, and in release 2.0
+single gate groups were the latest registers. They were late at the tree stage already, and extraction moved register groups
+by up to 33 ps more against the mean, gate groups among the most, since the gate drives a wire to a buffer placed among its
+registers (run 26). After the tree is built each gate therefore moves beside its buffer, which left at most 25 ps of such
+movement and took the register skew from 128 to 116 ps on the same placement.
 
 Power grid
 ----------

@@ -128,7 +128,7 @@ set clock_gate_cell sg13g2_slgcp_1
 set hold_margin 0.1
 
 # clock tree limits as planned, at the slow corner
-set clock_max_insertion 2.0
+set clock_max_insertion 2.1
 set clock_max_skew 0.150
 set macro_lead {0.85 1.15}
 set macro_clock_slew 0.2

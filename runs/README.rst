@@ -34,6 +34,9 @@ Run                           Stage reached   WNS     TNS    Hold    Overflow  D
 22_f180_baseline              sign-off timing +0.222  0      +0.082  1         0    not recorded
 23_f180_closure               sign-off timing +0.421  0      +0.064  0         0    2,353,382 (68%)
 24_release_2_0                sign-off        +0.421  0      +0.064  0         0    1,514,757 (68%)
+25_power_baseline             sign-off power  +0.421  0      +0.064  0         0    layout of run 24
+26_clock_gates                sign-off timing +0.162  0      +0.087  -         0    not recorded
+27_flow_power                 sign-off timing +0.422  0      +0.071  1         0    2,308,536 (66%)
 ============================  ==============  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -85,3 +88,10 @@ release 2.0, with sign-off timing and the flow's design area. Run 24 is release 
 from a fresh clone at commit dd7cb47, both grades SIGNOFF PASS (29 checks each), every own check and the hand-off read-back
 passing, and ``signoff run --release`` SIGNOFF PASS (30 checks). The same layout has +1.317 ns of setup at 155 MHz. Its area is
 the sign-off cell area without fill.
+
+Runs 25 to 27 recover power at the 180 MHz grade. Run 25 is the baseline, the power of release 2.0 at both grades split by part
+and by register group, read from the reports of its release runs. Run 26 puts clock gates on the idle register groups and moves
+each gate beside its tree buffer; its figures are sign-off timing of its last layout, whose global route overflow was not
+looked at. Run 27 gives power back in the flow, renames the gated arrays for the RTL check and builds the layout of release
+2.1; its figures are sign-off timing, its overflow is one track on one edge after the repair at global route (an edge with
+free tracks), and its area is the flow's design area.

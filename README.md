@@ -95,7 +95,13 @@ Changed since release 1.2 (runs 22 and 23):
 | 1.1 | `a35b11b` | the layout of run 17 | 155 MHz (run 18) |
 | 1.0 | `a5bb5de` | the layout of run 14 | not signed off, gate simulation open (run 15) |
 
-Each release is rebuilt by `make signoff` at its own commit. Release 1.2's make signoff rebuilds release 1.1 from its commit
+Each release is rebuilt by `make signoff` at its own commit. Release 2.0 is an exception for its record: the rows of run 24
+in runs/signoff.csv were committed after the release, in `ae34c27`, whose design files are those of `dd7cb47`. At `dd7cb47`
+itself runs/signoff.csv has no ec_engine_f180 rows and the respin's ec_engine rows (run 21), so `make signoff` there rebuilds
+run 24's layout and every figure of both grades and still ends in SIGNOFF FAIL at both grades, on the record check alone. At
+`ae34c27` the record holds run 24's own rows, so `make signoff` there should pass the record check too; that run has not been
+made. From release 2.1 on, the release commit is the one that
+adds the record to the candidate. Release 1.2's make signoff rebuilds release 1.1 from its commit
 first, so its clone needs the history back to `a35b11b`. Release 1.2 changed the ENGINE_READ count of groups in error to stop at
 0xffff and the ID to 0xec02 by 19 spare cells and metal alone (masks Metal1 to Metal5 and Via1 to Via4), on the routed database
 of release 1.1 ([runs/19_revision_eco.rst](runs/19_revision_eco.rst), [runs/20_release_1_2.rst](runs/20_release_1_2.rst)).
