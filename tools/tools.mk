@@ -50,3 +50,5 @@ count: $(BUILD)/stamps/synth
 	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(BUILD)/count SYNTH_SDC=$(SDC) SYNTH_RTL="$(RTL)" SYNTH_KEEP_UNITS="$(UNITS)" \
 	  $(SYNTH) > $(BUILD)/logs/count.log 2>&1 || { tail -20 $(BUILD)/logs/count.log; exit 1; }
 	$(PYTHON) scripts/count_cells.py $(BUILD)/count/$(DESIGN).v | tee $(BUILD)/count/cells_by_unit.txt
+
+include tools/equiv_release.mk
