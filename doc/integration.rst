@@ -7,15 +7,16 @@ resets, the register ring and scan enter on the north edge, and the south edge h
 supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the ports and the ring register map are
 specified in the Interface specification of ec_engine.
 
-The figures below come from run 24 (runs/24_release_2_0.rst), the release run of commit dd7cb47: ``make signoff`` from a
-fresh clone, which builds the layout, runs the whole sign-off at both grades and the project's own checks, and writes and reads
-back the hand-off views. Each table names the part of that run that gave the figure.
+The figures below come from run 28 (runs/28_release_2_1.rst), the release run of release 2.1: ``make signoff`` from a fresh
+clone at commit 6ef3818, which builds the layout, runs the whole sign-off at both grades and the project's own checks, and
+writes and reads back the hand-off views. Each table names the part of that run that gave the figure. The pins and the supply
+straps are those of release 2.0 (run 24): run 28 wrote the same pin order and the same supply pins into the abstract.
 
 Grades
 ------
 
-Release 2.0 is closed at a core clock of 180 MHz (5.555 ns) and signed off at 180 MHz and at the specification's 155 MHz
-(6.451 ns) on the same layout. Only the core period differs between the grades. The port budgets are the same in nanoseconds at
+Releases 2.0 and 2.1 are closed at a core clock of 180 MHz (5.555 ns) and signed off at 180 MHz and at the specification's 155
+MHz (6.451 ns) on the same layout. Only the core period differs between the grades. The port budgets are the same in nanoseconds at
 both, so the neighbours on the west and east edges keep their timing whichever grade the chip runs. The hand-off gives the
 constraints of each grade, and the timing models, which hold arcs rather than a period, serve both.
 
@@ -40,11 +41,14 @@ release  ID      layout                                                         
 1.0      0xec01  commit a5bb5de, run 15, 155 MHz                                          wraps at 0xffff
 1.1      0xec01  commit a35b11b, run 18, 155 MHz                                          wraps at 0xffff
 1.2      0xec02  release 1.1 with a metal-only ECO (Metal1 to Metal5, Via1 to Via4)       stops at 0xffff until a core reset
-2.0      0xec02  commit dd7cb47, run 24, a new layout closed at 180 MHz                  stops at 0xffff until a core reset
+2.0      0xec02  commit dd7cb47, run 24, a new layout closed at 180 MHz                    stops at 0xffff until a core reset
+2.1      0xec02  commit b5ef67a, run 28, new layout with clock gates on idle registers     stops at 0xffff until a core reset
 ======== ======= ======================================================================== =====================================
 
 Release 2.0 keeps the outline, the pins and their places, the supply straps and the ports' cycle behaviour of release 1.2,
 so a chip floorplan made for release 1.2 takes it. Every mask differs, since it is a new layout, and the timing models are new.
+Release 2.1 keeps all of that and the function of release 2.0, and so its ID. It adds clock gates to the register groups that
+stand idle on most cycles and is again a new layout, with new masks and timing models.
 
 Pins
 ----
@@ -133,9 +137,9 @@ slew of 0.0966 ns, one of the models' table points.
 ========== ================ ================ ================ ================ =====================
 corner     core_clk min     core_clk max     ring_clk min     ring_clk max     source
 ========== ================ ================ ================ ================ =====================
-slow       0.592 ns         1.736 ns         0.714 ns         0.722 ns         run 24, models
-typ        0.384 ns         1.101 ns         0.459 ns         0.467 ns         run 24, models
-fast       0.265 ns         0.734 ns         0.313 ns         0.322 ns         run 24, models
+slow       0.716 ns         1.859 ns         0.549 ns         0.557 ns         run 28, models
+typ        0.459 ns         1.166 ns         0.361 ns         0.366 ns         run 28, models
+fast       0.312 ns         0.775 ns         0.251 ns         0.256 ns         run 28, models
 ========== ================ ================ ================ ================ =====================
 
 ``make check_clock`` measures the tree on the extracted layout with the SDC's driving cell and 5% OCV. The lead is that of the
@@ -144,11 +148,22 @@ SRAM clock pins over the mean register arrival.
 ========== ============ =============== =============== =========== ================= ==========================
 corner     clock        mean arrival    latest arrival  skew        SRAM lead         source
 ========== ============ =============== =============== =========== ================= ==========================
-slow       core_clk     1.737 ns        1.896 ns        0.132 ns    1.016 to 1.077 ns run 24, check_clock
-slow       ring_clk     0.702 ns        0.742 ns        0.008 ns                      run 24, check_clock
-fast       core_clk     0.718 ns        0.783 ns        0.054 ns    0.408 to 0.436 ns run 24, check_clock
-fast       ring_clk     0.293 ns        0.313 ns        0.009 ns                      run 24, check_clock
+slow       core_clk     1.880 ns        2.037 ns        0.114 ns    1.027 to 1.087 ns run 28, check_clock
+slow       ring_clk     0.629 ns        0.665 ns        0.008 ns                      run 28, check_clock
+fast       core_clk     0.765 ns        0.828 ns        0.049 ns    0.404 to 0.429 ns run 28, check_clock
+fast       ring_clk     0.258 ns        0.272 ns        0.005 ns                      run 28, check_clock
 ========== ============ =============== =============== =========== ================= ==========================
+
+Clock gates
+~~~~~~~~~~~
+
+The core clock reaches 1,005 clock gates (sg13g2_slgcp_1), each in front of at most eight flip-flops: the accumulators,
+hold, stripe write data, capture and coefficient registers of release 2.0, and from release 2.1 also the output queue, the
+ingest FIFO, the strip tables, the decode builder's parameters, factors and write data, the coefficient memory's command,
+answer and counters and the core side of the crossing payloads. In func mode a gate passes the clock only on the cycles on
+which its registers load, so the clock power follows the traffic; the figures of Power are those of the sustained workload.
+Each gate's test enable is scan_en, so in shift mode every gate is open and every chain shifts on every core_clk edge. The
+gating checks lie inside the block and are timed by its sign-off; the timing models give no arc for them.
 
 Resets
 ------
@@ -182,12 +197,12 @@ flip-flops of one clock only.
 ========== ======================== ========== ====================== =====================
 chain      scan_in, scan_out        clock      flip-flops             source
 ========== ======================== ========== ====================== =====================
-0 to 7     [0] to [7]               core_clk   1,405 to 1,408 each    run 24, scan chains
-8          [8]                      ring_clk   376                    run 24, scan chains
+0 to 7     [0] to [7]               core_clk   1,405 to 1,409 each    run 28, scan chains
+8          [8]                      ring_clk   376                    run 28, scan chains
 ========== ======================== ========== ====================== =====================
 
-Chain 2 holds 1,407 flip-flops, chain 3 holds 1,408, chain 7 holds 1,406 and the other core chains 1,405, for 11,622 in all
-with chain 8. The 50 spare flip-flops are on no chain. The order within each chain is in ``ec_engine_scan_chains.tsv``.
+Chains 2 and 7 hold 1,406 flip-flops, chain 3 holds 1,409 and the other core chains 1,405, for 11,622 in all with chain 8.
+The 50 spare flip-flops are on no chain. The order within each chain is in ``ec_engine_scan_chains.tsv``.
 
 The BIST ports of the nine macros are tied inside the SRAM wrapper, and no block port reaches them, so the chip cannot run the
 macros' own BIST.
@@ -235,12 +250,13 @@ drop from the feed points to its cells. The chip's grid may therefore drop up to
 ========================================= =========================== ===========================================
 figure                                    value                       source
 ========================================= =========================== ===========================================
-block drop, VDD, 180 MHz                  1.98 mV (0.18%)             run 24, sign-off ir
-block drop, VSS, 180 MHz                  1.61 mV (0.15%)             run 24, sign-off ir
-left to the chip grid up to the feeds     19.6 mV                     21.6 mV less the block's worst drop
-power, slow corner, func, 180 MHz         116.7 mW (estimate)         run 24, sign-off power
-power, slow corner, func, 155 MHz         105.0 mW (estimate)         run 24, sign-off power
-supply current, 180 MHz                   about 108 mA per rail       power at 1.08 V
+block drop, VDD, 180 MHz                  2.45 mV (0.23%)             run 28, sign-off ir
+block drop, VSS, 180 MHz                  1.49 mV (0.14%)             run 28, sign-off ir
+left to the chip grid up to the feeds     19.1 mV                     21.6 mV less the block's worst drop
+power, slow corner, func, 180 MHz         101.2 mW (estimate)         run 28, sign-off power
+power, slow corner, func, 155 MHz         91.6 mW (estimate)          run 28, sign-off power
+supply current, 180 MHz                   about 94 mA per rail        power at 1.08 V
+supply current, 155 MHz                   about 85 mA per rail        power at 1.08 V
 ========================================= =========================== ===========================================
 
 The power comes from the activity of the bench's sustained workload (``+test=workload``, back-to-back 24 + 8 encode groups at
@@ -258,15 +274,15 @@ to the chip's fill, which must cover the block on Metal1 to TopMetal2. The kit's
 ========== ========= ============== ============================= =====================
 layer      density   kit's range    fill to the global minimum    source
 ========== ========= ============== ============================= =====================
-Activ      35.6%     35% to 55%     none                          run 24, density report
-GatPoly    21.8%     at least 15%   none                          run 24, density report
-Metal1     30.9%     35% to 60%     4.1 points                    run 24, density report
-Metal2     15.0%     35% to 60%     20.0 points                   run 24, density report
-Metal3     21.3%     35% to 60%     13.7 points                   run 24, density report
-Metal4     16.7%     35% to 60%     18.3 points                   run 24, density report
-Metal5     13.5%     35% to 60%     21.5 points                   run 24, density report
-TopMetal1  8.2%      25% to 70%     16.8 points                   run 24, density report
-TopMetal2  0%        25% to 70%     25 points                     run 24, density report
+Activ      35.3%     35% to 55%     none                          run 28, density report
+GatPoly    22.0%     at least 15%   none                          run 28, density report
+Metal1     30.5%     35% to 60%     4.5 points                    run 28, density report
+Metal2     14.8%     35% to 60%     20.2 points                   run 28, density report
+Metal3     20.9%     35% to 60%     14.1 points                   run 28, density report
+Metal4     16.1%     35% to 60%     18.9 points                   run 28, density report
+Metal5     13.0%     35% to 60%     22.0 points                   run 28, density report
+TopMetal1  8.2%      25% to 70%     16.8 points                   run 28, density report
+TopMetal2  0%        25% to 70%     25 points                     run 28, density report
 ========== ========= ============== ============================= =====================
 
 The deck reports the global minimum missed on Metal1 to TopMetal2 (M1.j to M5.j, TM1.c, TM2.c) and the 25% minimum of an
@@ -332,7 +348,7 @@ Spare cells
 
 The block carries 900 spare cells in 50 clusters for metal-only fixes. Every input of a spare is tied (RESET_B of the flop high,
 every other input low), its output is unconnected, and the spare flops have their clock pin on core_clk and stand on no scan
-chain. Their names begin with spare_ followed by the region and the cluster number (for example spare_lane_12_nand2_0), and
+chain. Their names begin with ``spare_`` followed by the region and the cluster number (for example spare_lane_12_nand2_0), and
 ``reports/spare_cells.rpt`` of the build lists each with its place. The lane clusters stand inside their own lane's slice rows,
 and the west clusters in the strip between the west edge and the macros, beside the ingest.
 
@@ -369,5 +385,5 @@ west         6 to 45, one column of four          189 to 1,346
 Where the west strip is full, a west cluster takes the nearest free sites, and four cells of west cluster 1 stand at the west
 end of pair 2's channel (x 37 to 45 um, y 525 um).
 
-Every spare of release 2.0 is unused. Release 1.2 joined 19 spare cells of release 1.1 by metal for its revision (run 19).
-Release 2.0 carries that revision in its synthesized logic instead, so all 900 spares are free.
+Every spare of release 2.1 is unused. Release 1.2 joined 19 spare cells of release 1.1 by metal for its revision (run 19).
+Releases 2.0 and 2.1 carry that revision in their synthesized logic instead, so all 900 spares are free.

@@ -815,7 +815,7 @@ each cluster on free sites nearest its centre, after the scan stitch and before 
 high and every other input low. The gates and ties are kept out of repair (dont_touch, which an ECO script must clear before it
 rewires a spare), while the flops stay free, since the tree builder must drive their clock pins. The spare flops are on no scan
 chain, because a chain through them would add scan wiring that a metal fix has to cut. The floorplan and scan checks know the
-spares by their prefix (spare_), and the list of spares, with type, region and place, is written to reports/spare_cells.rpt.
+spares by their prefix (``spare_``), and the list of spares, with type, region and place, is written to reports/spare_cells.rpt.
 The 50 clusters hold 900 cells (1.3% of the synthesized cells): 576 in the lanes, 180 in the centre band, 72 in the north band
 and 72 in the west column.
 

@@ -6,38 +6,39 @@ the slow corner and hold at the fast one (with ideal clocks before the clock tre
 counts gcell edges over the adjusted capacity of the global route. Area is the design area of
 the last stage that ran.
 
-============================  ==============  ======  =====  ======  ========  ===  ===============
-Run                           Stage reached   WNS     TNS    Hold    Overflow  DRC  Area (um2)
-============================  ==============  ======  =====  ======  ========  ===  ===============
-00_first_synthesis            synthesis       -       -      -       -         -    2.00 mm2 with macros
-01_grid_metal5_straps         power grid      -       -      -       -         -    no grid
-02_scan_chain_ends            placed          +0.353  0      -0.665  -         -    2,234,884 (66%)
-03_macro_clock_branch         clock tree      +0.454  0      +0.101  -         -    2,272,387 (67%)
-04_global_route_congestion    global route    -0.345  -0.98  +0.101  726       -    not recorded
-05_detailed_route_pin_access  detailed route  +0.715  0      +0.100  0         10   not recorded
-06_routed_clock_skew          final           +1.080  0      +0.089  0         0    not recorded
-07_routed_flow                GDS             +1.035  0      +0.095  0         0    2,271,409 (67%)
-08_corner_capacitance         GDS             +0.651  0      +0.090  0         0    2,271,409 (67%)
-09_well_spacing               GDS             +0.931  0      +0.088  0         0    2,264,850 (67%)
-10_outline_at_freeze          GDS             +0.830  0      +0.098  0         0    2,260,124 (65%)
-11_signoff_whole              sign-off        +0.856  0      +0.035  0         0    1,421,499 (65%)
-12_drc_extra_rules            sign-off DRC    -       -      -       -         0    same layout as 11
-13_review_fixes               sign-off        +0.594  0      +0.064  0         0    1,460,510 (66%)
-14_clock_slew_and_margin      sign-off timing +0.899  0      +0.081  5         0    2,316,679 (67%)
-15_release_1_0                sign-off        +0.899  0      +0.081  5         0    1,478,054 (67%)
-16_bench_input_drive          sign-off bench  -       -      -       -         -    RTL and netlists of run 15
-17_slow_corner_capacitance    GDS             +0.803  0      +0.086  4         0    2,320,033 (67%)
-18_release_1_1                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
-19_revision_eco               ECO, sign-off   +0.796  0      +0.082  4         0    1,481,410 (67%)
-20_release_1_2                sign-off        +0.796  0      +0.082  4         0    1,481,410 (67%)
-21_respin_signoff             sign-off        +0.472  0      +0.083  15        0    1,477,790 (67%)
-22_f180_baseline              sign-off timing +0.222  0      +0.082  1         0    not recorded
-23_f180_closure               sign-off timing +0.421  0      +0.064  0         0    2,353,382 (68%)
-24_release_2_0                sign-off        +0.421  0      +0.064  0         0    1,514,757 (68%)
-25_power_baseline             sign-off power  +0.421  0      +0.064  0         0    layout of run 24
-26_clock_gates                sign-off timing +0.162  0      +0.087  -         0    not recorded
-27_flow_power                 sign-off timing +0.422  0      +0.071  1         0    2,308,536 (66%)
-============================  ==============  ======  =====  ======  ========  ===  ===============
+============================  ================  ======  =====  ======  ========  ===  ===============
+Run                           Stage reached     WNS     TNS    Hold    Overflow  DRC  Area (um2)
+============================  ================  ======  =====  ======  ========  ===  ===============
+00_first_synthesis            synthesis         -       -      -       -         -    2.00 mm2 with macros
+01_grid_metal5_straps         power grid        -       -      -       -         -    no grid
+02_scan_chain_ends            placed            +0.353  0      -0.665  -         -    2,234,884 (66%)
+03_macro_clock_branch         clock tree        +0.454  0      +0.101  -         -    2,272,387 (67%)
+04_global_route_congestion    global route      -0.345  -0.98  +0.101  726       -    not recorded
+05_detailed_route_pin_access  detailed route    +0.715  0      +0.100  0         10   not recorded
+06_routed_clock_skew          final             +1.080  0      +0.089  0         0    not recorded
+07_routed_flow                GDS               +1.035  0      +0.095  0         0    2,271,409 (67%)
+08_corner_capacitance         GDS               +0.651  0      +0.090  0         0    2,271,409 (67%)
+09_well_spacing               GDS               +0.931  0      +0.088  0         0    2,264,850 (67%)
+10_outline_at_freeze          GDS               +0.830  0      +0.098  0         0    2,260,124 (65%)
+11_signoff_whole              sign-off          +0.856  0      +0.035  0         0    1,421,499 (65%)
+12_drc_extra_rules            sign-off DRC      -       -      -       -         0    same layout as 11
+13_review_fixes               sign-off          +0.594  0      +0.064  0         0    1,460,510 (66%)
+14_clock_slew_and_margin      sign-off timing   +0.899  0      +0.081  5         0    2,316,679 (67%)
+15_release_1_0                sign-off          +0.899  0      +0.081  5         0    1,478,054 (67%)
+16_bench_input_drive          sign-off bench    -       -      -       -         -    RTL and netlists of run 15
+17_slow_corner_capacitance    GDS               +0.803  0      +0.086  4         0    2,320,033 (67%)
+18_release_1_1                sign-off          +0.796  0      +0.082  4         0    1,481,410 (67%)
+19_revision_eco               ECO, sign-off     +0.796  0      +0.082  4         0    1,481,410 (67%)
+20_release_1_2                sign-off          +0.796  0      +0.082  4         0    1,481,410 (67%)
+21_respin_signoff             sign-off          +0.472  0      +0.083  15        0    1,477,790 (67%)
+22_f180_baseline              sign-off timing   +0.222  0      +0.082  1         0    not recorded
+23_f180_closure               sign-off timing   +0.421  0      +0.064  0         0    2,353,382 (68%)
+24_release_2_0                sign-off          +0.421  0      +0.064  0         0    1,514,757 (68%)
+25_power_baseline             sign-off power    +0.421  0      +0.064  0         0    layout of run 24
+26_clock_gates                sign-off timing   +0.162  0      +0.087  -         0    not recorded
+27_flow_power                 sign-off timing   +0.422  0      +0.071  1         0    2,308,536 (66%)
+28_release_2_1                sign-off          +0.422  0      +0.071  1         0    1,469,911 (66%)
+============================  ================  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
 overflow at +0.678 ns. Run 05's ten violations were Metal1 rail shorts at a clearance of 2.0 um,
@@ -94,4 +95,7 @@ and by register group, read from the reports of its release runs. Run 26 puts cl
 each gate beside its tree buffer; its figures are sign-off timing of its last layout, whose global route overflow was not
 looked at. Run 27 gives power back in the flow, renames the gated arrays for the RTL check and builds the layout of release
 2.1; its figures are sign-off timing, its overflow is one track on one edge after the repair at global route (an edge with
-free tracks), and its area is the flow's design area.
+free tracks), and its area is the flow's design area. Run 28 is release 2.1:
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at commit 6ef3818, the layout of run 27, both grades SIGNOFF PASS
+(29 checks each) with the power goal met, every own check and the hand-off read-back passing; the release commit b5ef67a adds
+its record. Its area is the sign-off cell area without fill.
