@@ -1,5 +1,14 @@
 DESIGN := ec_engine
-BUILD ?= build/$(DESIGN)
+
+# outline: r15 is the specification's 1.5:1 block, r12 the 1.2:1 derivative; the block's build
+# folder, sign-off configurations and supply feed points carry the derivative's name
+OUTLINE ?= r15
+export OUTLINE
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
+$(if $(wildcard $(OUTLINE_SETTINGS)),,$(error outline $(OUTLINE) has no settings file $(OUTLINE_SETTINGS)))
+OUTLINE_TAG := $(if $(filter r15,$(OUTLINE)),,_$(OUTLINE))
+BLOCK := $(DESIGN)$(OUTLINE_TAG)
+BUILD ?= build/$(BLOCK)
 RTL ?= rtl/ece_pkg.sv $(filter-out rtl/ece_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/flow.sdc
 SDC_BODY := constraints/$(DESIGN).sdc
@@ -17,7 +26,8 @@ MACRO_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
 export MACRO_LIB_DIR := $(abspath build/lib)
 MACRO_LIBS = $(foreach corner,$(MACRO_CORNERS),build/lib/$(MACRO)_$(corner).lib)
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(SDC_BODY) $(MACRO_LIBS) env:CORE_PERIOD
+FLOW_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/common.tcl $(SDC) $(SDC_BODY) $(MACRO_LIBS) env:CORE_PERIOD \
+  env:OUTLINE
 FLOW_ENV = BUILD_DIR=$(abspath $(BUILD)) NETLIST=$(abspath $(BUILD))/synth/$(DESIGN).v \
   SDC_FILE=$(abspath $(SDC)) FLOW_HOME=$(FLOW_HOME) $(PNR_ENV)
 TIME = /usr/bin/time -f "%e s, %M KB"
@@ -101,7 +111,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PLATFORM_LEF = $(PLATFORM_DIR)/lef
 FLOORPLAN_STAGE ?= 7_placed
 check_floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(OUTLINE_SETTINGS) \
 	  --start $(BUILD)/4_place.def --placed $(BUILD)/$(FLOORPLAN_STAGE).def \
 	  --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/$(MACRO).lef
 
@@ -140,21 +150,23 @@ $(BUILD)/11_final.gds: $(BUILD)/11_final.odb scripts/merge_gds.py
 gds: $(BUILD)/11_final.gds
 
 # a small picture of the final layout
-runs/layout.png: $(BUILD)/11_final.odb scripts/layout_image.tcl
+LAYOUT_PNG := runs/layout$(OUTLINE_TAG).png
+$(LAYOUT_PNG): $(BUILD)/11_final.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) IMAGE_DEF=$(BUILD)/11_final.def IMAGE_RESOLUTION=3.5 \
 	  IMAGE_PNG=$@ openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/image.log; exit 1; }
 
-image: runs/layout.png
+image: $(LAYOUT_PNG)
 
 # demand of the global routes against the tracks of each gcell
 ROUTE_ADJUSTMENTS = $(shell sed -n 's/^set route_adjustments {\(.*\)}/\1/p' flow/settings.tcl)
 MACRO_SIZE = $(shell awk '/^MACRO $(MACRO)/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(PLATFORM_LEF)/$(MACRO).lef)
-runs/groute_congestion.png: $(BUILD)/9_groute.odb scripts/congestion_map.py
+CONGESTION_PNG := runs/groute_congestion$(OUTLINE_TAG).png
+$(CONGESTION_PNG): $(BUILD)/9_groute.odb scripts/congestion_map.py
 	$(PYTHON) scripts/congestion_map.py --guide $(BUILD)/9_groute.guide --def $(BUILD)/9_groute.def \
 	  --macro-size $(MACRO_SIZE) --adjustments $(ROUTE_ADJUSTMENTS) --png $@
 
-congestion: runs/groute_congestion.png
+congestion: $(CONGESTION_PNG)
 
 route: groute
 
@@ -170,7 +182,7 @@ flow_ci: $(BUILD)/10_droute.odb
 
 # constraints and taps of the placed design, in every mode and corner
 signoff_early: $(BUILD)/7_placed.odb
-	signoff run signoff/$(DESIGN)_f180.toml --early $(BUILD)/7_placed.def --out build/signoff/early
+	signoff run signoff/$(BLOCK)_f180.toml --early $(BUILD)/7_placed.def --out build/signoff/early$(OUTLINE_TAG)
 
 flow_clean:
 	rm -rf $(BUILD)

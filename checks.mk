@@ -1,10 +1,10 @@
 # checks of the layout and netlist that sign-off does not make
 
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks$(OUTLINE_TAG)
 FINAL_ODB ?= $(BUILD)/11_final.odb
 FINAL_GDS ?= $(BUILD)/11_final.gds
 STITCH_REPORT ?= $(BUILD)/reports/scan_chains.rpt
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)_f180
+SIGNOFF_DIR ?= build/signoff/$(BLOCK)_f180
 CHECK_SDC_DIR ?= constraints
 XCHECK_RTL_LIST ?= tests/xcheck/rtl.f
 KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -1,6 +1,6 @@
 # continuous integration and sign-off entry points
 
-SIGNOFF_CONFIG := signoff/$(DESIGN)_f180.toml
+SIGNOFF_CONFIG := signoff/$(BLOCK)_f180.toml
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices \
   reset_race
@@ -13,7 +13,7 @@ model_test:
 
 # bench, coverage and mutants on the RTL
 signoff_function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff/function$(OUTLINE_TAG)
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -24,7 +24,7 @@ ci:
 
 # feed points of the assumed chip grid, from the routed DEF
 power_sources: $(BUILD)/11_final.def
-	$(PYTHON) scripts/power_sources.py $< signoff/$(DESIGN).power.toml
+	$(PYTHON) scripts/power_sources.py $< signoff/$(BLOCK).power.toml
 
 # Release 2.0: clean rebuild to GDS, the whole sign-off run of each grade on that layout, every own
 # check at the layout's grade (180 MHz) and the hand-off views, each part run even when one before
@@ -33,19 +33,19 @@ power_sources: $(BUILD)/11_final.def
 # started 15 minutes later, which also keeps their records from being written at once.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_GRADE := $(DESIGN)_f180
-SIGNOFF_GRADES := $(SIGNOFF_GRADE) $(DESIGN)
+SIGNOFF_GRADE := $(BLOCK)_f180
+SIGNOFF_GRADES := $(SIGNOFF_GRADE) $(BLOCK)
 SIGNOFF_SIDE_BY_SIDE_GB ?= 40
 SIGNOFF_STAGGER_S ?= 900
 SIGNOFF_CHECKS := check_floorplan check_clock equiv xcheck scan_sim check_grid check_clock_slew check_slices path_class_table \
   density_report \
   netlist_bench reset_race
-SIGNOFF_STATUS_DIR := build/checks/signoff_runs
+SIGNOFF_STATUS_DIR := $(CHECK_DIR)/signoff_runs
 
 # The sign-off runs have a line of their own, because make -n carries out every line that calls
 # make and must not start them.
 signoff:
-	rm -rf $(BUILD) build/lib $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)) build/checks
+	rm -rf $(BUILD) build/lib $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)) $(CHECK_DIR)
 	$(MAKE) --no-print-directory flow
 	@mkdir -p $(SIGNOFF_STATUS_DIR)
 	@free_gb=`awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo`; \
@@ -54,8 +54,8 @@ signoff:
 	  { signoff run signoff/$(SIGNOFF_GRADE).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$(SIGNOFF_GRADE).log 2>&1; \
 	    echo $$? > $(SIGNOFF_STATUS_DIR)/$(SIGNOFF_GRADE).status; } & \
 	  sleep $(SIGNOFF_STAGGER_S); \
-	  signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$(DESIGN).log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS_DIR)/$(DESIGN).status; wait; \
+	  signoff run signoff/$(BLOCK).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$(BLOCK).log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS_DIR)/$(BLOCK).status; wait; \
 	else \
 	  echo "signoff: $$free_gb GB free, one grade after the other"; \
 	  for grade in $(SIGNOFF_GRADES); do \
@@ -83,6 +83,9 @@ signoff:
 
 signoff_checks: $(SIGNOFF_CHECKS)
 
-# the outline by the plan's rule, from the synthesized netlist
+# the outline by the plan's rule, from the synthesized netlist; the derivative takes the largest core
+# within the locked die area at about 1.2:1
+DIE_AREA_LIMIT = $(shell sed -n '/figure = "die_area_um2"/{n;s/^max = //p}' signoff/$(DESIGN).limits.toml)
+OUTLINE_RULE = $(if $(OUTLINE_TAG),--aspect 1.2 --max-die-area $(DIE_AREA_LIMIT),--aspect 1.5)
 outline: $(BUILD)/synth/$(DESIGN).v
-	$(PYTHON) scripts/outline.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	$(PYTHON) scripts/outline.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(OUTLINE_RULE)

@@ -1,7 +1,7 @@
 # hand-off views of the routed block
 
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SCRIPT := flow/handoff.tcl flow/settings.tcl flow/common.tcl
+HANDOFF_SCRIPT := flow/handoff.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/common.tcl
 HANDOFF_RUN = $(FLOW_ENV) HANDOFF_DIR=$(abspath $(HANDOFF)) $(PNR) flow/handoff.tcl
 
 .PHONY: handoff handoff_check handoff_clean
@@ -78,7 +78,7 @@ handoff: $(handoff_views)
 #   head -n 3000 build/ec_engine/handoff/ec_engine.lef > /tmp/bad/ec_engine.lef
 #   make handoff_check HANDOFF=/tmp/bad
 HANDOFF_READS := abstract models netlist func shift f180_func f180_shift parasitics
-DIE_SIZE = $(shell sed -n 's/^set die_\(width\|height\) //p' flow/settings.tcl)
+DIE_SIZE = $(shell sed -n 's/^set die_\(width\|height\) //p' $(OUTLINE_SETTINGS))
 
 handoff_check:
 	@mkdir -p $(HANDOFF)/logs

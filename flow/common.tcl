@@ -50,13 +50,15 @@ proc read_flow_sdc {ideal_lead} {
   }
 }
 
-# slice row of data bit d: 64 rows per pair, centred on the pair's channel, bit 0 north
+# slice row of data bit d: slice_pitch_rows rows for every slice_pitch_bits bits, each pair's band
+# centred on its channel, bit 0 north
 proc slice_row {bit} {
-  global channel_rows channel_row_count slices_per_pair
+  global channel_rows channel_row_count slices_per_pair slice_pitch_rows slice_pitch_bits
   set pair [expr {$bit / $slices_per_pair}]
   set channel [dict get $channel_rows pair$pair]
-  set top [expr {$channel + $channel_row_count / 2 + $slices_per_pair / 2}]
-  return [expr {$top - $bit % $slices_per_pair}]
+  set span [expr {($slices_per_pair - 1) * $slice_pitch_rows / $slice_pitch_bits}]
+  set top [expr {$channel + $channel_row_count / 2 + ($span + 1) / 2}]
+  return [expr {$top - $bit % $slices_per_pair * $slice_pitch_rows / $slice_pitch_bits}]
 }
 
 proc row_bottom {row} {

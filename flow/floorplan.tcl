@@ -35,12 +35,18 @@ set macro_width [ord::dbu_to_microns [$macro getWidth]]
 set macro_height [ord::dbu_to_microns [$macro getHeight]]
 set channel_row_count [expr {round($channel_height / $row_height)}]
 set macro_span [expr {$macro_height + max($rail_clearance, $nwell_clearance)}]
-set pair_gap_rows [expr {int(ceil((2 * $macro_span + $back_gap) / $row_height))}]
-set coef_gap_rows [expr {int(ceil(($macro_span + $back_gap) / $row_height))}]
+# rows between a channel and the next one north: the macros between them and their gap
+proc gap_rows {macros gap} {
+  global macro_span row_height
+  return [expr {int(ceil(($macros * $macro_span + $gap) / $row_height))}]
+}
+set steps [list pair2 [gap_rows 2 $gap_pair3_pair2] coef [gap_rows 1 $gap_pair2_coef] \
+  pair1 [gap_rows 2 $gap_coef_pair1] pair0 [gap_rows 2 $gap_pair1_pair0]]
 
 # Channels are counted in whole rows from the south, so that each one holds exactly the rows of
-# channel_height between the pin edges that face it and every back-to-back gap is at least back_gap.
-set span_rows [expr {5 * $channel_row_count + 3 * $pair_gap_rows + $coef_gap_rows}]
+# channel_height between the pin edges that face it and every back-to-back gap is at least its
+# setting.
+set span_rows [expr {5 * $channel_row_count + [tcl::mathop::+ {*}[dict values $steps]]}]
 set column_height [expr {$span_rows * $row_height + 2 * $macro_span}]
 set core_height [expr {$core_top - $core_bottom}]
 if {$column_height + 2 * $macro_halo > $core_height} {
@@ -48,14 +54,10 @@ if {$column_height + 2 * $macro_halo > $core_height} {
 }
 set row [expr {int(ceil((($core_height - $column_height) / 2 + $macro_span) / $row_height))}]
 dict set channel_rows pair3 $row
-incr row [expr {$channel_row_count + $pair_gap_rows}]
-dict set channel_rows pair2 $row
-incr row [expr {$channel_row_count + $coef_gap_rows}]
-dict set channel_rows coef $row
-incr row [expr {$channel_row_count + $pair_gap_rows}]
-dict set channel_rows pair1 $row
-incr row [expr {$channel_row_count + $pair_gap_rows}]
-dict set channel_rows pair0 $row
+dict for {key step} $steps {
+  incr row [expr {$channel_row_count + $step}]
+  dict set channel_rows $key $row
+}
 set column_top [expr {$core_bottom + ($row + $channel_row_count) * $row_height + $macro_span}]
 if {$column_top > $core_top - $macro_halo} {
   error "macro column reaches $column_top um, the core ends at $core_top um"

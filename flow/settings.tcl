@@ -19,9 +19,9 @@ set extraction_rules $platform/rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
 set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
-# floorplan
-set die_width 2300.0
-set die_height 1535.0
+# floorplan: outline, column gaps, slice pitch and clock limits of the chosen outline
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "r15"}]
+source [file join [file dirname [info script]] outline_$outline.tcl]
 set core_left 4.8
 set core_bottom 7.56
 set site_name CoreSite
@@ -80,7 +80,6 @@ set data_column_width 40.0
 # five queue entries and the port register fill 104 um of each slice row, which leaves room for their multiplexers
 set output_column_width 150.0
 set queue_entries 5
-set copies_per_row 6
 set data_drive_cell sg13g2_buf_4
 set data_fanout_cell sg13g2_buf_1
 set select_drive_cell sg13g2_buf_4
@@ -128,7 +127,6 @@ set clock_gate_cell sg13g2_slgcp_1
 set hold_margin 0.1
 
 # clock tree limits as planned, at the slow corner
-set clock_max_insertion 2.1
 set clock_max_skew 0.150
 set macro_lead {0.85 1.15}
 set macro_clock_slew 0.2

@@ -58,7 +58,7 @@ proc channel_site {macro pin channel offset} {
 
 # name -> {x row}, from the register's own indices
 proc scripted_site {name} {
-  global lane_west site_width slot_width output_west copies_per_row channel_rows channel_row_count slice_bits queue_entries
+  global lane_west site_width slot_width output_west copies_per_row coef_bytes_per_row channel_rows channel_row_count slice_bits queue_entries
   set name [string map {\\[ [ \\] ]} $name]
   if {[regexp {^u_lane_array\.g_lane\[(\d+)\]\.u_lane\.data_q\[(\d+)\]} $name -> lane bit]} {
     return [list [site_x [expr {$lane_west + 2 * $site_width}]] [slice_row [expr {8 * $lane + $bit}]]]
@@ -74,9 +74,11 @@ proc scripted_site {name} {
     return [list [site_x $x] [lindex [copy_rows $group [expr {$line + 1}]] end]]
   }
   if {[regexp {^u_lane_array\.g_row\[(\d+)\]\.coef_byte_q\[(\d+)\]} $name -> row bit]} {
+    set line [expr {$bit / $coef_bytes_per_row}]
+    set place [expr {$bit % $coef_bytes_per_row}]
     set middle [expr {[dict get $channel_rows coef] + $channel_row_count / 2}]
-    set x [expr {[column_centre $row] + ($bit - 4) * $slot_width}]
-    return [list [site_x $x] $middle]
+    set x [expr {[column_centre $row] + ($place - $coef_bytes_per_row / 2) * $slot_width}]
+    return [list [site_x $x] [expr {$middle + $line}]]
   }
   if {[regexp {^u_output\.g_entry\[(\d+)\]\.queue_q\[(\d+)\]} $name -> entry bit] && $bit < $slice_bits} {
     return [list [site_x [expr {$output_west + $site_width + $entry * $slot_width}]] [slice_row $bit]]

@@ -10,8 +10,14 @@ DBU = 1000.0
 ROTATED = {"W", "E", "FW", "FE"}
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
+    for path in paths:
+        read_settings_file(path, settings)
+    return settings
+
+
+def read_settings_file(path, settings):
     with open(path) as handle:
         for line in handle:
             match = re.match(r"set (\w+) (\S+)$", line.strip())
@@ -21,7 +27,6 @@ def read_settings(path):
                     settings[match.group(1)] = float(value)
                 except ValueError:
                     settings[match.group(1)] = value
-    return settings
 
 
 def read_lef(paths):
@@ -223,6 +228,44 @@ def check_keepouts(check, design, sizes, settings, boxes):
     check.expect(not intruders, "no cell in a macro halo or keep-out", ", ".join(intruders[:5]))
 
 
+def check_bands(check, design, settings, boxes):
+    # each pair's slice band is centred on its channel, by the rows of its lane data registers
+    per_pair = int(settings["slices_per_pair"])
+    row = settings["row_height"]
+    rows = defaultdict(list)
+    for name, (master, _, y, _) in design["components"].items():
+        match = re.match(r"u_lane_array\.g_lane\[(\d+)\]\.u_lane\.data_q\[(\d+)\]", name)
+        if match and master.startswith("sg13g2_sdf") and y is not None:
+            rows[(8 * int(match.group(1)) + int(match.group(2))) // per_pair].append(y)
+    for pair in range(int(settings["buffer_pairs"])):
+        bank_a = boxes.get(f"u_stripe_buffer.g_pair[{pair}].u_sram_a.u_macro")
+        bank_b = boxes.get(f"u_stripe_buffer.g_pair[{pair}].u_sram_b.u_macro")
+        if not bank_a or not bank_b or len(rows[pair]) != per_pair:
+            check.expect(False, f"pair {pair} slice band", f"{len(rows[pair])} data registers")
+            continue
+        middle = (min(rows[pair]) + max(rows[pair]) + row) / 2
+        channel = (bank_b[3] + bank_a[1]) / 2
+        span = (max(rows[pair]) - min(rows[pair])) / row + 1
+        check.expect(abs(middle - channel) <= row, f"pair {pair} channel at the middle of its slice band",
+                     f"band {span:.0f} rows, middle {middle:.2f} um, channel {channel:.2f} um")
+    # the gaps between macros of the column hold no logic
+    west, east = settings["macro_west"] - settings["macro_halo"], max(box[2] for box in boxes.values()) + settings["macro_halo"]
+    clearance = max(settings["rail_clearance"], settings["nwell_clearance"])
+    ordered = sorted(boxes.items(), key=lambda item: item[1][1])
+    gaps = []
+    for (lower_name, lower), (upper_name, upper) in zip(ordered, ordered[1:]):
+        if lower_name.endswith("u_sram_b.u_macro") and upper_name == lower_name.replace("u_sram_b", "u_sram_a"):
+            continue
+        top = upper[1] - (settings["channel_height"] + clearance if upper_name.startswith("u_coef_memory") else 0)
+        if top - lower[3] > clearance + 0.5:
+            gaps.append((lower[3], top))
+    inside = [name for name, (master, x, y, _) in design["components"].items()
+              if x is not None and not master.startswith("RM_IHPSG13") and west <= x < east
+              and any(bottom <= y < top for bottom, top in gaps)]
+    check.expect(not inside, f"no logic in the {len(gaps)} back-to-back gaps of the column",
+                 ", ".join(inside[:5]) if inside else " ".join(f"{top - bottom:.1f}" for bottom, top in gaps) + " um")
+
+
 def check_pins(check, design, settings, boxes):
     die = design["die"]
     west = lambda pin: abs(pin["at"][0] - die[0]) < settings["pin_length"]
@@ -386,7 +429,7 @@ def check_scan(check, design, outputs, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl", "flow/outline_r15.tcl"])
     parser.add_argument("--start", required=True, help="DEF after the scan swap and the power grid")
     parser.add_argument("--placed", required=True, help="DEF of the placed and stitched design")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -407,6 +450,7 @@ def main():
     check_outline(check, placed, settings)
     boxes = check_macros(check, placed, sizes, settings)
     check_keepouts(check, placed, sizes, settings, boxes)
+    check_bands(check, placed, settings, boxes)
     check_pins(check, placed, settings, boxes)
     check_layers(check, placed, settings)
     check_scan(check, placed, outputs, settings)

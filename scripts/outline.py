@@ -3,7 +3,8 @@
 
 Macros and cells, every flop counted as the scan flop and synthesis buffers left out (placement
 rebuilds the trees), plus 0.04 mm2 for clock and hold cells, fill 62% of the core; the die is
-1.5:1 and adds the core margins.
+1.5:1 and adds the core margins. With --max-die-area the die is the one of largest core, within
+the die area and within 1% of the aspect ratio (the derivative's slot), on the same grid.
 """
 import argparse
 import collections
@@ -22,6 +23,8 @@ parser.add_argument("--core-left", type=float, default=4.8)
 parser.add_argument("--core-bottom", type=float, default=7.56)
 parser.add_argument("--site-width", type=float, default=0.48)
 parser.add_argument("--row-height", type=float, default=3.78)
+parser.add_argument("--aspect", type=float, default=1.5)
+parser.add_argument("--max-die-area", type=float, help="um2; the die may not exceed it")
 args = parser.parse_args()
 
 text = open(args.liberty).read()
@@ -49,15 +52,40 @@ for master, count in masters.items():
 macros = args.macros * args.macro_area
 total = cells + macros + args.clock_hold_um2
 core = total / args.utilization
-# die at 1.5:1, height in steps of 5 um and width in steps of 10 um, core no smaller than the rule's
-die_height = 5 * math.floor((math.sqrt(core / 1.5) + 2 * args.core_bottom) / 5)
-while True:
-    die_width = 10 * round(1.5 * die_height / 10)
+
+
+def core_area(die_width, die_height):
     core_height = math.floor((die_height - 2 * args.core_bottom) / args.row_height) * args.row_height
     core_width = math.floor((die_width - 2 * args.core_left) / args.site_width) * args.site_width
-    if core_width * core_height >= core:
-        break
-    die_height += 5
+    return core_width, core_height
+
+
+# die at the aspect ratio, height in steps of 5 um and width in steps of 10 um, core no smaller
+# than the rule's
+if args.max_die_area is None:
+    die_height = 5 * math.floor((math.sqrt(core / args.aspect) + 2 * args.core_bottom) / 5)
+    while True:
+        die_width = 10 * round(args.aspect * die_height / 10)
+        core_width, core_height = core_area(die_width, die_height)
+        if core_width * core_height >= core:
+            break
+        die_height += 5
+else:
+    fits = []
+    for die_height in range(5 * math.floor(math.sqrt(args.max_die_area / args.aspect) * 0.9 / 5),
+                            5 * math.ceil(math.sqrt(args.max_die_area / args.aspect) * 1.1 / 5), 5):
+        for die_width in range(10 * math.floor(args.aspect * die_height * 0.98 / 10),
+                               10 * math.ceil(args.aspect * die_height * 1.02 / 10) + 10, 10):
+            core_width, core_height = core_area(die_width, die_height)
+            if (abs(die_width / die_height - args.aspect) <= 0.01 * args.aspect
+                    and die_width * die_height <= args.max_die_area and core_width * core_height >= core):
+                fits.append((core_width * core_height, die_width, die_height))
+    if not fits:
+        raise SystemExit(f"no die within {args.max_die_area:,.0f} um2 and 1% of {args.aspect}:1 holds the core")
+    for area, die_width, die_height in sorted(fits, reverse=True):
+        print(f"fits: die {die_width} x {die_height} um ({die_width / die_height:.3f}:1, {die_width * die_height:,} um2), core {area:,.0f} um2")
+    _, die_width, die_height = max(fits)
+    core_width, core_height = core_area(die_width, die_height)
 print(f"cells {cells:,.0f} um2 ({flops} flops as {args.scan_flop}, {buffers} synthesis buffers left out)")
 print(f"macros {macros:,.0f} um2, clock and hold cells {args.clock_hold_um2:,.0f} um2, total {total:,.0f} um2")
 print(f"core at {args.utilization:.0%}: {core:,.0f} um2 needed, {core_width:.2f} x {core_height:.2f} um given ({total / (core_width * core_height):.1%})")
