@@ -11,11 +11,11 @@ KIT_TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.le
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 CHECK_ENV = CHECK_ODB=$(abspath $(FINAL_ODB)) BUILD_DIR=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: checks xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes path_class_table
+.PHONY: checks xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes path_class_table density_table
 
 checks: xcheck scan_sim check_grid check_clock_slew check_slices
 
-xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes: PNR_THREADS = 4
+xcheck scan_sim check_grid check_clock_slew check_slices check_netlist path_classes density_table: PNR_THREADS = 4
 
 # netlist of the final database, with its scan chains
 check_netlist:
@@ -111,6 +111,21 @@ path_classes: $(MACRO_LIBS)
 	cat $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).func.tsv 2>/dev/null > $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv; \
 	tail -n +2 $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).shift.tsv 2>/dev/null >> $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv; \
 	echo "path_classes: table in $(PATH_CLASS_DIR)/$(PATH_CLASS_STAGE).tsv"; exit $$failed
+
+# standard-cell density of a stage database (DENSITY_STAGE) by column of the lane array and by band
+# of slice rows, against the free area of each region
+DENSITY_STAGE ?= 7_placed
+DENSITY_TABLE_DIR = $(CHECK_DIR)/density_table
+
+density_table:
+	@test -f $(BUILD)/$(DENSITY_STAGE).odb || { echo "FAIL: $(BUILD)/$(DENSITY_STAGE).odb does not exist"; exit 1; }
+	@mkdir -p $(DENSITY_TABLE_DIR)
+	@log=$(DENSITY_TABLE_DIR)/$(DENSITY_STAGE).log; \
+	  $(CHECK_ENV) CHECK_ODB=$(abspath $(BUILD))/$(DENSITY_STAGE).odb \
+	  CHECK_TABLE=$(abspath $(DENSITY_TABLE_DIR))/$(DENSITY_STAGE).tsv $(PNR) scripts/density_table.tcl > $$log 2>&1; \
+	  status=$$?; sed -n '/standard-cell density/,$$p' $$log; \
+	  grep -q "^density_table:" $$log || { grep "^FAIL\|Error" $$log | head -20; echo "FAIL: no table (see $$log)"; exit 1; }; \
+	  exit $$status
 
 # every bench run on the final netlist in the four-state simulator, beside the sign-off gate simulation
 NETLIST_BENCH_DIR := $(CHECK_DIR)/netlist_bench

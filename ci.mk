@@ -4,6 +4,9 @@ SIGNOFF_CONFIG := signoff/$(BLOCK)_f180.toml
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices \
   reset_race
+# the derivative outline through the same flow and its layout checks
+CI_DERIVATIVE := r12
+CI_DERIVATIVE_STEPS := flow_ci final signoff_early check_floorplan equiv check_slices
 
 .PHONY: ci model_test signoff_function signoff signoff_checks power_sources
 
@@ -20,7 +23,11 @@ ci:
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
 	done
-	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+	@for step in $(CI_DERIVATIVE_STEPS); do \
+	  echo "== $$step OUTLINE=$(CI_DERIVATIVE)"; \
+	  $(MAKE) --no-print-directory OUTLINE=$(CI_DERIVATIVE) $$step || { echo "ci: $$step OUTLINE=$(CI_DERIVATIVE) failed"; exit 1; }; \
+	done
+	@echo "$(words $(CI_STEPS) $(CI_DERIVATIVE_STEPS)) passed, 0 failed"
 
 # feed points of the assumed chip grid, from the routed DEF
 power_sources: $(BUILD)/11_final.def
