@@ -402,3 +402,59 @@ function, latency, scan, resets, the ring crossing or the gating checks, and two
      - power of both FIFO entries in the workload (run 25: 1.90 and 1.76 mW; run 26: 1.04 and 1.03 mW with no gate open,
        their 68 gates 0.14 mW); gating slack of the FIFO enables in the path-class table (run 26: +0.809, +0.514 and
        +0.280 ns placed, after the tree and routed at 5.555 ns); bench 16 of 16 and equivalence with the gated RTL
+
+The derivative outline (plan, Derivative outline) was reviewed before its first run against the plan, the release 2.1 layout
+and its records, for faults that would stop the derivative from closing or would disturb the 1.5:1 block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DO-1
+     - The first outline, 2,060 x 1,715 um, is 3,532,900 um2, 2,400 um2 over the locked die_area_um2 of 3,530,500. On the
+       rule's grid of 10 um by 5 um no die of exactly 1.2:1 holds both the area limit and the 62% rule with the netlist of RTL
+       freeze (3,473,494 um2 of core): 2,060 x 1,710 um leaves the core short.
+     - serious
+     - The die is 2,050 x 1,720 um (3,526,000 um2, 1.19:1, 451 rows). ``make outline OUTLINE=r12`` lists the dies within 1%
+       of 1.2:1 that meet both bounds and takes the largest core. On release 2.1's netlist (3,464,793 um2 of core) 2,060 x
+       1,710 um also meets them, and 2,050 x 1,720 um is kept for its larger core.
+     - ``make outline OUTLINE=r12`` (run 30, 61.8%); die_area_um2 goal at sign-off (run 31)
+   * - DO-2
+     - At one row per bit in accumulator columns narrowed from about 159 to 128 um, a slice's cells (about 405 um2 a column)
+       would fill about 84% of a column row, against 67% in release 2.1 and a placement density of 0.68. In run 14 a column at
+       76% spilled 3,050 cells into its neighbour. Six copy registers would fill 80% of a copy row.
+     - serious
+     - The slices take five rows for every four bits and a copy row holds five copies. The eight coefficient byte registers
+       of an accumulator row stand four a row on two rows, since eight overlapped the next column (first placement of run 30).
+     - density table by accumulator column and band at placement and global route, congestion map, slice check (run 30)
+   * - DO-3
+     - Moving the pairs apart opens gaps of 47 to 60 um in the column, closed by macros to the north and south. Logic
+       placed there, such as the decode builder with its 150 um of column height, would reach the core only through the gap
+       ends beside the channel mouths, as the coefficient channel did in run 04 (1,091 cells, 726 overfull edges, -0.93 ns).
+     - serious
+     - Every gap is a hard placement blockage. The decode builder, the read sequencer and the coefficient logic stay in the
+       centre band.
+     - floorplan check (no logic in the four gaps), congestion map at global route and path-class table (run 30)
+   * - DO-4
+     - With the slices spread, the farthest register lies about 2,700 um from the clock pin against 2,560 to 2,600 um in
+       release 2.1, which adds 0.06 to 0.11 ns to a tree of 2.04 ns, past the plan's 2.1 ns. The remedies of run 27 cost power
+       (1.32 of the 1.65 mW margin), skew margin or an RTL change.
+     - serious
+     - The derivative's insertion limit is 2.2 ns, set in its settings before the first run and stated in the integration
+       notes. Skew, lead and clock slew keep their limits.
+     - ``make check_clock OUTLINE=r12`` (runs 30 and 31)
+   * - DO-5
+     - Both outlines would share build/ec_engine, which ``make signoff`` deletes first, and signoff/ec_engine.power.toml, whose
+       feed points come from the routed DEF and are included by both 1.5:1 configurations: 93 of its points lie beyond a
+       2,050 um die and none above 1,525 um. The floorplan check reads the literal setting lines of settings.tcl, so a switch
+       on the outline there would read the last value for both.
+     - serious
+     - The build folder, the check folder, the [files] paths, the feed-point file and the settings that the checks read are
+       keyed by OUTLINE, and the outline's settings stand in a file of their own. The 1.5:1 build still gives release 2.1's
+       final DEF.
+     - ``make flow`` of the 1.5:1 block against release 2.1's DEF md5 (run 29); sign-off of both outlines (run 31)

@@ -289,8 +289,9 @@ output column at the east end is 150 um wide. The registers of one output row ov
 hold the copy registers and the control replicas of each group.
 
 The centre band, about 195 um tall at the height of the coefficient macro and its channel, holds coef_byte_q, the read
-sequencer, the output control, the coefficient memory logic and the decode builder. The north band holds the ring node, the
-crossing, the reset synchronizers and the clock entry. A slice-placement script places every lane register and copy register at
+sequencer, the output control, the coefficient memory logic and the decode builder. The north band holds the reset
+synchronizers and the clock entry. The placer puts the ring node and the crossing between the slice groups of pairs 0 and 1,
+beside the control that they serve (``make density_table``, run 30). A slice-placement script places every lane register and copy register at
 its site, and a check of its own reports each register's distance from that site and fails at more than two rows. The other
 cells are then placed afresh around the fixed registers. An incremental placement would keep the order of the first free
 spread, which can leave the logic of an accumulator row several columns from its registers.
@@ -729,20 +730,21 @@ The block has one supply pair, VDD and VSS. The macros' VDD and VDDARRAY both jo
      - macro supply pins only (2.81 um stripes every 11.24 um, VDD near the pin edge, VDDARRAY beyond)
    * - Metal5
      - east-west
-     - straps 2.2 um wide over the core, a VDD and a VSS strap every 20 rows (75.6 um), each over a rail of its own net, and
+     - straps 2 um wide over the core, a VDD and a VSS strap every 20 rows (75.6 um), each centred in a row, and
        over each macro, straps across its VDD band (within 38.8 um of the pin edge) and its VDDARRAY band (from 45.5 um) with
        VSS straps between them
    * - TopMetal1
      - north-south
-     - VDD and VSS straps 6 um wide, a pair every 40 um, which are the block's supply pins
+     - VDD and VSS straps 4 um wide, 10 um apart, a pair every 100 um, which are the block's supply pins
    * - TopMetal2
      -
      - none, the layer is the chip's
 
 Metal1 rails run parallel to the Metal5 straps, so they are tied to the grid by via stacks where the TopMetal1 straps cross them.
-A Metal5 strap lies over a rail of its own net so that it never blocks a stack of the other net. Every crossing of a Metal5 strap
-with a macro supply stripe of the same net carries a via array. TopMetal1 has a minimum density of 25% in a 200 um window, and the
-planned straps give 30%.
+A Metal5 strap is centred in a row, between two rails, since a strap over a rail would take every via stack from that rail to
+TopMetal1 and leave the rail unconnected. Every crossing of a Metal5 strap with a macro supply stripe of the same net carries a
+via array. TopMetal1 has a minimum density of 25% in a 200 um window, which the straps alone do not give (8.2% in run 28), so
+that rule is left to the chip's fill like every metal density rule (integration notes, Fill).
 
 The static drop is judged at the slow corner, like the other targets, so the 2% limit of the specification is 21.6 mV on each
 rail. The analysis feeds the grid only at the crossings with an assumed chip TopMetal2 grid of one VDD and one VSS strap every
@@ -764,8 +766,8 @@ layer       DCCURRENTDENSITY     limit on the planned shape             planned 
 =========== ==================== ====================================== ===========================================
 Metal1      1 mA/um              0.44 mA per rail                       0.011 mA in a rail segment
 Metal4      2 mA/um              5.6 mA per macro stripe                0.3 mA per VDD stripe
-Metal5      2 mA/um              4.4 mA per 2.2 um strap                under 2 mA
-TopMetal1   15 mA/um             90 mA per 6 um strap                   about 4 mA
+Metal5      2 mA/um              4.0 mA per 2 um strap                  under 2 mA
+TopMetal1   15 mA/um             60 mA per 4 um strap                   about 4 mA
 Via1-Via4   0.4 mA/um2           14 uA per 0.19 um cut                  22 uA per stack level (at least 2 cuts),
                                                                         80 uA per macro crossing (at least 6 cuts)
 TopVia1     1.4 mA/um2           0.25 mA per 0.42 um cut                22 uA per stack
@@ -818,6 +820,172 @@ chain, because a chain through them would add scan wiring that a metal fix has t
 spares by their prefix (``spare_``), and the list of spares, with type, region and place, is written to reports/spare_cells.rpt.
 The 50 clusters hold 900 cells (1.3% of the synthesized cells): 576 in the lanes, 180 in the centre band, 72 in the north band
 and 72 in the west column.
+
+Derivative outline
+------------------
+
+The derivative hardens the netlist of release 2.1 in a slot of about 1.2:1 that a controller variant gives the engine, with the
+same neighbours on the same edges. It is the same level, ec_engine, with the same RTL, clocks, modes, ports, pin order, function
+and ID (0xec02), and it is signed off at both grades by signoff/ec_engine_r12_f180.toml and signoff/ec_engine_r12.toml. The
+flow is the one of the 1.5:1 block. ``OUTLINE=r12`` chooses the settings in flow/outline_r12.tcl (die, column gaps, slice
+pitch, copy and coefficient registers a row, insertion limit), and the default ``OUTLINE=r15`` chooses flow/outline_r15.tcl,
+whose values are those of release 2.1. The derivative builds in build/ec_engine_r12, its checks write build/checks_r12, and its
+supply feed points are signoff/ec_engine_r12.power.toml. Every stage, check and hand-off script reads the chosen settings and
+serves both outlines without a copy.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule of Outline stands: the macros and the cells of the synthesized netlist, every flop counted as sg13g2_sdfrbpq_1, with
+0.04 mm2 for clock and hold cells, fill 62% of the core, and the die stays within the locked die_area_um2 of 3,530,500. On
+release 2.1's netlist the core must hold 3,464,793 um2. On the rule's grid of 10 um by 5 um no die of exactly 1.2:1 meets both
+bounds, so ``make outline OUTLINE=r12`` lists the dies within 1% of 1.2:1 that do and takes the one with the largest core.
+
+============================== ============================ ============================
+item                           1.5:1 block                  derivative
+============================== ============================ ============================
+die                            2,300 x 1,535 um             2,050 x 1,720 um
+aspect                         1.50:1                       1.19:1
+die area                       3,530,500 um2                3,526,000 um2
+core                           2,290.08 x 1,519.56 um       2,040.00 x 1,704.78 um
+rows, sites a row              402, 4,771                   451, 4,250
+rule's fill, release 2.1       61.7%                        61.8%
+============================== ============================ ============================
+
+The rule also admits 2,060 x 1,710 um (1.205:1, a core of 3,471,687 um2) on release 2.1's netlist, since that netlist needs
+8,700 um2 less than the one at RTL freeze. The derivative keeps 2,050 x 1,720 um, which has the larger core and three more rows.
+
+Rows of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane array east of the column is 1,215.52 um wide against 1,465.60 um, so the eight accumulator columns narrow from 159.45
+to 128.19 um. At one row per bit a slice's cells would fill about 84% of a column row. The slices are spread over the taller die
+instead, at five rows for four bits: bit 64k + i of pair k stands at row top(k) - floor(5 i / 4), which leaves every fifth row of
+a band to the multiplier logic and keeps a column row near the density of the 1.5:1 block. A copy row holds five copy registers
+instead of six, 13 rows a group, and the eight coef_byte_q bits of an accumulator row stand four a row on the two middle rows of
+the coefficient channel, since eight would take 138 um of a 128 um column.
+
+============================= ======== =========== ==========================================================================
+band, south to north          rows     row numbers holds
+============================= ======== =========== ==========================================================================
+south                         16       0-15        bank B of pair 3 in the column, little logic
+slices of pair 3              79       16-94       bits 192 to 255
+between pairs 2 and 3         16       95-110      copy registers of group 3 (13 rows)
+slices of pair 2              79       111-189     bits 128 to 191
+centre                        72       190-261     copies of groups 2 and 1 (13 rows each), 46 rows of control and coef_byte_q
+slices of pair 1              79       262-340     bits 64 to 127
+between pairs 0 and 1         16       341-356     copy registers of group 0, the ring node and the crossing
+slices of pair 0              79       357-435     bits 0 to 63
+north                         15       436-450     clock entry, reset synchronizers, ring output registers
+============================= ======== =========== ==========================================================================
+
+The slices take 316 rows, the copies 52, the centre's control 46 and the north band 15, 429 of 451 rows. The placer puts the
+ring node and the crossing between the slice groups of pairs 0 and 1 in both outlines, next to the centre's control that they
+serve, rather than in the north band. The south band holds bank B of pair 3 and almost no logic.
+
+Macro column of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column keeps its order, orientations, 15-row channels and the coefficient macro between pairs 1 and 2, 40 um inside the west
+edge. Its pairs move apart so that each channel stands at the middle of its slice band, which makes each pair's two macros and
+channel exactly as tall as the band (79 rows). The column's back-to-back gaps are settings in um, rounded up to whole rows from
+channel to channel, and the floorplan check holds every channel within a row of its band's middle.
+
+================================= ==================== ==================== ================
+part                              rows                 um from south edge   gap to the next
+================================= ==================== ==================== ================
+pair 3 bank B (FS)                                     68.72-187.50
+pair 3 channel                    48-62                189.00-245.70
+pair 3 bank A (N)                                      248.40-367.18        59.44 um
+pair 2 bank B (FS)                                     426.62-545.40
+pair 2 channel                    143-157              548.10-604.80
+pair 2 bank A (N)                                      606.30-725.08        49.82 um
+coefficient channel               203-217              774.90-831.60
+coefficient macro (N)                                  833.10-951.88        46.72 um
+pair 1 bank B (FS)                                     998.60-1,117.38
+pair 1 channel                    294-308              1,118.88-1,175.58
+pair 1 bank A (N)                                      1,178.28-1,297.06    59.44 um
+pair 0 bank B (FS)                                     1,356.50-1,475.28
+pair 0 channel                    389-403              1,478.04-1,534.74
+pair 0 bank A (N)                                      1,536.18-1,654.96
+================================= ==================== ==================== ================
+
+The gaps open between macros of the column and are closed to the north and south by macros, so logic placed there would reach
+the core only through the gap ends beside the channel mouths, as the coefficient channel did in run 04. Each gap is a hard
+placement blockage and holds no logic, and the decode builder, the read sequencer and the coefficient logic stay in the centre
+band. The coefficient channel stands in the middle of the centre band's column space, 49.8 um above pair 2 and 46.7 um below
+pair 1.
+
+Pins, tree and supply of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same pin script places the same pins by the same rules: each pair's west data bits from 3 tracks below its channel's top at
+0.84 um, each east data bit 4 tracks above the foot of its slice row, the control pins at the centre of the west and east edges
+(860 um), and clocks, resets, ring and scan on the north edge with core_clk near the middle (x about 1,025 um). The south edge
+has no pins.
+
+With the slices spread, the farthest register lies about 2,700 um from the clock pin against about 2,600 um in the 1.5:1 block,
+which adds about 0.1 ns to a tree that measured 2.04 ns in release 2.1. The derivative's insertion limit is therefore 2.2 ns,
+set in flow/outline_r12.tcl before its first run. Register skew within 150 ps, the SRAM lead of 0.85 to 1.15 ns and clock-path
+slew within 0.14 ns stand as in Clock tree.
+
+The grid follows the rules of Power grid: Metal5 straps every 20 rows, TopMetal1 pairs every 100 um counted from the column's
+east edge, and via arrays over each macro. Its feed points are
+generated from its own routed DEF (``make power_sources OUTLINE=r12``), where a TopMetal1 strap crosses an assumed chip TopMetal2
+strap of its net every 100 um (VDD at 25 um plus a multiple of 100 um, VSS at 75 um): 350 VDD and 351 VSS points, up to 1,625
+and 1,675 um, against 377 and 357 in the 1.5:1 block.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path classes of Path classes, on the derivative's first floorplan (run 30), at both grades. The hold figures are the same at
+both grades, since hold does not depend on the period. No class has a failing endpoint at any stage.
+
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+class               5.555 ns  5.555 ns  5.555 ns  6.451 ns  6.451 ns  6.451 ns  hold,     1.5:1
+                    placed    tree      routed    placed    tree      routed    routed    routed
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+SRAM read           +0.610    +0.471    +0.461    +1.506    +1.367    +1.357    +1.289    +0.456
+bank select         +2.169    +2.018    +1.513    +3.065    +2.914    +2.409    +0.222    +1.564
+macro inputs        +2.957    +2.808    +2.859    +3.853    +3.704    +3.755    +0.110    +2.644
+coefficient hop     +2.941    +2.737    +2.576    +3.837    +3.633    +3.472    +0.202    +2.493
+lane data fanout    +2.158    +1.931    +1.716    +3.054    +2.827    +2.612    +0.461    +1.574
+m_axis_tready       +0.345    +0.440    +0.395    +1.241    +1.336    +1.291    +0.161    +0.477
+west ports          +1.202    +0.961    +0.814    +2.098    +1.857    +1.710    +0.075    +0.984
+east ports          +2.004    +1.763    +1.757    +2.900    +2.659    +2.653    +0.113    +1.801
+ring ports          +6.249    +6.178    +5.821    +6.249    +6.178    +5.821    +0.147    +5.835
+crossings           +2.745    +3.295    +3.323    +3.641    +4.191    +4.219    no check  +2.944
+reset release       +0.871    +1.676    +1.175    +1.767    +2.572    +2.071    +0.481    +1.077
+clock-gate enables  +0.432    +0.491    +0.465    +1.328    +1.387    +1.361    +0.185    +0.413
+ingest FIFO enables +0.512    +0.491    +0.579    +1.408    +1.387    +1.475    +0.497    +0.580
+scan shift (shift)  +28.346   +27.898   +27.969   +28.346   +27.898   +27.969   +0.090    +27.970
+all paths           +0.094    +0.433    +0.306    +0.990    +1.329    +1.202    +0.075    +0.413
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+
+Slack is in ns at the slow corner (setup) and the fast corner (hold). The last column is the routed setup of release 2.1 at
+5.555 ns. The classes that cross the die keep their slack within 0.2 ns of release 2.1, and the coefficient hop gains
+0.08 ns. The worst routed path is logic depth in the decode
+builder (operand_q into mem_wdata_q), as in release 2.0. The paths that follow the spread of the pairs lose most: the ingest's
+FIFO count to the address registers of pairs 0 and 3, 1,290 um apart against 1,120 um (+0.375 ns), and the west ports (0.17
+ns less than in release 2.1). The worst placed path, from the coefficient memory's grant into its macro address, is lifted by
+the tree and repair as in release 2.1.
+
+The derivative differs from the 1.5:1 block in these settings, all in flow/outline_r12.tcl but the build folder.
+
+================================= ============================== ==============================================================
+setting                           1.5:1 block                    derivative, and why
+================================= ============================== ==============================================================
+die                               2,300 x 1,535 um               2,050 x 1,720 um, the slot of the controller variant
+column gaps                       10 um each                     46.7 to 59.4 um, so that each channel stands at the middle of
+                                                                 its slice band
+slice pitch                       one row a bit                  five rows for four bits, to keep a column row's density in
+                                                                 the narrower columns
+copy registers a row              6                              5, for the same reason
+coef_byte_q a row                 8 on one row                   4 on each of two rows, since eight do not fit a column
+insertion limit                   2.1 ns                         2.2 ns, from the longer tree (DO-4)
+feed points                       signoff/ec_engine.power.toml   signoff/ec_engine_r12.power.toml, from the derivative's DEF
+build folder                      build/ec_engine                build/ec_engine_r12
+================================= ============================== ==============================================================
 
 Sign-off
 --------

@@ -30,7 +30,7 @@ MHz; the 180 MHz grade changes only the core period, and every other target is t
 | decode build, eight failures | <= 4,000 cycles | 706 | bench `+test=decode` |
 | cells | about 92,000 estimated | 66,238 synthesized at 32 lanes (the maximum) | sign-off size |
 | die | 1.5:1, long side east-west | 2,300 x 1,535 um (3.53 mm2), the outline at RTL freeze | sign-off goals |
-| starting utilization | 62% | 61.9% with the 0.04 mm2 clock and hold allowance (`make outline`, run 24), 66.3% final with spares and trees | sign-off placement |
+| starting utilization | 62% | 61.7% with the 0.04 mm2 clock and hold allowance (`make outline` on release 2.1's netlist, run 29), 66.3% final with spares and trees | sign-off placement |
 | clock insertion / register skew | <= 2.1 ns (2.0 ns up to release 2.0, see the plan) / <= 150 ps | 2.037 ns / 114 ps at slow | `make check_clock` |
 | SRAM clock lead | 0.85 to 1.15 ns | 1.027 to 1.087 ns at slow | `make check_clock` |
 | clock-path slew, every tree pin | <= 0.14 ns | 0.112 ns at slow, at the clock tree's root | `make check_clock_slew` |
