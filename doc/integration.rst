@@ -5,7 +5,8 @@ ec_engine is a flat hard block on IHP SG13G2, 2,300 x 1,535 um with the long sid
 module-channel staging logic on its west edge and sends results to the flash write scheduler on its east edge. Clocks,
 resets, the register ring and scan enter on the north edge, and the south edge has no pins. Signals use Metal1 to Metal5, the
 supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The behaviour at the ports and the ring register map are
-specified in the Interface specification of ec_engine.
+specified in the Interface specification of ec_engine. From release 2.2 the same block also comes as a derivative of 2,050 x
+1,720 um for a slot of about 1.2:1, described in Derivative outline. Everything before that section is the 1.5:1 block's.
 
 The figures below come from run 28 (runs/28_release_2_1.rst), the release run of release 2.1: ``make signoff`` from a fresh
 clone at commit 6ef3818, which builds the layout, runs the whole sign-off at both grades and the project's own checks, and
@@ -43,12 +44,15 @@ release  ID      layout                                                         
 1.2      0xec02  release 1.1 with a metal-only ECO (Metal1 to Metal5, Via1 to Via4)       stops at 0xffff until a core reset
 2.0      0xec02  commit dd7cb47, run 24, a new layout closed at 180 MHz                    stops at 0xffff until a core reset
 2.1      0xec02  commit b5ef67a, run 28, new layout with clock gates on idle registers     stops at 0xffff until a core reset
+2.2      0xec02  commit 571b73e, run 31, 1.5:1 as 2.1, new 2,050 x 1,720 um derivative     stops at 0xffff until a core reset
 ======== ======= ======================================================================== =====================================
 
 Release 2.0 keeps the outline, the pins and their places, the supply straps and the ports' cycle behaviour of release 1.2,
 so a chip floorplan made for release 1.2 takes it. Every mask differs, since it is a new layout, and the timing models are new.
 Release 2.1 keeps all of that and the function of release 2.0, and so its ID. It adds clock gates to the register groups that
 stand idle on most cycles and is again a new layout, with new masks and timing models.
+Release 2.2 keeps the 1.5:1 block of release 2.1 as it is, the same layout, masks and models, and adds the derivative
+outline, a new layout of the same netlist and function with its own pins, masks and models.
 
 Pins
 ----
@@ -291,7 +295,8 @@ The deck reports the global minimum missed on Metal1 to TopMetal2 (M1.j to M5.j,
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/ec_engine/handoff`` from the final routed database and reads each one back,
+``make handoff`` writes the views into ``build/ec_engine/handoff`` (``build/ec_engine_r12/handoff`` with ``OUTLINE=r12``)
+from the final routed database and reads each one back,
 and ``make signoff`` does the same from the layout that it signs off. Each timing corner is written in a session of its own
 with only that corner's libraries, because a session with several corners gives every model the clock-to-output delay of the
 slow corner.
@@ -387,3 +392,159 @@ end of pair 2's channel (x 37 to 45 um, y 525 um).
 
 Every spare of release 2.1 is unused. Release 1.2 joined 19 spare cells of release 1.1 by metal for its revision (run 19).
 Releases 2.0 and 2.1 carry that revision in their synthesized logic instead, so all 900 spares are free.
+
+Derivative outline
+------------------
+
+Release 2.2 adds a derivative of the block for a slot of about 1.2:1: 2,050 x 1,720 um, long side east-west, with the
+neighbours on the same edges. It is built from release 2.1's RTL and synthesized netlist without a change, so it has the same
+ports, pin order, clocks, modes, function, ring register map and ID (0xec02), and its views carry the same cell name,
+ec_engine, and the same file names as the 1.5:1 block's. A chip uses one of the two, never both. Only the floorplan differs:
+the pins stand at other places along the same edges, and the tree, the supply straps and the timing models are the
+derivative's own. It is built with ``OUTLINE=r12`` (``make signoff OUTLINE=r12``), into build/ec_engine_r12, and its views are
+written to ``build/ec_engine_r12/handoff``. The figures of this section come from run 31 (runs/31_release_2_2.rst), the release
+run of the derivative.
+
+========== ================ ============================== ======================================
+grade      core_clk period  constraints                    sign-off configuration
+========== ================ ============================== ======================================
+180 MHz    5.555 ns         ec_engine_f180_func.sdc,       signoff/ec_engine_r12_f180.toml
+                            ec_engine_f180_shift.sdc
+155 MHz    6.451 ns         ec_engine_func.sdc,            signoff/ec_engine_r12.toml
+                            ec_engine_shift.sdc
+========== ================ ============================== ======================================
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of Pins hold. Each group of 64 west data bits stands at the height of its pair's channel. The east data bits follow
+their slice rows, which take five rows for every four bits, so their pitch alternates between one and two rows (3.78 and 7.56
+um).
+
+=============================================== ===================== ===================== =====================
+pins, north to south                            y (um)                pitch                 source
+=============================================== ===================== ===================== =====================
+s_axis_tdata[0] to [63]                         1,533.42 to 1,480.50  0.84 um               run 31, pin order
+s_axis_tdata[64] to [127]                       1,174.32 to 1,121.40  0.84 um               run 31, pin order
+s_axis_tuser[0] to [9], s_axis_tvalid,          870.24 to 850.08      1.68 um               run 31, pin order
+s_axis_tlast, s_axis_tready
+s_axis_tdata[128] to [191]                      603.54 to 550.62      0.84 um               run 31, pin order
+s_axis_tdata[192] to [255]                      244.44 to 191.52      0.84 um               run 31, pin order
+m_axis_tdata[0] to [63]                         1,653.54 to 1,358.70  3.78 and 7.56 um      run 31, pin order
+m_axis_tdata[64] to [127]                       1,294.44 to 999.60    3.78 and 7.56 um      run 31, pin order
+m_axis_tuser[0] to [6], m_axis_tvalid,          868.56 to 853.44      1.68 um               run 31, pin order
+m_axis_tlast, m_axis_tready
+m_axis_tdata[128] to [191]                      723.66 to 428.82      3.78 and 7.56 um      run 31, pin order
+m_axis_tdata[192] to [255]                      364.56 to 69.72       3.78 and 7.56 um      run 31, pin order
+=============================================== ===================== ===================== =====================
+
+=============================================== ===================== =====================
+north pins, west to east                        x (um)                source
+=============================================== ===================== =====================
+scan_in[0], scan_out[0]                         159.60, 171.60        run 31, pin order
+scan_in[1], scan_out[1]                         410.64, 422.64        run 31, pin order
+scan_in[2], scan_out[2]                         662.16, 674.16        run 31, pin order
+scan_in[3], scan_out[3]                         913.20, 925.20        run 31, pin order
+scan_en, test_mode, core_rst_n, core_clk,       1,007.04 to 1,043.04  run 31, pin order
+ring_clk, ring_rst_n, scan_in[8]
+scan_out[8], ring_in_frame                      1,049.04, 1,055.04    run 31, pin order
+ring_in_data[0] to [15]                         1,061.04 to 1,151.04  run 31, pin order
+ring_out_frame, ring_out_data[0] to [15]        1,157.04 to 1,253.04  run 31, pin order
+scan_in[4], scan_out[4]                         1,259.28, 1,271.28    run 31, pin order
+scan_in[5], scan_out[5]                         1,415.76, 1,427.76    run 31, pin order
+scan_in[6], scan_out[6]                         1,667.28, 1,679.28    run 31, pin order
+scan_in[7], scan_out[7]                         1,918.32, 1,930.32    run 31, pin order
+=============================================== ===================== =====================
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_clk enters at x = 1,025.04 um and ring_clk at 1,031.04 um on the north edge. The tree has the structure of Clocks. Its
+insertion limit is 2.2 ns at slow, against 2.1 ns in the 1.5:1 block, because the farthest register lies about 100 um farther
+from the clock pin (plan, Derivative outline).
+
+========== ================ ================ ================ ================ =====================
+corner     core_clk min     core_clk max     ring_clk min     ring_clk max     source
+========== ================ ================ ================ ================ =====================
+slow       0.598 ns         1.756 ns         0.627 ns         0.645 ns         run 31, models
+typ        0.387 ns         1.110 ns         0.406 ns         0.419 ns         run 31, models
+fast       0.266 ns         0.750 ns         0.275 ns         0.286 ns         run 31, models
+========== ================ ================ ================ ================ =====================
+
+The model figures are the rising edge at an input slew of 0.0966 ns, as in Clocks.
+
+========== ============ =============== =============== =========== ================= ==========================
+corner     clock        mean arrival    latest arrival  skew        SRAM lead         source
+========== ============ =============== =============== =========== ================= ==========================
+slow       core_clk     1.809 ns        1.974 ns        0.133 ns    1.030 to 1.093 ns run 31, check_clock
+slow       ring_clk     0.617 ns        0.657 ns        0.018 ns                      run 31, check_clock
+fast       core_clk     0.750 ns        0.820 ns        0.064 ns    0.420 to 0.449 ns run 31, check_clock
+fast       ring_clk     0.256 ns        0.274 ns        0.011 ns                      run 31, check_clock
+========== ============ =============== =============== =========== ================= ==========================
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal1 straps 4 um wide, as in Power, over the derivative's height.
+
+========== ===================================================== ================================ =====================
+net        straps, 4 um wide                                     x of the strap centres (um)      source
+========== ===================================================== ================================ =====================
+VSS        20 over the full height (6.93 to 1,712.56 um)         62.28 + 100 k, k = 0 to 19       run 31, abstract
+VDD        20 over the full height (7.34 to 1,712.97 um)         76.28 + 100 k, k = 0 to 19       run 31, abstract
+VDD, VSS   segments beside the macro column, alternating nets    19.70 and 28.82                  run 31, abstract
+========== ===================================================== ================================ =====================
+
+The sign-off drop of the derivative is fed at its own points (``signoff/ec_engine_r12.power.toml``, written by
+``make power_sources OUTLINE=r12``), where its straps cross the same assumed chip grid.
+
+========================================= =========================== ===========================================
+figure                                    value                       source
+========================================= =========================== ===========================================
+feed points, VDD                          350, y = 25 + 100 k um,     power sources
+                                          k = 0 to 16
+feed points, VSS                          351, y = 75 + 100 k um,     power sources
+                                          k = 0 to 16
+block drop, VDD, 180 MHz                  1.41 mV (0.13%)             run 31, sign-off ir
+block drop, VSS, 180 MHz                  1.22 mV (0.11%)             run 31, sign-off ir
+left to the chip grid up to the feeds     20.2 mV                     21.6 mV less the block's worst drop
+power, slow corner, func, 180 MHz         100.2 mW (estimate)         run 31, sign-off power
+power, slow corner, func, 155 MHz         90.7 mW (estimate)          run 31, sign-off power
+supply current, 180 MHz                   about 93 mA per rail        power at 1.08 V
+supply current, 155 MHz                   about 84 mA per rail        power at 1.08 V
+========================================= =========================== ===========================================
+
+Scan, spares and fill of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan chains hold the same flip-flops in the same chain lengths as in Scan and test mode (chains 0, 1, 4, 5 and 6 with 1,405
+flip-flops, chain 2 with 1,408, chain 3 with 1,407, chain 7 with 1,406 and chain 8 with 376), in an order of the derivative's
+own placement (``ec_engine_scan_chains.tsv``). The 900 spare cells stand in the same 50 clusters.
+
+============ ==================================== ===================================
+region       x (um)                               y (um)
+============ ==================================== ===================================
+lanes        830 to 2,017, one cluster per lane   72 to 1,648
+centre       954 to 1,955                         767 to 937
+north        260 to 1,807                         1,675 to 1,690
+west         5 to 34, one column of four          200 to 1,508
+============ ==================================== ===================================
+
+The derivative leaves one more layer to the chip's fill than the 1.5:1 block. The column's back-to-back gaps are hard placement
+blockages without filler cells, 4.9% of its area, so its Activ density stays under the kit's minimum.
+
+========== ========= ============== ============================= =====================
+layer      density   kit's range    fill to the global minimum    source
+========== ========= ============== ============================= =====================
+Activ      34.2%     35% to 55%     0.8 points                    run 31, density report
+GatPoly    20.7%     at least 15%   none                          run 31, density report
+Metal1     30.5%     35% to 60%     4.6 points                    run 31, density report
+Metal2     15.1%     35% to 60%     19.9 points                   run 31, density report
+Metal3     20.0%     35% to 60%     15.0 points                   run 31, density report
+Metal4     16.7%     35% to 60%     18.3 points                   run 31, density report
+Metal5     12.0%     35% to 60%     23.0 points                   run 31, density report
+TopMetal1  8.0%      25% to 70%     17.0 points                   run 31, density report
+TopMetal2  0%        25% to 70%     25 points                     run 31, density report
+========== ========= ============== ============================= =====================
+
+The deck reports AFil.g (Activ global minimum) beside the metal rules of Fill.

@@ -38,6 +38,9 @@ Run                           Stage reached     WNS     TNS    Hold    Overflow 
 26_clock_gates                sign-off timing   +0.162  0      +0.087  -         0    not recorded
 27_flow_power                 sign-off timing   +0.422  0      +0.071  1         0    2,308,536 (66%)
 28_release_2_1                sign-off          +0.422  0      +0.071  1         0    1,469,911 (66%)
+29_outline_variable           GDS               +0.413  0      +0.072  1         0    2,308,536 (66%)
+30_derivative_floorplan       sign-off timing   +0.314  0      +0.070  0         0    2,299,059 (66%)
+31_release_2_2                sign-off          +0.314  0      +0.070  0         0    1,460,400 (66%)
 ============================  ================  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -99,3 +102,10 @@ free tracks), and its area is the flow's design area. Run 28 is release 2.1:
 ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone at commit 6ef3818, the layout of run 27, both grades SIGNOFF PASS
 (29 checks each) with the power goal met, every own check and the hand-off read-back passing; the release commit b5ef67a adds
 its record. Its area is the sign-off cell area without fill.
+
+Runs 29 to 31 add the derivative outline, 2,050 x 1,720 um. Run 29 makes the outline a variable of the flow and shows, with the
+flow's figures, that the 1.5:1 block still gives release 2.1's final DEF. Run 30 is the derivative's first floorplan, judged
+at placement and global route, with two row budgets tried and not kept; its figures are sign-off timing at 180 MHz and the
+flow's design area. Run 31 is release 2.2: ``make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record`` from a fresh clone at commit
+3708ab7, both grades of the derivative SIGNOFF PASS (29 checks each) with both goals met, every own check and the hand-off
+read-back passing; the release commit 571b73e adds its record. Its area is the sign-off cell area without fill.

@@ -8,13 +8,16 @@ coefficients of one of eight matrix slots in a ninth SRAM. Results leave on the 
 register ring on its own clock loads the coefficients and starts the sequential build of decode slots. The block is hardened flat
 on IHP SG13G2. It is closed at a faster grade of 180 MHz in the outline, pins and cycle behaviour of the specification's 155
 MHz, and the same layout is signed off at both. Release 2.1 adds clock gates to the register groups that stand idle on most
-cycles, which takes the power at 180 MHz from 116.7 to 101.2 mW.
+cycles, which takes the power at 180 MHz from 116.7 to 101.2 mW. Release 2.2 adds a derivative of the same netlist in a 2,050 x
+1,720 um slot of about 1.2:1, built by the same flow with `OUTLINE=r12` and signed off at both grades, while the 1.5:1 block
+stays release 2.1's layout.
 
 <img src="runs/layout.png" width="460" alt="routed layout of ec_engine">
 
 ## Targets and results
 
-Figures come from run 28, release 2.1 (its record at commit `b5ef67a`, built from `6ef3818`), unless a row says otherwise. The specification's core clock is 155
+Figures come from run 28, release 2.1 (its record at commit `b5ef67a`, built from `6ef3818`), unless a row says otherwise.
+They are the 1.5:1 block's, which release 2.2 keeps; the derivative's figures are in Release 2.2. The specification's core clock is 155
 MHz; the 180 MHz grade changes only the core period, and every other target is the same for both.
 
 | target | specification | measured | source |
@@ -43,6 +46,66 @@ MHz; the 180 MHz grade changes only the core period, and every other target is t
 | DRC and LVS | clean | clean, with the kit's extra rules; density rules not met (metal left to the chip's fill) | sign-off drc, lvs, `make density_report` |
 | reset near a clock edge, each flip-flop cleared before or after it | no wrong SRAM word, command, answer or result beat | 0 of 6,650 trials at 5.555 ns | `make reset_race` |
 | hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both grades, pin order, scan chains | 15 views read back | `make handoff` in `make signoff` |
+
+## Release 2.2
+
+Release 2.2 is commit `571b73e`, which adds the record of run 31 to the candidate `3708ab7` and changes nothing else. It adds the
+derivative outline: release 2.1's netlist in a 2,050 x 1,720 um slot (1.19:1, long side east-west), with the same level
+`ec_engine`, RTL, clocks, modes, ports, pin order, function and ID (0xec02), built by the same flow with `OUTLINE=r12`. The
+1.5:1 block stays release 2.1's layout. On 2026-12-26 `make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record` ran once at the
+candidate, in a fresh clone with an empty build folder (run 31 in [runs/](runs/README.rst), 16:38 to 17:42, 64 minutes):
+it built the derivative to GDS at 5.555 ns, ran the whole sign-off of that layout at both grades side by side, each with the
+kit's extra DRC rules, every own check at 180 MHz, and wrote and read back its 15 hand-off views. Both grades ended in
+**SIGNOFF PASS** (signoff/ec_engine_r12_f180.toml with both goals met, and signoff/ec_engine_r12.toml), 29 checks passed each,
+the record check writing the figures rather than comparing them, and every own check and the hand-off read-back passed. At the release commit, `signoff run --release`
+ended in SIGNOFF PASS for signoff/ec_engine_r12_f180.toml and for signoff/ec_engine_r12.toml, 30
+checks passed each, the record check among them (21 of 21); their DRC ran the kit's main rules only, its own choice above
+10,000 cells, and the extra rules ran clean in `make signoff`. `make flow` of the 1.5:1 block at the release commit gives release 2.1's final DEF (md5
+645dbebf5d907aa642e34f0267ec92ee), so the 1.5:1 block is signed off as release 2.1, and `signoff run --release` on that layout also ended in SIGNOFF PASS for
+signoff/ec_engine_f180.toml and signoff/ec_engine.toml (30 checks each, record 21 of 21) ([runs/31_release_2_2.rst](runs/31_release_2_2.rst)).
+
+<img src="runs/layout_r12.png" width="400" alt="routed layout of the derivative">
+
+| figure | 1.5:1, 180 MHz (release 2.1) | derivative, 180 MHz | 1.5:1, 155 MHz (release 2.1) | derivative, 155 MHz |
+|---|---|---|---|---|
+| die, rows | 2,300 x 1,535 um, 402 | 2,050 x 1,720 um, 451 | same layout | same layout |
+| setup, slow corner (sign-off) | +0.422 ns | +0.314 ns | +1.318 ns | +1.210 ns |
+| hold, fast corner (sign-off) | +0.071 ns | +0.070 ns | +0.071 ns | +0.070 ns |
+| power at the workload, slow corner | 101.15 mW | 100.16 mW | 91.61 mW | 90.74 mW |
+| clock, sequential | 19.93, 42.92 mW | 19.01, 42.91 mW | 17.40, 38.32 mW | 16.59, 38.30 mW |
+| combinational, macros | 16.05, 22.25 mW | 16.00, 22.25 mW | 15.02, 20.88 mW | 14.97, 20.88 mW |
+| register skew, insertion (slow) | 114 ps, 2.037 ns (limit 2.1 ns) | 133 ps, 1.974 ns (limit 2.2 ns) | same layout | same layout |
+| SRAM lead (slow) | 1.027 to 1.087 ns | 1.030 to 1.093 ns | same layout | same layout |
+| IR drop, VDD and VSS | 2.45, 1.49 mV | 1.41, 1.22 mV | 2.11, 1.29 mV | 1.22, 1.06 mV |
+| utilization, start (rule, placed) and end | 61.7%, 60.6%, 66.3% | 61.8%, 60.6%, 66.1% | same layout | same layout |
+| global route overflow after repair | 1 edge, 1 track | 0 | same layout | same layout |
+
+What changed in the flow, and why:
+
+- One variable, `OUTLINE`, chooses the outline (`r15`, the default, or `r12`). The die, the column's back-to-back gaps, the
+  slice pitch, the copy and coefficient byte registers a row and the insertion limit stand in flow/outline_r15.tcl and
+  flow/outline_r12.tcl; every stage, check and hand-off script reads the chosen file. The build folder, check folder, sign-off
+  configurations, feed-point file and pictures are keyed by it, so the two outlines share no result but the SRAM Liberty copies
+  of build/lib, which are the same for both (design review DO-5).
+  With `r15` the flow gives release 2.1's final DEF (runs 29 and 31).
+- The floorplan script counts each gap of the column from its own setting, so that the derivative's pairs move apart and each
+  channel stands at the middle of its slice band; the gaps are hard blockages and hold no logic (DO-3).
+- The slices take five rows for every four bits, a copy row holds five copies and the coefficient byte registers stand four a
+  row on two rows, since the accumulator columns narrow from 159 to 128 um (DO-2).
+- `make outline OUTLINE=r12` finds the die by the 62% rule within the locked die area at about 1.2:1 (DO-1), and the
+  derivative's insertion limit is 2.2 ns, set before its first run (DO-4).
+- The floorplan check holds each channel to the middle of its band and the gaps free of logic; `make density_table` gives the
+  cell density by accumulator column and band. CI builds both outlines through detailed routing with their floorplan, slice and
+  equivalence checks.
+
+What an integrator must know of the derivative ([doc/integration.rst](doc/integration.rst), Derivative outline): its outline
+is 2,050 x 1,720 um with the same edges; its west data pins stand at its channels (pair 0 at 1,533 to 1,481 um, pair 3 at 244
+to 192 um), its east data pins at its slice rows (1,654 to 70 um), the control pins at about 860 um on the west and east edges
+and core_clk at x = 1,025 um on the north edge; its clock insertion is 1.974 ns at slow (limit 2.2 ns), 1.756 ns in the slow
+model; its supply pins are 20 VDD and 20 VSS TopMetal1 straps at 76.28 and 62.28 um plus multiples of 100 um, fed in sign-off at
+the 350 and 351 points of signoff/ec_engine_r12.power.toml; its views carry the cell name `ec_engine` and the file names of the
+1.5:1 block's, so a chip uses one of the two; and its Activ density is 34.2% against the kit's 35%, left to the chip's fill
+with the metal layers.
 
 ## Release 2.1
 
@@ -145,6 +208,7 @@ Changed since release 1.2 (runs 22 and 23):
 
 | release | commit | layout | signed off |
 |---|---|---|---|
+| 2.2 | `571b73e` (record of `3708ab7`) | release 2.1's 1.5:1 layout, and a 2,050 x 1,720 um derivative of the same netlist | derivative at 180 MHz and 155 MHz (run 31), 1.5:1 as release 2.1 |
 | 2.1 | `b5ef67a` (record of `6ef3818`) | new layout with clock gates on the idle register groups, 101.2 mW at 180 MHz | 180 MHz and 155 MHz (run 28) |
 | 2.0 | `dd7cb47` | new layout of the release 1.2 RTL, closed at 180 MHz | 180 MHz and 155 MHz (run 24) |
 | 1.2 | `d632b44` | release 1.1 with a metal-only ECO (ENGINE_READ error count saturates, ID 0xec02) | 155 MHz (run 20) |
@@ -166,7 +230,8 @@ capacitance at the slow corner ([runs/18_release_1_1.rst](runs/18_release_1_1.rs
 
 ## Hand-off
 
-`make signoff` (or `make handoff`) writes the hand-off views into `build/ec_engine/handoff/`:
+`make signoff` (or `make handoff`) writes the hand-off views into `build/ec_engine/handoff/`, and with `OUTLINE=r12` those of
+the derivative, under the same file names and cell name, into `build/ec_engine_r12/handoff/`:
 
 | view | file |
 |---|---|
@@ -186,8 +251,12 @@ resets, scan, supplies, fill and spare cells, are in [doc/integration.rst](doc/i
 
 ## Status
 
-The full design is built and laid out: 32 lanes, nine SRAM macros, every unit of the plan, to a routed GDS. Release 2.1 is the
-signed-off layout at both grades: its release run (run 28) ends in SIGNOFF PASS for signoff/ec_engine_f180.toml and for
+The full design is built and laid out: 32 lanes, nine SRAM macros, every unit of the plan, to a routed GDS, in two outlines.
+The derivative of release 2.2 (2,050 x 1,720 um) is signed off at both grades: its release run (run 31) ends in SIGNOFF PASS
+for signoff/ec_engine_r12_f180.toml, with both goals met, and for signoff/ec_engine_r12.toml, 29 checks passed each, and every
+own check and its hand-off read-back pass. The 1.5:1 block of release 2.2 is release 2.1's layout, which `make flow` still
+gives (final DEF md5 645dbebf5d907aa642e34f0267ec92ee, runs 29 and 31). Release 2.1 is the signed-off 1.5:1 layout at both
+grades: its release run (run 28) ends in SIGNOFF PASS for signoff/ec_engine_f180.toml and for
 signoff/ec_engine.toml, with 29 checks passed each, among them the lock (the testbench is the locked one), the bench,
 coverage, mutants and the gate simulation, equivalence and the RTL check, crossings, timing in both modes at every corner,
 electrical, clocks, power, IR drop, routing, antennas, DRC, LVS and the goals (period_ns at most 5.555 ns and power_mw at most
@@ -198,8 +267,10 @@ release 1.2 revision, and `make equiv_release` compares the gated RTL with relea
 Open, each with its reason:
 
 - The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 28) measures 8.2% on
-  TopMetal1 against the kit's 25% minimum and 13.0 to 30.5% on Metal1 to Metal5 against 35%. Activ and GatPoly meet theirs.
-  The whole sign-off run does not check density.
+  TopMetal1 against the kit's 25% minimum and 13.0 to 30.5% on Metal1 to Metal5 against 35%. Activ and GatPoly meet theirs in
+  the 1.5:1 block. In the derivative (run 31) Activ is 34.2% against 35% as well (AFil.g), because the column's back-to-back
+  gaps, 4.9% of its area, are hard placement blockages without filler cells; filling them would also need the floorplan
+  check to tell filler cells from logic, and was not tried. The whole sign-off run does not check density.
 - One mutant of the sign-off draw survives (`!ans_full_q` stuck at 1 in the crossing), in a state that the channel's
   handshake cannot reach. Two more are set aside by the mutant check's rule in run 28, without proof: a clock gate's test enable
   stuck at 0, which only scan shift shows, and the reset term of the crossing's command gate, whose payload is always loaded
@@ -213,6 +284,17 @@ Open, each with its reason:
   re-encoding on the RTL of `b9bb035` with the FIFO write rule set back.
 
 Weaknesses, written down here:
+
+- The derivative's register skew is 133 ps at slow against the 150 ps limit, 19 ps more than the 1.5:1 block's, and a row
+  budget that moved 9 rows from the south band to the north gave 153 ps (run 30), so its margin depends on the draw.
+- The derivative's hot spots are those of the 1.5:1 block: the west accumulator columns between the slice groups of pairs 0
+  and 1 read 93 to 97% by cell origin at global route, where the copy rows meet the ring node and the crossing, which the
+  placer puts there in both outlines rather than in the north band. They route with no overflow; more rows there did not lower
+  them (run 30).
+- The design review's outline finding (DO-1) rests on the netlist of RTL freeze. On release 2.1's netlist 2,060 x 1,710 um
+  (1.205:1) also meets the 62% rule within the locked die area; the derivative keeps 2,050 x 1,720 um, the larger core.
+- The plan's grid table gave the straps of an earlier grid (6 um TopMetal1 pairs every 40 um, 2.2 um Metal5 straps over the
+  rails); it now gives those of the flow (plan, Power grid).
 
 - The clock insertion is 2.037 ns at slow, over the 2.0 ns that the plan held up to release 2.0; the limit moved to 2.1 ns
   with its reason (plan, Clock tree). New gate groups whose registers lie far apart (the three tail bits of a FIFO entry over
@@ -252,11 +334,15 @@ The test command, which CI runs, is
 It runs the reference model's tests, the bench with coverage and mutants under sign-off at 180 MHz, the flow at full size through
 detailed routing with its checks, `signoff run --early` on the placed design, the floorplan and scan check, equivalence of the
 routed netlist with the RTL, the four-state reset check, the scan shift simulation, the slice-placement check and the gate-level
-reset race (its bank checks included). `make flow` builds the layout to GDS at 5.555 ns in about two minutes on eight threads.
+reset race (its bank checks included), and then builds the derivative (`OUTLINE=r12`) through detailed routing with its routed,
+early sign-off, floorplan, equivalence and slice checks. `make flow` builds the layout to GDS at 5.555 ns in about two minutes
+on eight threads, and `make flow OUTLINE=r12` the derivative; every target below takes `OUTLINE=r12` the same way.
 `make signoff` builds release 2.1 from a clean build folder, runs the whole sign-off of that layout at 180 MHz and at 155 MHz
 (side by side where 40 GB of memory are free), the own checks at 180 MHz (floorplan, clock tree, equivalence, four-state, scan
 shift, grid, clock-path slew, slices, path classes, density, netlist bench, reset race) and the hand-off views with their
-read-back, keeps going past a failure and ends with one line that names the result of each part. Release 1.2 and the earlier
+read-back, keeps going past a failure and ends with one line that names the result of each part; `make signoff OUTLINE=r12`
+does the same for the derivative with signoff/ec_engine_r12_f180.toml and signoff/ec_engine_r12.toml, in build/ec_engine_r12
+and build/checks_r12. `make density_table` gives the cell density by accumulator column and band of a stage. Release 1.2 and the earlier
 releases are rebuilt by `make signoff` at their own commits.
 
 Required tools: the sign-off command `signoff` installed on the machine, OpenROAD, Yosys, Verilator, KLayout and Magic, and the
@@ -272,6 +358,6 @@ runs each step. Only the IHP SG13G2 kit is used.
 | tests/mutants/, tests/cases/mutants/ | the own mutants of the release 1.2 revision and their runner's make include |
 | constraints/ | SDC of the modes `func` and `shift`, one body for both grades |
 | flow/, scripts/, tools/ | the flow, one script per stage, its checks, and the tool include |
-| signoff/ | the sign-off configurations of both grades, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both grades for each outline, the locked limits, the feed points and the pending list |
 | doc/ | the plan, the interface specification, the design review and the integration notes |
-| runs/ | the table of runs, their records and the layout picture |
+| runs/ | the table of runs, their records and the layout pictures of both outlines |
