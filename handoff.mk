@@ -56,6 +56,20 @@ $(eval $(call handoff_corner,slow,slow_1p08V_125C))
 $(eval $(call handoff_corner,typ,typ_1p20V_25C))
 $(eval $(call handoff_corner,fast,fast_1p32V_m40C))
 
+# shift-mode model of each corner on that corner's parasitics, with scan_en free
+define handoff_shift_corner
+handoff_views += $(HANDOFF)/$(DESIGN)_shift_$(2).lib
+
+$(HANDOFF)/$(DESIGN)_shift_$(2).lib: $(HANDOFF)/$(DESIGN)_$(1).spef $(HANDOFF_SCRIPT) constraints/shift.sdc $(SDC_BODY)
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_VIEW=shift_timing HANDOFF_CORNER=$(1) $$(HANDOFF_RUN) > $(HANDOFF)/logs/shift_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/shift_$(1).log; exit 1; }
+endef
+
+$(eval $(call handoff_shift_corner,slow,slow_1p08V_125C))
+$(eval $(call handoff_shift_corner,typ,typ_1p20V_25C))
+$(eval $(call handoff_shift_corner,fast,fast_1p32V_m40C))
+
 $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef constraints/%.sdc $(SDC_BODY) $(HANDOFF_SCRIPT)
 	@mkdir -p $(HANDOFF)/logs
 	HANDOFF_VIEW=$* $(HANDOFF_PERIODS) $(HANDOFF_RUN) > $(HANDOFF)/logs/$*.log 2>&1 \
@@ -77,7 +91,9 @@ handoff: $(handoff_views)
 #   mkdir /tmp/bad && cp -s $PWD/build/ec_engine/handoff/ec_engine* /tmp/bad && rm /tmp/bad/ec_engine.lef
 #   head -n 3000 build/ec_engine/handoff/ec_engine.lef > /tmp/bad/ec_engine.lef
 #   make handoff_check HANDOFF=/tmp/bad
-HANDOFF_READS := abstract models netlist func shift f180_func f180_shift parasitics
+# The antenna read-back fails in the same way on a copy of the abstract with the ANTENNA lines of one
+# input pin taken out, and the shift-model read-back on a func model renamed as a shift model.
+HANDOFF_READS := abstract models shift_models netlist func shift f180_func f180_shift parasitics
 DIE_SIZE = $(shell sed -n 's/^set die_\(width\|height\) //p' $(OUTLINE_SETTINGS))
 
 handoff_check:

@@ -175,6 +175,45 @@ if {$view eq "timing"} {
   exit
 }
 
+# shift-mode timing model of one corner, on that corner's hand-off parasitics
+if {$view eq "shift_timing"} {
+  set corner $::env(HANDOFF_CORNER)
+  set work $handoff_dir/work/shift_$corner
+  file delete -force $work
+  file mkdir $work
+
+  # The shift constraints hold scan_en at 1, which leaves it without arcs. The copy keeps
+  # test_mode at 1 and frees scan_en, so the model times it against both clocks. It also
+  # drops the library driving cell, as for the func models.
+  file copy constraints/shift.sdc $work/shift.sdc
+  set in [open constraints/$design.sdc r]
+  set out [open $work/$design.sdc w]
+  set freed 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*set_case_analysis 1 \[get_ports scan_en\]} $line]} {
+      incr freed
+    } elseif {![regexp {^\s*set_driving_cell\s.*-lib_cell} $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  if {$freed != 1} {
+    error "constraints/$design.sdc: expected one line that holds scan_en at 1 in shift mode, found $freed"
+  }
+
+  read_corner_libs $corner
+  read_db $build_dir/11_final.odb
+  read_spef $handoff_dir/${design}_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $work/shift.sdc
+  set_propagated_clock [all_clocks]
+
+  set name shift_[corner_name $corner]
+  write_timing_model -library_name ${design}_$name -cell_name $design $handoff_dir/${design}_$name.lib
+  exit
+}
+
 # signal pins by edge, west and east from north to south, north and south from west to east
 if {$view eq "pin_order"} {
   read_db $build_dir/11_final.odb
@@ -269,6 +308,96 @@ if {$view eq "read_abstract"} {
   }
   puts [format "%s: %.0f x %.0f um, %d signal pins, supply pins %s" $lef $width $height \
     [dict size $pin_edges] [join [lsort $supply_pins] {, }]]
+
+  # antenna data: gate area and the cumulative ratios of the block's wiring on every input, the
+  # diffusion area on every output, and the worst ratio of each edge by layer
+  set text [file_text $handoff_dir/$lef]
+  set bare_inputs {}
+  set bare_outputs {}
+  set worst {}
+  set counts {}
+  set bodies {}
+  set pin_name ""
+  foreach line [split $text \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin_name $name
+      dict set bodies $pin_name ""
+    } elseif {$pin_name ne "" && $line eq "  END $pin_name"} {
+      set pin_name ""
+    } elseif {$pin_name ne ""} {
+      dict append bodies $pin_name "$line\n"
+    }
+  }
+  dict for {pin_name body} $bodies {
+    if {$pin_name in {VDD VSS} || ![dict exists $pin_edges $pin_name]} {
+      continue
+    }
+    set edge [lindex [dict get $pin_edges $pin_name] 0]
+    regexp {DIRECTION (\S+) ;} $body -> direction
+    set statements {}
+    foreach {line keyword value layer} [regexp -all -inline {(ANTENNA\w+) ([0-9.eE+-]+) LAYER (\S+) ;} $body] {
+      dict lappend statements $keyword [list $layer $value]
+    }
+    if {$direction eq "INPUT"} {
+      dict incr counts "$edge inputs"
+      set missing [lmap keyword {ANTENNAGATEAREA ANTENNAMAXAREACAR ANTENNAMAXCUTCAR} {
+        expr {[dict exists $statements $keyword] ? [continue] : $keyword}
+      }]
+      if {[llength $missing] || ![string match "*ANTENNAMODEL OXIDE1 ;*" $body]} {
+        lappend bare_inputs "$pin_name ([join [concat $missing [expr {[string match "*OXIDE1*" $body] ? {} : {ANTENNAMODEL}}]] {, }])"
+        continue
+      }
+      if {[dict exists $statements ANTENNADIFFAREA]} {
+        dict incr counts "$edge inputs with diffusion"
+      }
+      foreach keyword {ANTENNAMAXAREACAR ANTENNAMAXSIDEAREACAR ANTENNAMAXCUTCAR} {
+        if {![dict exists $statements $keyword]} {
+          continue
+        }
+        foreach item [dict get $statements $keyword] {
+          lassign $item layer value
+          set key [list $edge $keyword $layer]
+          if {![dict exists $worst $key] || $value > [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $value $pin_name]
+          }
+        }
+      }
+    } elseif {$direction eq "OUTPUT"} {
+      dict incr counts "$edge outputs"
+      if {![dict exists $statements ANTENNADIFFAREA]} {
+        lappend bare_outputs $pin_name
+      }
+    }
+  }
+  if {[llength $bare_inputs]} {
+    fail $lef "inputs without antenna data ([llength $bare_inputs]): [summary $bare_inputs]"
+  }
+  if {[llength $bare_outputs]} {
+    fail $lef "outputs without ANTENNADIFFAREA ([llength $bare_outputs]): [summary $bare_outputs]"
+  }
+  set inputs [tcl::mathop::+ 0 {*}[lmap {key count} $counts {expr {[string match "* inputs" $key] ? $count : 0}}]]
+  set outputs [tcl::mathop::+ 0 {*}[lmap {key count} $counts {expr {[string match "* outputs" $key] ? $count : 0}}]]
+  if {$inputs == 0 || $outputs == 0} {
+    fail $lef "holds $inputs input and $outputs output pins with a direction"
+  }
+  if {![llength $failures]} {
+    puts "$lef: antenna data on every pin, gate area and ANTENNAMAXAREACAR and ANTENNAMAXCUTCAR on $inputs inputs,\
+      ANTENNADIFFAREA on $outputs outputs"
+    foreach key [lsort [dict keys $worst]] {
+      lassign $key edge keyword layer
+      lassign [dict get $worst $key] value pin_name
+      puts [format "%s: antenna %-5s %-21s %-7s %9.3f  %s" $lef $edge $keyword $layer $value $pin_name]
+    }
+    foreach edge {west east north south} {
+      set count [lmap kind {inputs {inputs with diffusion} outputs} {
+        expr {[dict exists $counts "$edge $kind"] ? [dict get $counts "$edge $kind"] : 0}
+      }]
+      if {[lindex $count 0] + [lindex $count 2]} {
+        puts "$lef: antenna $edge [lindex $count 0] inputs ([lindex $count 1] with a diffusion area),\
+          [lindex $count 2] outputs"
+      }
+    }
+  }
 
   # every pin once, on the edge and in the place along it that the abstract gives
   if {[present $pin_order]} {
@@ -429,6 +558,77 @@ if {$view eq "read_models"} {
   }
   if {[dict get $delays fast] >= [dict get $delays slow]} {
     fail ${design}_[corner_name fast].lib "clock to output is not below that of the slow model"
+  }
+  stop_on_failures
+  exit
+}
+
+# shift-mode models: ports of the abstract at each corner, setup and hold at scan_en to both clocks,
+# setup at every scan input and clock to output at every scan output, each to its chain's clock
+if {$view eq "read_shift_models"} {
+  set names [lmap corner $corners {format shift_%s [corner_name $corner]}]
+  puts "views: [lmap name $names {format %s_%s.lib $design $name}]"
+  set signal_pins {}
+  if {[present $lef] && [catch {read_lef $tech_lef; read_lef $handoff_dir/$lef} message]} {
+    fail $lef "does not read, so the model ports are not compared: $message"
+  } elseif {[set master [[ord::get_db] findMaster $design]] ne "NULL"} {
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        lappend signal_pins [$term getName]
+      }
+    }
+  }
+
+  set needed {}
+  foreach clock {core_clk ring_clk} {
+    dict lappend needed scan_en "setup $clock" "hold $clock"
+  }
+  for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    set clock [expr {$chain < $core_chains ? "core_clk" : "ring_clk"}]
+    dict lappend needed "scan_in\[$chain\]" "setup $clock"
+    dict lappend needed "scan_out\[$chain\]" "Reg Clk to Q $clock"
+  }
+
+  define_corners {*}$corners
+  foreach corner $corners name $names {
+    set model ${design}_$name.lib
+    if {![present $model]} {
+      continue
+    }
+    if {[catch {read_liberty -corner $corner $handoff_dir/$model} message]} {
+      fail $model "does not read: $message"
+      continue
+    }
+    set cell [get_lib_cells -quiet ${design}_$name/$design]
+    if {[llength $cell] == 0} {
+      fail $model "holds no cell $design in library ${design}_$name"
+      continue
+    }
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+      set from [$arc_set from]
+      if {$from ne "NULL"} {
+        dict lappend arcs [[$arc_set to] name] "[$arc_set role] [$from name]"
+      }
+    }
+    set ports [lmap port [get_lib_pins ${design}_$name/$design/*] {expr {[$port is_bus] ? [continue] : [$port name]}}]
+    if {[llength $signal_pins] && [lsort $ports] ne [lsort $signal_pins]} {
+      fail $model "has [llength $ports] ports, the abstract [llength $signal_pins] signal pins"
+    }
+    set absent {}
+    dict for {port checks} $needed {
+      foreach check $checks {
+        if {![dict exists $arcs $port] || $check ni [dict get $arcs $port]} {
+          lappend absent "$port $check"
+        }
+      }
+    }
+    if {[llength $absent]} {
+      fail $model "arcs missing ([llength $absent]): [summary $absent]"
+      continue
+    }
+    puts "$model: cell $design, [llength $ports] ports, scan_en with setup and hold to core_clk and ring_clk,\
+      [expr {$ring_chain + 1}] scan inputs and outputs timed to their chain's clock"
   }
   stop_on_failures
   exit
@@ -675,5 +875,5 @@ if {$view eq "read_parasitics"} {
   exit
 }
 
-error "HANDOFF_VIEW must be abstract, func, shift, timing, pin_order or read_ with abstract, models, netlist,\
-  func, shift or parasitics"
+error "HANDOFF_VIEW must be abstract, func, shift, timing, shift_timing, pin_order or read_ with abstract, models,\
+  shift_models, netlist, func, shift or parasitics"
