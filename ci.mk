@@ -2,11 +2,11 @@
 
 SIGNOFF_CONFIG := signoff/$(BLOCK)_f180.toml
 CI_GROUPS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model_test signoff_function flow_ci final signoff_early check_floorplan equiv xcheck scan_sim check_slices \
+CI_STEPS := model_test signoff_function flow_ci final handoff_ci signoff_early check_floorplan equiv xcheck scan_sim check_slices \
   reset_race
 # the derivative outline through the same flow and its layout checks
 CI_DERIVATIVE := r12
-CI_DERIVATIVE_STEPS := flow_ci final signoff_early check_floorplan equiv check_slices
+CI_DERIVATIVE_STEPS := flow_ci final handoff_ci signoff_early check_floorplan equiv check_slices
 
 .PHONY: ci model_test signoff_function signoff signoff_checks power_sources
 

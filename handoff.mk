@@ -4,7 +4,7 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_SCRIPT := flow/handoff.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/common.tcl
 HANDOFF_RUN = $(FLOW_ENV) HANDOFF_DIR=$(abspath $(HANDOFF)) $(PNR) flow/handoff.tcl
 
-.PHONY: handoff handoff_check handoff_clean
+.PHONY: handoff handoff_check handoff_ci handoff_clean
 
 # constraints of both grades: the specification's 155 MHz, and 180 MHz, at which the layout is closed
 SPEC_PERIOD := 6.451
@@ -93,17 +93,21 @@ handoff: $(handoff_views)
 #   make handoff_check HANDOFF=/tmp/bad
 # The antenna read-back fails in the same way on a copy of the abstract with the ANTENNA lines of one
 # input pin taken out, and the shift-model read-back on a func model renamed as a shift model.
-HANDOFF_READS := abstract models shift_models netlist func shift f180_func f180_shift parasitics
+HANDOFF_READS ?= abstract models shift_models netlist func shift f180_func f180_shift parasitics
+HANDOFF_READ_GDS ?= yes
+HANDOFF_READ_SUMMARY ?= $(words $(handoff_views)) views read back
 DIE_SIZE = $(shell sed -n 's/^set die_\(width\|height\) //p' $(OUTLINE_SETTINGS))
 
 handoff_check:
 	@mkdir -p $(HANDOFF)/logs
 	@failed=0; \
-	log=$(HANDOFF)/logs/read_gds.log; \
-	klayout -b -r scripts/handoff_gds.py -rd gds=$(abspath $(HANDOFF))/$(DESIGN).gds -rd top=$(DESIGN) \
-	  -rd die="$(DIE_SIZE)" -rd macro=$(MACRO) > $$log 2>&1; status=$$?; \
-	grep "^$(DESIGN)\|^FAIL" $$log; \
-	if [ $$status != 0 ]; then failed=1; grep -q "^FAIL" $$log || echo "FAIL: $(DESIGN).gds: $$(tail -1 $$log)"; fi; \
+	if [ "$(HANDOFF_READ_GDS)" = yes ]; then \
+	  log=$(HANDOFF)/logs/read_gds.log; \
+	  klayout -b -r scripts/handoff_gds.py -rd gds=$(abspath $(HANDOFF))/$(DESIGN).gds -rd top=$(DESIGN) \
+	    -rd die="$(DIE_SIZE)" -rd macro=$(MACRO) > $$log 2>&1; status=$$?; \
+	  grep "^$(DESIGN)\|^FAIL" $$log; \
+	  if [ $$status != 0 ]; then failed=1; grep -q "^FAIL" $$log || echo "FAIL: $(DESIGN).gds: $$(tail -1 $$log)"; fi; \
+	fi; \
 	for read in $(HANDOFF_READS); do \
 	  log=$(HANDOFF)/logs/read_$$read.log; \
 	  $(FLOW_ENV) $(HANDOFF_PERIODS) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=read_$$read \
@@ -113,9 +117,15 @@ handoff_check:
 	    grep -q "^FAIL" $$log || echo "FAIL: $$(sed -n 's/^views: //p' $$log): the read stopped on $$(grep -m1 Error $$log)"; \
 	  fi; \
 	done; \
-	if [ $$failed = 0 ]; then echo "handoff: $(words $(handoff_views)) views read back"; \
+	if [ $$failed = 0 ]; then echo "handoff: $(HANDOFF_READ_SUMMARY)"; \
 	else echo "FAIL: hand-off views (see $(HANDOFF)/logs)"; fi; \
 	exit $$failed
+
+# CI: the abstract with its antenna data and the shift models, written and read back
+handoff_ci: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_pin_order.tsv \
+    $(filter $(HANDOFF)/$(DESIGN)_shift_%.lib,$(handoff_views))
+	@$(MAKE) --no-print-directory handoff_check HANDOFF_READ_GDS=no HANDOFF_READS="abstract shift_models" \
+	  HANDOFF_READ_SUMMARY="abstract with its antenna data and the three shift models read back"
 
 handoff_clean:
 	rm -rf $(HANDOFF)
