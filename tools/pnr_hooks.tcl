@@ -46,3 +46,8 @@ proc use_extraction_rules {rules_file} {
 proc routed_timing_eco {args} {
   repair_routed_timing {*}$args
 }
+
+# detailed route that leaves antenna violations in place for the checks that follow
+proc route_without_antenna_repair {args} {
+  detailed_route {*}$args -skip_antennas
+}
