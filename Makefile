@@ -191,3 +191,6 @@ include checks.mk
 include race.mk
 include ci.mk
 include handoff.mk
+include lvs.mk
+include probe.mk
+include trial_timing.mk

@@ -37,7 +37,9 @@ power_sources: $(BUILD)/11_final.def
 # check at the layout's grade (180 MHz) and the hand-off views, each part run even when one before
 # it has failed. A whole run takes about 23 GB for its first ten minutes and about 11 GB in the DRC
 # that fills most of the rest, so the two go side by side where 40 GB are free, the 155 MHz one
-# started 15 minutes later, which also keeps their records from being written at once.
+# started 15 minutes later, which also keeps their records from being written at once. From release
+# 2.3 the hand-off views and the integration trial (about 4 GB) are written beside the sign-off
+# runs, and the LVS of the CDL runs last, after the sign-off runs and never beside them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE := $(BLOCK)_f180
@@ -55,28 +57,39 @@ signoff:
 	rm -rf $(BUILD) build/lib $(foreach grade,$(SIGNOFF_GRADES),build/signoff/$(grade)) $(CHECK_DIR)
 	$(MAKE) --no-print-directory flow
 	@mkdir -p $(SIGNOFF_STATUS_DIR)
-	@free_gb=`awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo`; \
+	@{ $(MAKE) --no-print-directory handoff > $(SIGNOFF_STATUS_DIR)/handoff.log 2>&1; \
+	  echo $$? > $(SIGNOFF_STATUS_DIR)/handoff.status; } & \
+	free_gb=`awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo`; \
 	if [ $$free_gb -ge $(SIGNOFF_SIDE_BY_SIDE_GB) ]; then \
-	  echo "signoff: $$free_gb GB free, both grades side by side"; \
+	  echo "signoff: $$free_gb GB free, both grades side by side, hand-off views beside them"; \
 	  { signoff run signoff/$(SIGNOFF_GRADE).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$(SIGNOFF_GRADE).log 2>&1; \
 	    echo $$? > $(SIGNOFF_STATUS_DIR)/$(SIGNOFF_GRADE).status; } & \
 	  sleep $(SIGNOFF_STAGGER_S); \
 	  signoff run signoff/$(BLOCK).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$(BLOCK).log 2>&1; \
-	  echo $$? > $(SIGNOFF_STATUS_DIR)/$(BLOCK).status; wait; \
+	  echo $$? > $(SIGNOFF_STATUS_DIR)/$(BLOCK).status; \
 	else \
-	  echo "signoff: $$free_gb GB free, one grade after the other"; \
+	  echo "signoff: $$free_gb GB free, one grade after the other, hand-off views beside them"; \
 	  for grade in $(SIGNOFF_GRADES); do \
 	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_STATUS_DIR)/$$grade.log 2>&1; \
 	    echo $$? > $(SIGNOFF_STATUS_DIR)/$$grade.status; \
 	  done; \
 	fi; \
+	wait; \
 	for grade in $(SIGNOFF_GRADES); do tail -3 $(SIGNOFF_STATUS_DIR)/$$grade.log; done
 	@failed=0; summary=""; \
-	for part in $(SIGNOFF_CHECKS) handoff; do \
+	for part in $(SIGNOFF_CHECKS); do \
 	  echo "== $$part"; \
 	  if $(MAKE) --no-print-directory $$part; then summary="$$summary, $$part pass"; \
 	  else summary="$$summary, $$part FAIL"; failed=1; fi; \
 	done; \
+	echo "== handoff"; \
+	grep -v "^HANDOFF_VIEW=\|^  \|^\(PROBE_STEP\|TRIAL\|BUILD_DIR\)=\|^cp \|^klayout \|^mkdir \|^/usr/bin/time " \
+	  $(SIGNOFF_STATUS_DIR)/handoff.log; \
+	if [ "`cat $(SIGNOFF_STATUS_DIR)/handoff.status 2>/dev/null`" = 0 ]; then summary="$$summary, handoff pass"; \
+	else summary="$$summary, handoff FAIL"; failed=1; fi; \
+	echo "== lvs"; \
+	if $(MAKE) --no-print-directory lvs; then summary="$$summary, lvs pass"; \
+	else summary="$$summary, lvs FAIL"; failed=1; fi; \
 	verdicts=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  verdict=`$(PYTHON) -c "import json; print(json.load(open('build/signoff/$$grade/report.json'))['verdict'])" \

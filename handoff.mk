@@ -82,8 +82,15 @@ $(HANDOFF)/$(DESIGN)_f180_%.sdc: $(HANDOFF)/$(DESIGN)_slow.spef constraints/%.sd
 
 $(handoff_views) handoff_check: PNR_THREADS = 4
 
+handoff_views += $(HANDOFF)/$(DESIGN).cdl
+
+# the views and their read-back, then the integration trial on them
 handoff: $(handoff_views)
-	@$(MAKE) --no-print-directory handoff_check
+	@failed=0; \
+	for part in handoff_check read_cdl probe trial_timing; do \
+	  $(MAKE) --no-print-directory $$part || { echo "FAIL: $$part"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Every view is read back in a fresh session, the GDS in KLayout and the others in OpenROAD, and
 # a view that is missing, empty or unreadable fails with its name. To see that, point the check

@@ -1,0 +1,64 @@
+# LVS netlist of the routed block, its read-back, and the kit's LVS deck on the hand-off views
+
+KIT_LVS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs/run_lvs.py
+LVS_DIR = $(BUILD)/lvs
+LVS_TIME_LIMIT ?= 3600
+
+.PHONY: read_cdl lvs
+
+$(HANDOFF)/$(DESIGN).cdl: $(BUILD)/11_final.odb flow/handoff_cdl.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/common.tcl
+	@mkdir -p $(HANDOFF)/logs
+	$(FLOW_ENV) PDK_ROOT=$(PDK_ROOT) HANDOFF_DIR=$(abspath $(HANDOFF)) $(PNR) flow/handoff_cdl.tcl \
+	  > $(HANDOFF)/logs/cdl.log 2>&1 || { tail -20 $(HANDOFF)/logs/cdl.log; exit 1; }
+	@grep "^$(DESIGN).cdl" $(HANDOFF)/logs/cdl.log
+
+$(HANDOFF)/$(DESIGN).cdl: PNR_THREADS = 4
+
+# The CDL is read back against the hand-off netlist, instance by instance and pin by pin with the
+# supply pins, and against the kit's netlists that it includes. To see it fail, point it at a copy
+# with one instance cut out:
+#   mkdir /tmp/bad && cp -s $PWD/build/ec_engine/handoff/ec_engine.v /tmp/bad
+#   grep -v "^Xhold21856 " build/ec_engine/handoff/ec_engine.cdl > /tmp/bad/ec_engine.cdl
+#   make read_cdl HANDOFF=/tmp/bad
+read_cdl:
+	@mkdir -p $(HANDOFF)/logs
+	@log=$(HANDOFF)/logs/read_cdl.log; \
+	$(PYTHON) scripts/read_cdl.py --cdl $(HANDOFF)/$(DESIGN).cdl --netlist $(HANDOFF)/$(DESIGN).v --top $(DESIGN) \
+	  > $$log 2>&1; status=$$?; \
+	grep "^$(DESIGN)\|^FAIL" $$log; \
+	if [ $$status != 0 ]; then grep -q "^FAIL" $$log || echo "FAIL: $(DESIGN).cdl: the read stopped: $$(tail -1 $$log)"; fi; \
+	exit $$status
+
+# The deck has no black box, so the nine SRAMs are extracted flat beside the cells. It runs in deep
+# mode, on its own, with its wall time and peak memory in $(LVS_DIR)/time.txt. The deck's script
+# exits 0 on a mismatch, so the verdict is taken from its log. At the time limit the whole process
+# group is killed, because the deck's KLayout process outlives a TERM to its parent. The peak then
+# comes from the deck's own memory log.
+#
+# The deck reads a copy of the GDS without the fill cells. Its netlist cleanup drops the pins of
+# every subcircuit without devices one at a time, at a cost that grows with the square of the pin
+# count of VDD and VSS, and with the fill cells in place it had not finished after an hour. The
+# fill cells hold no devices, and their rails lie on the grid's own Metal1 rails.
+lvs: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).cdl
+	@rm -rf $(LVS_DIR) && mkdir -p $(LVS_DIR)
+	@klayout -b -r scripts/lvs_layout.py -rd gds=$(HANDOFF)/$(DESIGN).gds -rd cdl=$(HANDOFF)/$(DESIGN).cdl \
+	  -rd top=$(DESIGN) -rd gds_out=$(LVS_DIR)/$(DESIGN).gds > $(LVS_DIR)/layout.log 2>&1; \
+	  status=$$?; grep "^lvs layout\|^FAIL" $(LVS_DIR)/layout.log || tail -5 $(LVS_DIR)/layout.log; exit $$status
+	@/usr/bin/time -v -o $(LVS_DIR)/time.txt timeout -s KILL $(LVS_TIME_LIMIT) $(PYTHON) $(KIT_LVS) \
+	  --layout=$(abspath $(LVS_DIR))/$(DESIGN).gds --netlist=$(abspath $(HANDOFF))/$(DESIGN).cdl --topcell=$(DESIGN) \
+	  --run_mode=deep --run_dir=$(abspath $(LVS_DIR))/run > $(LVS_DIR)/run.log 2>&1; \
+	status=$$?; log=$(LVS_DIR)/run/$(DESIGN).log; \
+	wall=`sed -n 's/^.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $(LVS_DIR)/time.txt`; \
+	peak=`{ sed -n 's/^.*Maximum resident set size (kbytes): //p' $(LVS_DIR)/time.txt; \
+	  sed -n 's/^.*Memory Usage (\([0-9]*\)K).*$$/\1/p' $$log 2>/dev/null; } | sort -n | tail -1 | \
+	  awk '{printf "%.1f GB", $$1 / 1048576}'`; \
+	figures="deep mode, $$wall wall, $$peak peak"; \
+	if [ $$status = 124 ] || [ $$status = 137 ]; then \
+	  echo "FAIL: lvs: the deck did not finish within $(LVS_TIME_LIMIT) s ($$figures, see $(LVS_DIR))"; exit 1; \
+	elif grep -q "Congratulations! Netlists match" $$log 2>/dev/null; then \
+	  echo "lvs: $(DESIGN).gds matches $(DESIGN).cdl ($$figures)"; \
+	elif grep -q "Netlists don't match" $$log 2>/dev/null; then \
+	  echo "FAIL: lvs: $(DESIGN).gds does not match $(DESIGN).cdl ($$figures, see $(LVS_DIR)/run)"; exit 1; \
+	else \
+	  echo "FAIL: lvs: the deck stopped with status $$status and no verdict ($$figures, see $(LVS_DIR)/run.log)"; exit 1; \
+	fi
