@@ -1,12 +1,13 @@
 # LVS netlist of the routed block, its read-back, and the kit's LVS deck on the hand-off views
 
+CDL_SCRIPT := flow/handoff_cdl.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/common.tcl
 KIT_LVS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/lvs/run_lvs.py
 LVS_DIR = $(BUILD)/lvs
 LVS_TIME_LIMIT ?= 3600
 
 .PHONY: read_cdl lvs
 
-$(HANDOFF)/$(DESIGN).cdl: $(BUILD)/11_final.odb flow/handoff_cdl.tcl flow/settings.tcl $(OUTLINE_SETTINGS) flow/common.tcl
+$(HANDOFF)/$(DESIGN).cdl: $(BUILD)/11_final.odb $(CDL_SCRIPT)
 	@mkdir -p $(HANDOFF)/logs
 	$(FLOW_ENV) PDK_ROOT=$(PDK_ROOT) HANDOFF_DIR=$(abspath $(HANDOFF)) $(PNR) flow/handoff_cdl.tcl \
 	  > $(HANDOFF)/logs/cdl.log 2>&1 || { tail -20 $(HANDOFF)/logs/cdl.log; exit 1; }
@@ -29,16 +30,17 @@ read_cdl:
 	if [ $$status != 0 ]; then grep -q "^FAIL" $$log || echo "FAIL: $(DESIGN).cdl: the read stopped: $$(tail -1 $$log)"; fi; \
 	exit $$status
 
-# The deck has no black box, so the nine SRAMs are extracted flat beside the cells. It runs in deep
-# mode, on its own, with its wall time and peak memory in $(LVS_DIR)/time.txt. The deck's script
+# The deck has no black box, so the nine SRAMs are extracted down to their transistors. It runs in
+# deep mode, on its own, with its wall time and peak memory in $(LVS_DIR)/time.txt. The deck's script
 # exits 0 on a mismatch, so the verdict is taken from its log. At the time limit the whole process
 # group is killed, because the deck's KLayout process outlives a TERM to its parent. The peak then
 # comes from the deck's own memory log.
 #
-# The deck reads a copy of the GDS without the fill cells. Its netlist cleanup drops the pins of
-# every subcircuit without devices one at a time, at a cost that grows with the square of the pin
-# count of VDD and VSS, and with the fill cells in place it had not finished after an hour. The
-# fill cells hold no devices, and their rails lie on the grid's own Metal1 rails.
+# The deck reads a copy of the GDS without the fill cells and with the routing vias as shapes of the
+# top cell. Its netlist cleanup drops the pin of every subcircuit without devices one at a time, at a
+# cost that grows with the square of the pin count of VDD and VSS, and with the 100,000 fill cells and
+# 600,000 via cells in place it had not finished after an hour. The fill cells hold no devices and
+# their rails lie on the grid's own Metal1 rails, and the vias keep their shapes.
 lvs: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).cdl
 	@rm -rf $(LVS_DIR) && mkdir -p $(LVS_DIR)
 	@klayout -b -r scripts/lvs_layout.py -rd gds=$(HANDOFF)/$(DESIGN).gds -rd cdl=$(HANDOFF)/$(DESIGN).cdl \
@@ -54,7 +56,7 @@ lvs: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).cdl
 	  awk '{printf "%.1f GB", $$1 / 1048576}'`; \
 	figures="deep mode, $$wall wall, $$peak peak"; \
 	if [ $$status = 124 ] || [ $$status = 137 ]; then \
-	  echo "FAIL: lvs: the deck did not finish within $(LVS_TIME_LIMIT) s ($$figures, see $(LVS_DIR))"; exit 1; \
+	  echo "FAIL: lvs: the deck was killed before its verdict, limit $(LVS_TIME_LIMIT) s ($$figures, see $(LVS_DIR))"; exit 1; \
 	elif grep -q "Congratulations! Netlists match" $$log 2>/dev/null; then \
 	  echo "lvs: $(DESIGN).gds matches $(DESIGN).cdl ($$figures)"; \
 	elif grep -q "Netlists don't match" $$log 2>/dev/null; then \

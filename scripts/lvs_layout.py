@@ -44,6 +44,17 @@ for name in sorted(empty):
         continue
     removed[name] = sum(1 for instance in cell.each_parent_inst())
     layout.delete_cell(cell.cell_index())
+
+# vias of the routing become shapes of the cell that places them
+vias = [cell for cell in layout.each_cell() if cell.name.startswith("VIA_")]
+via_count = 0
+for cell in vias:
+    for parent in cell.each_parent_inst():
+        for transformation in parent.child_inst().cell_inst.each_cplx_trans():
+            layout.flatten_into(cell.cell_index(), parent.parent_cell_index(), transformation, -1)
+            via_count += 1
+layout.delete_cells([cell.cell_index() for cell in vias])
+
 layout.write(gds_out)
 print(f"lvs layout: {top} without {sum(removed.values())} instances of cells without devices"
-      f" ({', '.join(removed) or 'none'})")
+      f" ({', '.join(removed) or 'none'}), {via_count} vias of {len(vias)} kinds flattened")
