@@ -458,3 +458,60 @@ and its records, for faults that would stop the derivative from closing or would
        keyed by OUTLINE, and the outline's settings stand in a file of their own. The 1.5:1 build still gives release 2.1's
        final DEF.
      - ``make flow`` of the 1.5:1 block against release 2.1's DEF md5 (run 29); sign-off of both outlines (run 31)
+
+The integration views of release 2.3 (plan, Integration views) were reviewed before their first run against the plan, the
+project's constraints, hand-off script and integration notes, the kit's LEFs, netlists, LVS and antenna decks, and the
+timing-model writer's behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - IV-1
+     - A trial that set every input to 2.9 ns and every output to 2.6 ns would hold m_axis_tready, an east input, to 2.9 ns
+       instead of 2.6 ns and s_axis_tready, a west output, to 2.6 ns instead of 2.9 ns, and so disagree with sign-off by
+       0.3 ns on those ports. The notes had no budget table to take the figures from.
+     - serious
+     - The trial takes each port's budget from the hand-off SDC, by edge and for both directions on it, and the integration
+       notes have a table of the budgets by edge and direction.
+     - trial timing of both outlines at both periods and corners (``make trial_timing``, runs 32 and 33)
+   * - IV-2
+     - The timing models have no register clock pins, and a top-level derate does not reach their check arcs, so a budget
+       taken from the mean register arrival falls back to the block's clock pin (1.88 ns early at slow), and a comparison
+       of model timing with sign-off could lose each input's 5% on the internal path.
+     - serious
+     - The probe is timed twice under the same constraints, flat from the hand-off netlist and SPEF and with the models,
+       referenced to the clock at the block's pin plus the notes' mean register arrival. The flat run must meet every budget,
+       the model run is compared with it edge by edge, and the notes give the derate share that the models leave out.
+     - trial timing, model against flat, slow and fast, 6.451 and 5.555 ns (runs 32 and 33)
+   * - IV-3
+     - shift.sdc holds scan_en at 1, so shift models written from it have no arc at scan_en, which reaches all 11,622
+       chained flip-flops and 1,005 clock-gate test enables.
+     - serious
+     - The shift models come from a copy of the shift constraints that keeps test_mode at 1 and leaves scan_en free, under
+       their own file names, and the read-back requires setup and hold at scan_en to both clocks.
+     - read-back of the shift models in ``make handoff`` and in CI (``make handoff_ci``), seen to fail on a func model
+       renamed as a shift model (run 32)
+   * - IV-4
+     - The kit's KLayout LVS deck has no black box, so the nine SRAMs (about 0.9 million transistors) are extracted flat.
+       Run inside ``make signoff`` beside two sign-off runs that already take most of the machine, it could exhaust memory.
+     - serious
+     - The LVS of the CDL runs in deep mode as a target of its own after the sign-off runs, with its time and peak memory
+       recorded once for each outline before it joins ``make signoff``. The notes say what it compares inside the macros.
+     - ``make lvs`` of both outlines with time and memory (runs 32 and 33)
+   * - IV-5
+     - The kit's metal antenna rules are cumulative and its deck sums the whole net, the block's wiring included, while the
+       router's antenna check reads only a macro pin's gate and diffusion areas. A west input with 50 um of internal wire
+       on a 0.23 um2 gate already stands at a ratio of about 44, so a chip wire that passes the router's check near the
+       limit fails the kit's deck on the chip's GDS.
+     - serious
+     - The abstract's read-back requires the cumulative ratios on every input, the notes give each edge's worst internal
+       ratio by layer as the margin that the chip's wiring must leave, and the trial's repaired probe is checked by the kit's
+       antenna deck on its merged GDS.
+     - antenna read-back in ``make handoff`` and CI, seen to fail on an abstract with one input's statements taken out;
+       the kit's antenna deck on the trial's merged GDS (runs 32 and 33)

@@ -309,10 +309,15 @@ ec_engine.lef                       abstract with the outline, 593 signal pins, 
                                     TopMetal1 obstructed over the whole block
 ec_engine.v                         final netlist with the clock tree, the scan chains and the spare cells, without fill
                                     cells
+ec_engine.cdl                       LVS netlist of the final netlist, one subcircuit with VDD, VSS and every signal port
+                                    (release 2.3)
 ec_engine_slow_1p08V_125C.lib       timing model in func mode at the slow corner (cells at 1.08 V and 125 C)
 ec_engine_typ_1p20V_25C.lib         timing model in func mode at the typical corner (1.20 V, 25 C)
 ec_engine_fast_1p32V_m40C.lib       timing model in func mode at the fast corner (cells at 1.32 V and -40 C, SRAM at
                                     -55 C)
+ec_engine_shift_slow_1p08V_125C.lib timing model in shift mode at the slow corner, with scan_en free (release 2.3)
+ec_engine_shift_typ_1p20V_25C.lib   timing model in shift mode at the typical corner (release 2.3)
+ec_engine_shift_fast_1p32V_m40C.lib timing model in shift mode at the fast corner (release 2.3)
 ec_engine_slow.spef                 final extraction with its capacitance scaled by 1.12 (maximum RC)
 ec_engine_typ.spef                  final extraction, capacitance unscaled
 ec_engine_fast.spef                 final extraction with its capacitance scaled by 0.88 (minimum RC)
@@ -326,8 +331,10 @@ ec_engine_scan_chains.tsv           every scan chain with the position and name 
 =================================== ==================================================================================
 
 The models are written from a copy of the func constraints without the set_driving_cell line, since the model would
-otherwise count that cell on the clock ports into every arc. Their delays carry no OCV derate, so the chip applies its own.
-scan_en and test_mode are held at 0 in func mode and therefore have no arcs.
+otherwise count that cell on the clock ports into every arc. Their clock-to-output and clock tree arcs carry no OCV derate,
+so the chip's derate applies to them. Their setup and hold arcs, however, already hold the block's 5% OCV on its internal
+paths, because the constraints that the models are written from set it, and a derate at the chip does not reach check arcs
+(Integration trial gives the measurement). scan_en and test_mode are held at 0 in func mode and therefore have no arcs.
 
 The read-back opens every view in a fresh session and fails, naming the view, where one is missing, empty or unreadable or
 where its content is wrong:
@@ -347,6 +354,198 @@ where its content is wrong:
 - the scan chains are the nine chains, each numbered from 1, and name every scan flip-flop of the netlist once, the spare
   flip-flops aside
 - each SPEF leaves no driver unannotated but the unconnected outputs of the spare cells
+- the abstract gives a gate area and the cumulative ratios ANTENNAMAXAREACAR and ANTENNAMAXCUTCAR under ANTENNAMODEL OXIDE1
+  on every input pin and a diffusion area on every output pin, and prints the worst ratio of each edge by layer
+- each shift model holds the cell ec_engine with the abstract's ports, setup and hold arcs at scan_en to core_clk and to
+  ring_clk, a setup arc at every scan_in and a clock-to-output arc at every scan_out, each to its chain's clock
+- the CDL matches the netlist instance by instance and pin by pin, supplies included, and names kit netlists that exist and
+  define every cell that it uses
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port's budget is the time that the chip's logic on the other side may take, counted from the neighbour's register
+clock edge. In the constraints it is referenced to a register clock pin of the block near the mean clock arrival, so at the
+chip it counts from the clock at the block's pin plus the mean register arrival of Clocks. The budget of an edge holds for
+both directions on it. The minimum delay is 0 at every port, so the hold check at the block asks only that the chip's path is
+not faster than the clock skew between the two registers.
+
+============ ==================================================== ========= ========= =========== ===============
+edge         ports                                                direction clock     func (ns)   shift (ns)
+============ ==================================================== ========= ========= =========== ===============
+west         s_axis_tdata, s_axis_tuser, s_axis_tvalid,           input     core_clk  2.9         10
+             s_axis_tlast
+west         s_axis_tready                                        output    core_clk  2.9         10
+east         m_axis_tdata, m_axis_tuser, m_axis_tvalid,           output    core_clk  2.6         10
+             m_axis_tlast
+east         m_axis_tready                                        input     core_clk  2.6         10
+north        scan_in[0] to [7]                                    input     core_clk  2.9         10
+north        scan_out[0] to [7]                                   output    core_clk  2.9         10
+north        scan_en, test_mode                                   input     core_clk  held at 0   10, scan_en free
+                                                                                                  in the shift models
+north        ring_in_data, ring_in_frame, scan_in[8]              input     ring_clk  10          10
+north        ring_out_data, ring_out_frame, scan_out[8]           output    ring_clk  10          10
+north        core_rst_n, ring_rst_n                               input     own clock one core period to every pin, no hold
+============ ==================================================== ========= ========= =========== ===============
+
+The budgets are the same in nanoseconds at both grades and in both outlines.
+
+Shift-mode models
+~~~~~~~~~~~~~~~~~
+
+The func models hold scan_en and test_mode at 0 and the shift constraints hold both at 1, so neither times scan_en, which
+reaches the scan enable of all 11,622 chained flip-flops and the test enable of all 1,005 clock gates on both clocks. The
+shift models (``ec_engine_shift_*.lib``) are written at each corner from a copy of the shift constraints that keeps test_mode
+at 1 and leaves scan_en free, with the 40 ns shift clocks. They time scan_en with setup and hold to core_clk and ring_clk,
+scan_in[0] to [7] and scan_out[0] to [7] to core_clk, and scan_in[8] and scan_out[8] to ring_clk. Their library names
+(``ec_engine_shift_slow_1p08V_125C`` and so on) differ from the func models', while the cell is ec_engine in both, so a chip
+loads the func or the shift models of a corner in a mode's timing run, never both at once. The chip's scan_en tree is timed
+against the shift models at the tester's shift clock, and its switching between capture and shift is timed by the setup and
+hold arcs at scan_en. The shift models carry the same derate as the func models.
+
+Antenna data
+~~~~~~~~~~~~
+
+The abstract gives every signal pin the antenna statements of the block's side of its net. An input pin has its gate area and,
+under ANTENNAMODEL OXIDE1, the largest cumulative ratios that the block's own wiring puts on a gate of the net
+(ANTENNAMAXAREACAR, ANTENNAMAXSIDEAREACAR and ANTENNAMAXCUTCAR). An output pin has the diffusion area of its driver. No input
+has a diode inside the block. The kit's metal rules are cumulative, with a limit of 200 for the area ratio of every metal
+layer, and the kit's antenna deck sums the whole net at the chip, the block's wiring included. The chip's wiring on an input
+must therefore stay within the limit less the block's ratio on the same layer, or the chip must add a diode on its side. The
+table gives the worst internal ratio of each edge by layer, as the read-back of run 32 prints it.
+
+======== =========== =============== ================= ================= =========== ===============================
+edge     inputs      metal layer     ANTENNAMAXAREACAR ANTENNAMAXSIDE-   cut layer,  worst pin
+                                                       AREACAR           CUTCAR
+======== =========== =============== ================= ================= =========== ===============================
+west     268         Metal3          109.9             489.8             Via3, 0.66  s_axis_tdata[101]
+west                 Metal4          71.3              318.0             Via4, 0.99  s_axis_tdata[189]
+east     1           Metal3          3.6               15.8              Via3, 0.10  m_axis_tready
+north    32          Metal2          21.4              90.2              Via2, 0.33  scan_in[7] (Via2: scan_in[2])
+north                Metal5          34.1              153.5             TopVia1,    ring_clk (TopVia1: core_clk)
+                                                                         0.20
+======== =========== =============== ================= ================= =========== ===============================
+
+
+The ratios leave little room for the chip's wiring on the west data inputs. Their gates are mostly 0.1092 um2, so 100 um of
+0.2 um Metal3 wire alone gives a ratio of 184 on them. Without a diode at the chip, a west data input can take only about 50
+to 90 um of wire on one layer, which is less than a neighbour placed right at the edge needs. The chip's router must therefore
+repair antennas on these nets with the abstract's data read (Integration trial), or the chip must place a diode at each west
+input.
+
+LVS netlist
+~~~~~~~~~~~
+
+``ec_engine.cdl`` is the final netlist as one SPICE subcircuit ec_engine with VDD, VSS and the 593 signal ports, bus bits
+written as ``name[bit]``. It has an instance for every cell of ``ec_engine.v``, the clock tree, the spare cells, the tie and
+decap cells, the antenna diodes and the nine SRAM macros among them, and leaves out the fill cells, whose subcircuits hold no
+device. It includes two of the kit's netlists by name and holds none of their text, and the chip's LVS needs both beside it:
+
+- the standard cells, ``libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl``
+- the SRAM macro, ``libs.ref/sg13g2_sram/cdl/RM_IHPSG13_1P_256x64_c2_bm_bist.cdl``
+
+The include lines give the kit's install path on the build machine (/opt/pdk) in quotes, because the kit's LVS reader
+expands no environment variable and cuts an unquoted path at its first hyphen, so a chip points them at its own kit copy.
+Bus bits are written as ``name[bit]``, as the GDS labels are. The supply pins of the SRAM (``VDD!``, ``VDDARRAY!`` and
+``VSS!``) are on VDD and VSS.
+
+``make lvs`` runs the kit's KLayout LVS deck in deep mode on the hand-off GDS against the CDL. The deck has no black box, so
+the nine SRAMs are extracted down to their transistors (148,923 a macro, 2.26 million transistors in the block in all). It
+reads a copy of the GDS without the fill cells and with the router's via cells flattened into the top cell: the deck's
+netlist cleanup removes the pins of every subcircuit without devices one at a time, at a cost that grows with the square of
+the supply nets' pin counts, and with the 100,000 fill cells and 600,000 via cells in place it had not finished after an
+hour. The fill cells hold no devices, and an XOR of every metal and via layer before and after the copy gave no difference.
+
+============== ==================== ============ ========= ===========================================================
+outline        result               wall time    peak      source
+============== ==================== ============ ========= ===========================================================
+1.5:1          netlists don't match 9 min 42 s   1.73 GB   run 32, ``make lvs``
+derivative     netlists don't match 10 min 20 s  1.76 GB   run 32, ``make lvs OUTLINE=r12``
+============== ==================== ============ ========= ===========================================================
+
+Both runs stop in the SRAM, in two of the kit's own leaf cells of the macro. In RSC_IHPSG13_CDLYX1_DUMMY the kit's SRAM netlist
+has a resistor of type lvsres where the deck extracts a Metal1 resistor, and in RSC_IHPSG13_WLDRVX8 the deck extracts the two
+NMOS transistors into the macro's top cell rather than into the leaf. The kit's SRAM layout against the kit's SRAM netlist
+fails the deck in the same two cells, so the fault is the kit's and not the block's. Inside a macro the deck compares the 24
+leaf cells device by device (22 match) and then skips the macro's own circuit, which holds the bit-cell array, and the block
+with it. All 54 standard cells of the block match, and the top-level counts agree (84,152 subcircuits and 595 pins in the
+1.5:1 block). With the SRAM made a black box in a scratch copy of the deck, which the project does not keep, both blocks
+matched (9 min 51 s and 10 min 26 s). Until the kit's deck or its SRAM views are corrected, the chip's LVS must treat the
+SRAM as a black box, and the project's CDL read-back stands in for the block's own LVS.
+
+
+Integration trial
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with a trial of the views as a chip would read them (``make probe`` and ``make trial_timing``). A probe
+design, ec_engine_probe, places the abstract as a hard macro (instance block) with 100 um of margin on each side and a top
+port opposite every signal pin on the pin's layer, and routes every net with the flow's router. One input without a diode in
+the block, scan_in[0], has its top port moved 300 um east along the north edge, so that its top wire alone passes the metal
+limit of 200 on the block's gate area.
+
+The antenna checks run on the routed probe three times: the router's check with the abstract as handed over, the same check
+with a copy of the abstract without its antenna statements, and the check after the router's antenna repair. The kit's
+KLayout antenna deck then runs on a GDS merged from the probe's wiring, the kit's cells and the hand-off GDS of the block, so
+that it sums the block's own wiring on each net, once on the repaired probe and once on the probe before repair.
+
+============================================= ================================ ================================
+figure                                        1.5:1 block (2,500 x 1,735 um)   derivative (2,250 x 1,920 um)
+============================================= ================================ ================================
+nets routed                                   593 of 593                       593 of 593
+router violations, before and after repair    0, 0                             0, 0
+scan_in[0] top wire, gate area                399 um, 0.1807 um2               400 um, 0.1092 um2
+router's check with the abstract's data       221 nets, scan_in[0] at 455.3    219 nets, scan_in[0] at 755.6
+router's check without the antenna data       0 nets, scan_in[0] missed        0 nets, scan_in[0] missed
+antenna repair                                200 layer jumps, 30 diodes       212 layer jumps, 16 diodes
+router's check after repair                   0 nets, scan_in[0] at 125.0      0 nets, scan_in[0] at 29.3
+kit's deck on the repaired probe              0 violations, 1,019 s, 5.9 GB    0 violations, 974 s, 5.9 GB
+kit's deck before repair                      221 inputs (Ant.b), 993 s        219 inputs (Ant.b), 997 s
+============================================= ================================ ================================
+
+The figures come from ``make probe`` of run 32. Before repair the kit's deck and the router's check flag exactly the same
+inputs. The 221 nets are not only scan_in[0]: most west data inputs and some s_axis_tuser and scan_in inputs already pass the
+limit with the 100 um margin wire, as Antenna data explains. The router reads the abstract's cumulative ratios and adds them to
+the chip's wire, as the kit's deck does. OpenROAD's own check_antennas, run once on the same unrepaired probe, reported only
+scan_in[0]; a chip router that reads only the gate and diffusion areas must repair with a margin of about 65% to cover the
+block's share (10% plus 100 x 109.9 / 200).
+
+The probe is then timed twice under the same constraints (constraints/trial.sdc), flat from the hand-off netlist and SPEF
+with the probe's extracted top nets, and with the timing models, at the slow and fast corners and at both core periods. The
+constraints take every port's budget and its clock from the hand-off func SDC of the grade and count it from the clock at
+the block's pin plus the mean register arrival of Clocks (Clocks of the derivative for the derivative), with the
+specification's uncertainties and 5% OCV. Every port meets its budget in every flat run of both outlines. The table gives the
+worst flat slack of each edge and the model's difference from it, the larger of the two periods' differences.
+
+============== ===== ============================== ============================== ============================== ===========
+edge           ports setup, slow, 6.451 / 5.555 ns  hold, fast                     derate share, slow setup       model - flat
+============== ===== ============================== ============================== ============================== ===========
+1.5:1 block
+west inputs    268   +1.876 / +0.980                +0.147                         0.144, 0.000 at the chip       +0.001
+s_axis_tready  1     +1.983 / +1.087                +0.303                         0.163, 0.154 at the chip       -0.003
+east outputs   265   +2.723 / +1.827                +0.106                         0.142, 0.133 at the chip       -0.002
+m_axis_tready  1     +1.370 / +0.474                +0.232                         0.181, 0.000 at the chip       +0.001
+scan ports     16    +1.591 / +0.695                +0.170                         0.182, 0.173 at the chip       -0.002
+ring ports     36    +5.773 / +5.773                +0.131                         0.208, 0.000 at the chip       +0.006
+derivative
+west inputs    268   +1.769 / +0.873                +0.164                         0.146, 0.000 at the chip       +0.004
+s_axis_tready  1     +1.729 / +0.833                +0.354                         0.175, 0.163 at the chip       -0.005
+east outputs   265   +2.724 / +1.828                +0.088                         0.142, 0.130 at the chip       -0.004
+m_axis_tready  1     +1.272 / +0.376                +0.249                         0.184, 0.000 at the chip       +0.003
+scan ports     16    +1.593 / +0.697                +0.178                         0.181, 0.170 at the chip       -0.006
+ring ports     36    +5.831 / +5.831                +0.133                         0.205, 0.000 at the chip       +0.001
+============== ===== ============================== ============================== ============================== ===========
+
+The derate share is the slack that the 5% OCV costs a port in the flat run, found by setting the derate of the block's own
+cells and wires to 1.0, and beside it the part of that share that the chip's derate still takes from the model run. The
+models leave out almost none of it, at most the 0.006 ns of the last column. Inputs lose their whole share in the models'
+setup and hold arcs, which were written under the 5% OCV of the func constraints, so the chip's derate must not be expected
+to reach them and does not. Outputs keep their share in the chip's derate on the nominal clock-to-output arcs. The figures
+come from ``make trial_timing`` in run 32.
+
+The trial counts the budget from the mean arrival of the notes, which includes the port driver's delay, and it takes no OCV
+on that reference, while sign-off references a register's clock with OCV. The trial's port slack therefore lies up to about
+0.2 ns from sign-off's, mostly above it. It shows that the views are read as intended and that the models agree with the
+netlist, and sign-off remains the timing of the ports.
 
 Spare cells
 -----------

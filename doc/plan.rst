@@ -1009,6 +1009,36 @@ netlist. The bench drives every input of the block from processes of its top mod
 that its classes write, because Verilator does not always evaluate the logic that reads such a member again (tb/README.rst,
 Input drive, and run 16). ``make netlist_bench`` also runs all twelve runs on the final netlist in the four-state simulator.
 
+Integration views
+-----------------
+
+Release 2.3 adds two views to each outline's hand-off, from the released layouts without a change: an LVS netlist and
+timing models of the shift mode. It also shows, in a trial, that a chip's router, antenna check and timer read every view as
+intended.
+
+- The LVS netlist (``ec_engine.cdl``) is the final netlist as one subcircuit with VDD, VSS and every signal port and an
+  instance for every cell with devices, the spares, tie and decap cells and SRAMs among them, without the fill cells. It
+  names the kit's cell and SRAM netlists and holds none of their text. The kit's KLayout deck checks the hand-off GDS against
+  it in deep mode, in a target of its own that runs after the sign-off runs. The deck has no black box, so the SRAMs are
+  extracted to their transistors.
+- The shift models are written at each corner from a copy of the shift constraints that keeps test_mode at 1 and leaves
+  scan_en free, since the func models hold scan_en at 0 and the shift constraints at 1. They time scan_en against both
+  clocks, which it reaches through every scan flip-flop and every clock gate's test enable.
+- The abstract already gives each input its gate area and the largest cumulative ratios of the block's own wiring. The kit's
+  metal antenna rules are cumulative, so the integration notes give each edge's worst internal ratio as the margin that the
+  chip's wiring must leave, and the read-back requires the ratios on every input.
+- The trial places the abstract as a hard macro in a probe with 100 um of margin and a top pin opposite every signal pin,
+  and routes it. One input without a diode takes a long top wire: the router's antenna check must report it with the
+  abstract's data and miss it without, the repair must clear it, and the kit's antenna deck must pass on the merged GDS, the
+  block's wiring counted. The probe is timed flat from the hand-off netlist and SPEF and again with the models, under the
+  hand-off SDC's budgets by edge and direction, counted from the clock at the block's pin plus the notes' mean register
+  arrival, at slow and fast and at both core periods. The flat run must meet every budget, and the model run is compared
+  with it edge by edge.
+
+The views, their read-back and the trial come from the same scripts for both outlines and run in ``make handoff``, which
+``make signoff`` starts beside the sign-off runs. CI writes and reads back the abstract's antenna data and the shift models
+of both outlines.
+
 RTL freeze
 ----------
 

@@ -41,6 +41,7 @@ Run                           Stage reached     WNS     TNS    Hold    Overflow 
 29_outline_variable           GDS               +0.413  0      +0.072  1         0    2,308,536 (66%)
 30_derivative_floorplan       sign-off timing   +0.314  0      +0.070  0         0    2,299,059 (66%)
 31_release_2_2                sign-off          +0.314  0      +0.070  0         0    1,460,400 (66%)
+32_integration_views         hand-off views    -       -      -       -         -    layouts of runs 28 and 31
 ============================  ================  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -109,3 +110,7 @@ at placement and global route, with two row budgets tried and not kept; its figu
 flow's design area. Run 31 is release 2.2: ``make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record`` from a fresh clone at commit
 3708ab7, both grades of the derivative SIGNOFF PASS (29 checks each) with both goals met, every own check and the hand-off
 read-back passing; the release commit 571b73e adds its record. Its area is the sign-off cell area without fill.
+
+Run 32 writes the integration views of release 2.3 (the LVS netlist, the shift-mode models, the antenna read-back) and runs
+the integration trial on the unchanged layouts of both outlines; it has no layout figures of its own. The LVS of the CDL fails
+on both outlines in two of the kit's own SRAM leaf cells.

@@ -240,10 +240,19 @@ the derivative, under the same file names and cell name, into `build/ec_engine_r
 | timing models, slow, typical and fast | `ec_engine_slow_1p08V_125C.lib`, `ec_engine_typ_1p20V_25C.lib`, `ec_engine_fast_1p32V_m40C.lib` |
 | parasitics, slow, typical and fast | `ec_engine_slow.spef`, `ec_engine_typ.spef`, `ec_engine_fast.spef` |
 | netlist | `ec_engine.v` |
+| LVS netlist (release 2.3) | `ec_engine.cdl`, with the kit's cell and SRAM netlists included by name |
+| shift-mode timing models, slow, typical and fast (release 2.3) | `ec_engine_shift_slow_1p08V_125C.lib`, `ec_engine_shift_typ_1p20V_25C.lib`, `ec_engine_shift_fast_1p32V_m40C.lib` |
 | constraints of the modes, 155 MHz | `ec_engine_func.sdc`, `ec_engine_shift.sdc` (sources in [constraints/](constraints)) |
 | constraints of the modes, 180 MHz | `ec_engine_f180_func.sdc`, `ec_engine_f180_shift.sdc` |
 | pin order | `ec_engine_pin_order.tsv` |
 | scan chains | `ec_engine_scan_chains.tsv` |
+
+`make handoff` also runs the integration trial on these views (`make probe`, `make trial_timing`): a probe design routes the
+abstract as a hard macro with a top port opposite every pin, checks antennas with and without the abstract's data, after
+the router's repair and with the kit's antenna deck on the merged GDS, and times the probe flat and with the models against
+the port budgets. `make lvs` runs the kit's LVS deck on the GDS against the CDL. The port budgets by edge and direction, the
+antenna margins by edge, the kit netlists that the chip's LVS needs and the use of the shift models are in the integration
+notes (Port budgets, Shift-mode models, Antenna data, LVS netlist, Integration trial).
 
 The ring register map is in [doc/interface.rst](doc/interface.rst), the slice-placement script is the stage
 `flow/slice_place.tcl` of the make flow (with `flow/slice_sites.tcl`), and the integration notes, with the grades, clock entry,
@@ -335,12 +344,14 @@ It runs the reference model's tests, the bench with coverage and mutants under s
 detailed routing with its checks, `signoff run --early` on the placed design, the floorplan and scan check, equivalence of the
 routed netlist with the RTL, the four-state reset check, the scan shift simulation, the slice-placement check and the gate-level
 reset race (its bank checks included), and then builds the derivative (`OUTLINE=r12`) through detailed routing with its routed,
-early sign-off, floorplan, equivalence and slice checks. `make flow` builds the layout to GDS at 5.555 ns in about two minutes
+early sign-off, floorplan, equivalence and slice checks. For both outlines it writes the abstract and the shift models after
+the final stage and reads back the abstract's antenna data and the shift models (`make handoff_ci`). `make flow` builds the layout to GDS at 5.555 ns in about two minutes
 on eight threads, and `make flow OUTLINE=r12` the derivative; every target below takes `OUTLINE=r12` the same way.
 `make signoff` builds release 2.1 from a clean build folder, runs the whole sign-off of that layout at 180 MHz and at 155 MHz
 (side by side where 40 GB of memory are free), the own checks at 180 MHz (floorplan, clock tree, equivalence, four-state, scan
-shift, grid, clock-path slew, slices, path classes, density, netlist bench, reset race) and the hand-off views with their
-read-back, keeps going past a failure and ends with one line that names the result of each part; `make signoff OUTLINE=r12`
+shift, grid, clock-path slew, slices, path classes, density, netlist bench, reset race), the hand-off views with their
+read-back and the integration trial (written beside the sign-off runs) and, last, the LVS of the CDL, keeps going past a
+failure and ends with one line that names the result of each part; `make signoff OUTLINE=r12`
 does the same for the derivative with signoff/ec_engine_r12_f180.toml and signoff/ec_engine_r12.toml, in build/ec_engine_r12
 and build/checks_r12. `make density_table` gives the cell density by accumulator column and band of a stage. Release 1.2 and the earlier
 releases are rebuilt by `make signoff` at their own commits.
