@@ -713,6 +713,30 @@ supply current, 180 MHz                   about 93 mA per rail        power at 1
 supply current, 155 MHz                   about 84 mA per rail        power at 1.08 V
 ========================================= =========================== ===========================================
 
+Integration views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the views of Hand-off views under the same file names, the CDL and the shift models among them, and the
+same port budgets. Its antenna ratios are its own, higher on the west edge because its west inputs have longer internal
+wires to their channels. The table gives the worst internal ratio of each edge by layer, from the read-back of run 32.
+
+======== =========== =============== ================= ================= =========== ===============================
+edge     inputs      metal layer     ANTENNAMAXAREACAR ANTENNAMAXSIDE-   cut layer,  worst pin
+                                                       AREACAR           CUTCAR
+======== =========== =============== ================= ================= =========== ===============================
+west     268         Metal3          144.5             648.4             Via3, 0.66  s_axis_tdata[159]
+west                 Metal4          88.5              398.0             Via4, 0.99  s_axis_tdata[166] (Via4:
+                                                                                     s_axis_tdata[13])
+east     1           Metal3          3.4               15.3              Via3, 0.10  m_axis_tready
+north    32          Metal2          22.2              93.6              Via2, 0.33  scan_in[4] (Via2: scan_in[0])
+north                Metal5          14.2              63.9              TopVia1,    core_clk
+                                                                         0.10
+======== =========== =============== ================= ================= =========== ===============================
+
+With 144.5 on Metal3 the worst west input leaves a ratio of 55.5 to the chip, about 30 um of 0.2 um Metal3 on a 0.1092 um2
+gate, so the derivative's west inputs need the chip's antenna repair or a diode even more than the 1.5:1 block's. Its LVS,
+trial routing, antenna runs and trial timing are in LVS netlist and Integration trial beside the 1.5:1 block's.
+
 Scan, spares and fill of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
