@@ -45,7 +45,49 @@ MHz; the 180 MHz grade changes only the core period, and every other target is t
 | routing | Metal1 to Metal5, no violation | 0 violations; global route with one edge one track over its adjusted capacity (an edge with free tracks) | sign-off routing, flow |
 | DRC and LVS | clean | clean, with the kit's extra rules; density rules not met (metal left to the chip's fill) | sign-off drc, lvs, `make density_report` |
 | reset near a clock edge, each flip-flop cleared before or after it | no wrong SRAM word, command, answer or result beat | 0 of 6,650 trials at 5.555 ns | `make reset_race` |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both grades, pin order, scan chains | 15 views read back | `make handoff` in `make signoff` |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both grades, pin order, scan chains | 15 views read back; from the release 2.3 candidate 19, with the CDL and the shift models (run 33) | `make handoff` in `make signoff` |
+| LVS of the hand-off GDS against the CDL (release 2.3) | match | no match, in two of the kit's own SRAM leaf cells (runs 32 and 33) | `make lvs` |
+
+## Release 2.3 (candidate)
+
+The candidate of release 2.3 is commit `7117163`. It keeps both layouts (release 2.1's 1.5:1 block and release 2.2's
+derivative) and adds two hand-off views to each outline, the LVS netlist `ec_engine.cdl` and the shift-mode timing models
+`ec_engine_shift_*.lib` (which time scan_en against both clocks), a read-back of the abstract's antenna data, and an
+integration trial of the views (run 32 in [runs/](runs/README.rst)). `make signoff` at the candidate, in a fresh clone with
+an empty build folder (run 33, 2026-12-26 23:12 to 2026-12-27 00:38), gave release 2.1's final DEF (md5
+645dbebf5d907aa642e34f0267ec92ee) and **SIGNOFF PASS** for signoff/ec_engine_f180.toml and signoff/ec_engine.toml (30 checks
+each, the record check comparing 21 of 21 figures), and every own check, the 19 hand-off views and the trial passed. The LVS
+of the CDL failed (below). `make signoff OUTLINE=r12` was started after it; its result is in run 33. `signoff run --release`
+for the four configurations has not yet run at the candidate, so release 2.3 is not cut.
+
+| item | 1.5:1 block | derivative | source |
+|---|---|---|---|
+| CDL read-back against the netlist, instance by instance and pin by pin | pass, 84,152 instances, 442,891 pins | pass, 83,390 instances, 439,822 pins | `make read_cdl`, run 32 |
+| LVS of the CDL, kit's deck, deep mode | **fails**: netlists don't match in two of the kit's SRAM leaf cells, 9 min 42 s, 1.73 GB | **fails**, the same cells, 10 min 20 s, 1.76 GB | `make lvs`, run 32 |
+| shift models, scan_en setup and hold to both clocks, scan ports to their chain's clock | 3 corners read back | 3 corners read back | `make handoff`, CI |
+| antenna data on every pin, worst internal ratio on the west edge | 301 inputs, 292 outputs, Metal3 109.9 | 301 inputs, 292 outputs, Metal3 144.5 | `make handoff`, CI |
+| probe routing | 593 of 593 nets, 0 violations | 593 of 593 nets, 0 violations | `make probe`, run 32 |
+| antennas: router's check with data / without / after repair | 221 nets / 0 / 0 | 219 / 0 / 0 | `make probe`, run 32 |
+| kit's antenna deck on the merged, repaired probe | 0 violations, 1,019 s | 0 violations, 974 s | `make probe`, run 32 |
+| trial timing, every port within its budget flat, models against flat | pass, within 0.007 ns | pass, within 0.006 ns | `make trial_timing`, run 32 |
+
+The LVS of the CDL stops in the kit's SRAM: in RSC_IHPSG13_CDLYX1_DUMMY the kit's netlist has a resistor that the deck extracts
+as another type, and in RSC_IHPSG13_WLDRVX8 the deck puts two transistors into the macro's top cell. The kit's own SRAM layout
+fails against its own netlist in the same way. With the SRAM as a black box in a scratch copy of the deck, which the project
+does not keep, both blocks match, and the sign-off command's LVS, which treats the SRAM as a black box, passes. The CDL
+read-back stands in for the LVS of the CDL.
+
+What an integrator must know of the new views (details in [doc/integration.rst](doc/integration.rst)):
+
+- The CDL includes the kit's `sg13g2_stdcell.cdl` and `RM_IHPSG13_1P_256x64_c2_bm_bist.cdl` by absolute, quoted paths of the
+  build machine; point them at the chip's kit copy. Treat the SRAM as a black box in the chip's LVS until the kit's deck
+  and its SRAM views agree.
+- The shift models share the cell name with the func models; load one set per timing run.
+- The west data inputs have no diode in the block and internal ratios up to 109.9 (144.5 in the derivative) against the
+  kit's 200, so about 50 to 90 um (about 30 um in the derivative) of single-layer chip wire reaches the limit. The chip's
+  router must repair antennas with the abstract's data read, or add diodes.
+- The models' setup and hold arcs already hold the block's 5% OCV; their clock-to-output arcs are nominal. The trial shows the
+  models within 0.007 ns of the flat netlist on every edge.
 
 ## Release 2.2
 
@@ -275,6 +317,10 @@ release 1.2 revision, and `make equiv_release` compares the gated RTL with relea
 
 Open, each with its reason:
 
+- Release 2.3 is not cut: `signoff run --release` has not run at the candidate `7117163` for the four configurations. The
+  LVS of the CDL with the kit's KLayout deck fails on both outlines in two leaf cells of the kit's SRAM, whose own layout
+  fails against its own netlist in the same cells (runs 32 and 33); the CDL read-back stands in for it.
+
 - The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 28) measures 8.2% on
   TopMetal1 against the kit's 25% minimum and 13.0 to 30.5% on Metal1 to Metal5 against 35%. Activ and GatPoly meet theirs in
   the 1.5:1 block. In the derivative (run 31) Activ is 34.2% against 35% as well (AFil.g), because the column's back-to-back
@@ -293,6 +339,12 @@ Open, each with its reason:
   re-encoding on the RTL of `b9bb035` with the FIFO write rule set back.
 
 Weaknesses, written down here:
+
+- The LVS of the CDL reads a copy of the hand-off GDS without the fill cells and with the via cells flattened, because the
+  kit's deck does not finish on the GDS as it is within an hour; a short through a fill cell's rail would not be seen there.
+- The integration trial counts the port budgets from the notes' mean register arrival, which includes the port driver's
+  delay and takes no OCV, so its port slack lies up to about 0.2 ns from sign-off's, mostly above it (run 32).
+- Each probe run of the kit's antenna deck takes 16 to 22 minutes and 6 GB; `make handoff` runs two per outline.
 
 - The derivative's register skew is 133 ps at slow against the 150 ps limit, 19 ps more than the 1.5:1 block's, and a row
   budget that moved 9 rows from the south band to the north gave 153 ps (run 30), so its margin depends on the draw.
