@@ -31,7 +31,24 @@ LVS of the CDL failed in the kit's SRAM leaf cells, as in run 32 (run 32, LVS ne
 Derivative
 ----------
 
-``make signoff OUTLINE=r12`` started at 00:38 on 2026-12-27 in the same clone.
+``make signoff OUTLINE=r12`` started at 00:38 on 2026-12-27 in the same clone. The final DEF has md5
+7bd731f1a3bbdf66abad41388bfe8e4d, release 2.2's::
+
+   signoff: 46 GB free, both grades side by side, hand-off views beside them
+   SIGNOFF PASS ec_engine_r12_f180: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ec_engine_r12: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed 21 of 21 at both grades: setup +0.314 ns at 180 MHz and +1.210 ns at 155 MHz, hold +0.070 ns,
+100.16 and 90.74 mW, as in release 2.2. The hand-off read back 19 views, the CDL read-back passed, the probe passed (kit's
+antenna deck 0 violations on the repaired probe, 1,358 s) and the trial met every budget in the flat runs. The run ended at 01:57
+(79 minutes)::
+
+   FAIL: lvs: ec_engine.gds does not match ec_engine.cdl (deep mode, 10:10.01 wall, 1.8 GB peak, see build/ec_engine_r12/lvs/run)
+   signoff: ec_engine_r12_f180 PASS (exit 0), ec_engine_r12 PASS (exit 0), check_floorplan pass, check_clock pass,
+            equiv pass, xcheck pass, scan_sim pass, check_grid pass, check_clock_slew pass, check_slices pass,
+            path_class_table pass, density_report pass, netlist_bench pass, reset_race pass, handoff pass, lvs FAIL
+
+Every own check passed. The LVS of the CDL failed in the kit's SRAM leaf cells, as in run 32.
 
 Not run
 -------

@@ -57,7 +57,9 @@ integration trial of the views (run 32 in [runs/](runs/README.rst)). `make signo
 an empty build folder (run 33, 2026-12-26 23:12 to 2026-12-27 00:38), gave release 2.1's final DEF (md5
 645dbebf5d907aa642e34f0267ec92ee) and **SIGNOFF PASS** for signoff/ec_engine_f180.toml and signoff/ec_engine.toml (30 checks
 each, the record check comparing 21 of 21 figures), and every own check, the 19 hand-off views and the trial passed. The LVS
-of the CDL failed (below). `make signoff OUTLINE=r12` was started after it; its result is in run 33. `signoff run --release`
+of the CDL failed (below). `make signoff OUTLINE=r12` after it (from 00:38) gave release 2.2's final DEF (md5
+7bd731f1a3bbdf66abad41388bfe8e4d) and **SIGNOFF PASS** for signoff/ec_engine_r12_f180.toml and signoff/ec_engine_r12.toml
+(30 checks each, record 21 of 21 compared), with every own check, its hand-off views and the trial passing and the LVS of the CDL failing as in the 1.5:1 block. `signoff run --release`
 for the four configurations has not yet run at the candidate, so release 2.3 is not cut.
 
 | item | 1.5:1 block | derivative | source |
