@@ -37,11 +37,16 @@ module ece_ingest
 );
 
   localparam int BEAT_WIDTH = BEAT_BITS + 11;
+  localparam int ENTRY_WIDTH = BEAT_WIDTH + 1;
 
   logic                  tready_q;
   logic                  in_valid_q;
   logic [BEAT_WIDTH-1:0] in_beat_q;
-  logic [BEAT_WIDTH-1:0] fifo_entry [2];
+  logic [ENTRY_WIDTH-1:0] fifo_entry [2];
+  logic [3:0]            entry_rows [2];
+  logic [1:0]            entry_slot_valid;
+  logic [1:0]            entry_wait;
+  logic [1:0]            entry_stale;
   logic                  fifo_read_q;
   logic                  fifo_write_q;
   logic [1:0]            fifo_count_q;
@@ -54,8 +59,18 @@ module ece_ingest
   logic [1:0]            busy_q;
   logic [1:0]            full_q;
 
-  logic [BEAT_WIDTH-1:0] head;
+  logic [2:0]            in_slot;
+  logic [4:0]            in_strip;
+  logic                  in_outside;
+  logic [ENTRY_WIDTH-1:0] in_entry;
+
+  logic [ENTRY_WIDTH-1:0] head;
   logic                  head_valid;
+  logic                  head_outside;
+  logic                  head_wait;
+  logic                  head_stale;
+  logic [3:0]            head_rows;
+  logic                  head_slot_valid;
   logic                  head_last;
   logic [1:0]            head_operation;
   logic [2:0]            head_slot;
@@ -70,7 +85,6 @@ module ece_ingest
   logic                  in_valid_next;
   logic                  dropping;
   logic [6:0]            code_strips;
-  logic                  strip_outside;
   logic                  strip_changed;
   logic                  early_last;
   logic                  start_error;
@@ -92,8 +106,18 @@ module ece_ingest
     in_beat_q <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
   end
 
+  // Each beat takes its geometry check, and a first beat its slot's row count and validity, in the
+  // cycle after the edge that accepts it, because a first beat can wait for a bank while the slot
+  // table changes. A command on the slot that is running then holds the first beat and lends it the
+  // slot as the command leaves it, and one that the core takes later marks the group in error.
+  assign in_slot = in_beat_q[BEAT_BITS+7:BEAT_BITS+5];
+  assign in_strip = in_beat_q[BEAT_BITS+4:BEAT_BITS];
+  assign code_strips = {1'b0, data_strips} + {3'b000, parity_strips};
+  assign in_outside = {2'b00, in_strip} >= code_strips;
+  assign in_entry = {in_outside, in_beat_q};
+
   // head of the skid fifo, or the input register when it is empty
-  assign head = (fifo_count_q != 2'd0) ? fifo_entry[fifo_read_q] : in_beat_q;
+  assign head = (fifo_count_q != 2'd0) ? fifo_entry[fifo_read_q] : in_entry;
   assign head_valid = (fifo_count_q != 2'd0) | in_valid_q;
   assign head_last = head[BEAT_WIDTH-1];
   assign head_operation = head[BEAT_BITS+9:BEAT_BITS+8];
@@ -125,14 +149,19 @@ module ece_ingest
 
   // an entry is written only on a push, so that both entries stand idle while beats stream through
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic                  write_entry;
-    logic [BEAT_WIDTH-1:0] fifo_q;
+    logic                   write_entry;
+    logic [ENTRY_WIDTH-1:0] fifo_q;
+    logic [2:0]             entry_slot;
+    logic [3:0]             rows_q;
+    logic                   slot_valid_q;
+    logic                   wait_q;
+    logic                   stale_q;
 
     assign write_entry = push & (fifo_write_q == e[0]);
 
-    for (genvar i = 0; i < (BEAT_WIDTH + 7) / 8; i++) begin : g_byte
+    for (genvar i = 0; i < (ENTRY_WIDTH + 7) / 8; i++) begin : g_byte
       localparam int LOW = 8 * i;
-      localparam int WIDTH = (BEAT_WIDTH - LOW < 8) ? BEAT_WIDTH - LOW : 8;
+      localparam int WIDTH = (ENTRY_WIDTH - LOW < 8) ? ENTRY_WIDTH - LOW : 8;
 
       logic byte_clk;
 
@@ -144,12 +173,47 @@ module ece_ingest
       );
 
       always_ff @(posedge byte_clk) begin
-        fifo_q[LOW +: WIDTH] <= in_beat_q[LOW +: WIDTH];
+        fifo_q[LOW +: WIDTH] <= in_entry[LOW +: WIDTH];
+      end
+    end
+
+    // slot state of the entry
+    assign entry_slot = fifo_q[BEAT_BITS+7:BEAT_BITS+5];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rows_q <= 4'd1;
+        slot_valid_q <= 1'b0;
+        wait_q <= 1'b0;
+        stale_q <= 1'b0;
+      end else if (write_entry) begin
+        rows_q <= slot_rows[4*in_slot +: 4];
+        slot_valid_q <= slot_valid[in_slot];
+        wait_q <= slot_busy[in_slot];
+        stale_q <= 1'b0;
+      end else begin
+        if (wait_q && !slot_busy[entry_slot]) begin
+          rows_q <= slot_rows[4*entry_slot +: 4];
+          slot_valid_q <= slot_valid[entry_slot];
+          wait_q <= 1'b0;
+        end
+        stale_q <= stale_q | (~wait_q & slot_busy[entry_slot]);
       end
     end
 
     assign fifo_entry[e] = fifo_q;
+    assign entry_rows[e] = rows_q;
+    assign entry_slot_valid[e] = slot_valid_q;
+    assign entry_wait[e] = wait_q;
+    assign entry_stale[e] = stale_q;
   end
+
+  // slot state of the head; a head that waits on a command reads the table once the command has ended
+  assign head_outside = head[ENTRY_WIDTH-1];
+  assign head_wait = (fifo_count_q != 2'd0) ? entry_wait[fifo_read_q] : 1'b1;
+  assign head_stale = (fifo_count_q != 2'd0) & entry_stale[fifo_read_q];
+  assign head_rows = head_wait ? slot_rows[4*head_slot +: 4] : entry_rows[fifo_read_q];
+  assign head_slot_valid = head_wait ? slot_valid[head_slot] : entry_slot_valid[fifo_read_q];
 
   // ready leaves room for every beat still on its way
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,11 +228,9 @@ module ece_ingest
 
   // tuser checks
   assign dropping = position_q[5];
-  assign code_strips = {1'b0, data_strips} + {3'b000, parity_strips};
-  assign strip_outside = {2'b00, head_strip} >= code_strips;
   assign strip_changed = (offset_q != 3'd0) & (head_strip != strip_q);
   assign early_last = head_last & (offset_q != 3'd7);
-  assign start_error = (head_operation == OP_INVALID) | ~slot_valid[head_slot];
+  assign start_error = (head_operation == OP_INVALID) | ~head_slot_valid | head_stale;
 
   // strip and beat counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,11 +288,11 @@ module ece_ingest
 
   assign group_start = take & first_beat;
   assign group_slot = head_slot;
-  assign group_rows = slot_valid[head_slot] ? slot_rows[4*head_slot +: 4] : 4'd1;
+  assign group_rows = head_slot_valid ? head_rows : 4'd1;
 
   assign group_end = take & head_last;
   assign group_strips = dropping ? 6'd32 : position_q + 6'd1;
 
-  assign group_error = take & (strip_outside | strip_changed | early_last | dropping | (first_beat & start_error));
+  assign group_error = take & (head_outside | strip_changed | early_last | dropping | (first_beat & start_error));
 
 endmodule
