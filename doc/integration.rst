@@ -180,8 +180,8 @@ each other. The minimum low times are those of the Interface specification of ec
 ============ ============================= ===========================================================================
 reset        minimum low time              after release
 ============ ============================= ===========================================================================
-core_rst_n   100 ns (16 core_clk cycles)   s_axis_tready and m_axis_tvalid stay low until the third rising edge of
-                                           core_clk after core_rst_n rises
+core_rst_n   100 ns (16 core_clk cycles    s_axis_tready and m_axis_tvalid stay low until the third rising edge of
+             at 155 MHz, 18 at 180 MHz)    core_clk after core_rst_n rises
 ring_rst_n   60 ns (3 ring_clk cycles)     ring_out_data and ring_out_frame stay 0 until the third rising edge of
                                            ring_clk after ring_rst_n rises
 ============ ============================= ===========================================================================

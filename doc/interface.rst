@@ -94,7 +94,8 @@ s_axis_tready is driven from a register. It falls only in these cases, and the s
   that command ends).
 
 The engine holds up to three accepted beats that it cannot yet write, so s_axis_tready can fall one or two cycles after the beat that
-had to wait. Beats of a group after its first are never held for their own sake.
+had to wait. s_axis_tready is high again at most one edge after the waiting first beat enters its bank. Beats of a group after its
+first are never held for their own sake.
 
 Output
 ------
@@ -114,11 +115,11 @@ The following holds while the ring sends no core-bound command, no decode build 
 in offset-major order, one read per core cycle: read i = o*n + p reads offset o of the strip at position p, for a group of n strips.
 
 * The first read of a group is at edge A+3, where A is the edge that accepted its last beat, or one edge after the last read of the
-  group before it, whichever is later. A group of a single beat, which is always in error, has its first read at A+4 at the
-  earliest.
-* Each later read follows the one before it by one edge, except that the last read of an offset (p = n-1) comes no earlier than k'
-  edges after the last read of the offset before it, where k' is the row count of that earlier offset's group (it may be the last
-  offset of the previous group).
+  group before it, whichever is later. A group of a single beat, which is always in error, has its first read at A+4 in place of
+  A+3.
+* Each later read follows the one before it by one edge, except that the last read of an offset (p = n-1) comes k' edges after the
+  last read of the offset before it, or one edge after the read before it, whichever is later, where k' is the row count of that
+  earlier offset's group (it may be the last offset of the previous group).
 * Row 0 of offset o is on m_axis at edge L+4, where L is the edge of the last read of offset o, and rows 1 to k-1 follow on the next
   k-1 edges. "On m_axis at edge t" means that m_axis_tvalid is high with that beat just after edge t, so it is taken at edge t+1.
 
@@ -130,7 +131,7 @@ The banks alternate. The first beat of a group may enter a bank one edge after t
 stream of equal groups with n >= k is accepted without a gap.
 
 A ring command that reads or writes the coefficient memory delays the reads by one cycle, and a decode build delays them for the whole
-build. Back-pressure on m_axis delays reads only when the output would otherwise overflow. Neither changes any result.
+build. Other core commands do not delay the reads. Back-pressure on m_axis delays reads only when the output would otherwise overflow. Neither changes any result.
 
 Errors
 ------
@@ -215,7 +216,8 @@ address name        access reset      contents
 CORE_IN_RESET is the core reset state seen in the ring domain. RESET_SEEN is set while CORE_IN_RESET is 1 and stays set until it is
 written with 1 after the core has left reset. CMD_PENDING is set when a command is accepted and cleared when its answer arrives or when
 it is aborted. ANS_VALID is cleared when a command is accepted and set when its answer arrives, with ANS_ERROR from the answer.
-CMD_ABORTED is set when a core reset aborts a pending command, and is cleared by writing 1 or by the next accepted command.
+CMD_ABORTED is set when a core reset aborts a pending command, and is cleared by writing 1 or by the next accepted command. A pending
+command is aborted one ring_clk cycle after CORE_IN_RESET becomes 1.
 ANS_ERROR is meaningful only while ANS_VALID is 1. COMMAND reads back the last accepted command.
 
 Core commands
@@ -227,6 +229,10 @@ be written again at once. Writing COMMAND with an undefined opcode gives error (
 and otherwise while CMD_PENDING is 1 gives busy. No command is sent in these cases. Every command is answered once it has been carried out in the core: the
 answer carries the command's tag, an error bit and 64 bits of data, and is taken only if its tag equals TAG and CMD_PENDING is 1.
 Every command is idempotent, so a command whose fate is unknown (after a ring reset) may be sent again.
+
+The core receives a command at most one ring_clk cycle and five core_clk cycles after the ring_clk edge that samples word 3 of its
+COMMAND frame, or, after a ring reset, once it has finished a command that it took before the reset. Every command other than
+DECODE_BUILD is answered (ANS_VALID 1) at most six core_clk cycles and five ring_clk cycles after the core receives it.
 
 ====== ================ ======================================================= ============================================
 opcode name             argument                                                answer data, error
@@ -245,6 +251,8 @@ opcode name             argument                                                
                                                                                 error (counters since core reset)
 ====== ================ ======================================================= ============================================
 
+Answer bits that the table does not name are 0, and the data of an answer with the error bit are not defined.
+
 A group is counted as completed when its TLAST beat is taken on m_axis, and as in error when that beat has m_axis_tuser[6] set.
 Both counters are cleared by a core reset. The count of groups completed wraps from 0xffff to 0. The count of groups in error
 stops at 0xffff and holds there until the next core reset, so that it never reads lower than the true count.
@@ -253,10 +261,11 @@ Decode build
 ~~~~~~~~~~~~
 
 DECODE_BUILD makes the destination slot T a decode slot for the failure mask F (bit j set for a failed strip j), from the encode slot
-S, for the current code geometry. Slot T becomes invalid when the build starts. The build fails, and T stays invalid, if F has no bit
+S, for the current code geometry. Slot T becomes invalid when the build starts. The build fails, and T stays invalid and keeps its row count, if F has no bit
 set, more bits set than m, a bit at an index of d+m or more, if T equals S, or if the submatrix to be inverted is singular (possible
 only if the source slot does not hold a Cauchy code). The words of T are not defined after a failed build. Otherwise T gets row
-count f (the number of failed strips) and becomes valid. The source slot need not be valid.
+count f (the number of failed strips) and becomes valid. The source slot need not be valid. S must hold the unit word of row q at
+strip index d+q for every parity row q, as an encode slot does. Otherwise the words of T are not defined.
 
 Row r of the decode slot recovers the r-th failed strip in ascending strip index. Its coefficients are those of the survivors: the
 failed data strips are found from the surviving data strips and the first f_d surviving parity strips in ascending order, where f_d is
@@ -276,10 +285,16 @@ case                                                      outcome
 COEF_WRITE or DECODE_BUILD to the slot of a group that    the group is marked in error (Errors); the write or build is carried out
 is in a bank                                              and is not delayed by the group
 COEF_WRITE or DECODE_BUILD to a slot named by a group     the group waits at ingest until the command has ended; it then uses the new
-whose first beat arrives while the command runs           contents and is not in error
+whose first beat arrives while the command runs           contents and is not in error. It takes the slot's row count and validity as
+                                                          the command leaves them.
 COEF_WRITE to a slot used by no group in a bank           no effect on traffic except the one-cycle read delay
 SLOT_WRITE or GEOMETRY_WRITE during traffic               groups already accepted keep the row count they took at their first beat;
-                                                          the geometry check applies to beats accepted after the write
+                                                          the geometry check applies to beats accepted after the write. A group is
+                                                          accepted at the edge that accepts its first beat, also when that beat
+                                                          waits for a bank. Its row count and its slot's validity are those of that
+                                                          edge, each beat is checked against the geometry of the edge that accepts
+                                                          it, and a coefficient write or decode build to its slot that the core
+                                                          accepts after that edge marks it in error (Errors).
 two core commands back to back                            the second is refused with busy until the first has been answered; the
                                                           controller sends it again
 ring read or write of a ring register during a command    carried out at once, never busy
@@ -296,7 +311,8 @@ core and ring reset together                              both of the above; aft
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously inside the block. Both clocks must run during a reset.
+Each reset is asserted asynchronously and released synchronously inside the block. Both clocks must run during a reset. Either
+clock may stop outside a reset. The other side goes on, and a command or answer that crosses waits for it.
 
 core_rst_n low clears the core domain: both banks and all groups in them (a group whose beats had begun to leave ends without its
 remaining beats and without TLAST), the output queue and port register, the slot table (every slot invalid with row count 0, so SLOT_READ answers 0), the geometry (back to
@@ -313,8 +329,8 @@ on ring_in at that edge is the first to pass, one cycle later, so a frame that i
 ============ ============================== ============================================================================
 reset        minimum low time               reason
 ============ ============================== ============================================================================
-core_rst_n   100 ns (16 core_clk cycles)    the ring domain must see CORE_IN_RESET (up to three ring_clk cycles) before
-                                            the core leaves reset, so that a pending command is aborted and not answered
+core_rst_n   100 ns (16 core_clk cycles at  the ring domain must see CORE_IN_RESET (up to three ring_clk cycles) before
+             155 MHz, 18 at 180 MHz)        the core leaves reset, so that a pending command is aborted and not answered
 ring_rst_n   60 ns (3 ring_clk cycles)      the core must see the ring reset (up to three core_clk cycles) and drop the
                                             answer of a command that it has taken, before the ring leaves reset
 ============ ============================== ============================================================================
