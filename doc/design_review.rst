@@ -35,8 +35,11 @@ testbench run (``+test=NAME``) or the flow and sign-off check that shows it.
        new row count (27 beats for 24) with no error raised.
      - serious
      - A group latches slot, row count and operation at its first beat. A build or coefficient write to the slot of a group in
-       either bank sets that group's error bit, and new groups on that slot wait at ingest until the command ends.
-     - ``+test=collision``, with m_axis_tready held low and the build time checked
+       either bank sets that group's error bit, and new groups on that slot wait at ingest until the command ends. A first beat
+       that waits at ingest for a bank takes the slot state and the geometry check at the edge that accepts it, and a build or
+       coefficient write that the core takes after that edge sets its group's error bit.
+     - ``+test=collision``, with m_axis_tready held low and the build time checked; the held-first-beat bench
+       (tests/held_beat) for SLOT_WRITE, GEOMETRY_WRITE, COEF_WRITE and DECODE_BUILD sent while a first beat waits
    * - DR-04
      - core_rst_n asserted 0.5 ns after the edge of a coefficient write reset the address and data inside the macro's sampling
        window, so a random word of the encode slot could be overwritten.

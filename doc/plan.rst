@@ -45,8 +45,9 @@ Units
    * - ingest
      - ece_ingest
      - u_ingest
-     - input register in_q (268 bits, loads every cycle, qualified by a valid bit), two skid entries, strip and beat counters,
-       TUSER checks
+     - input register in_q (268 bits, loads every cycle, qualified by a valid bit), two skid entries (each with the beat's
+       geometry check and the row count, slot validity and command state of its group's slot), strip and beat counters, TUSER
+       checks
    * - stripe buffer
      - ece_stripe_buffer
      - u_stripe_buffer

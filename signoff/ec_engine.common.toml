@@ -51,3 +51,10 @@ top = "slot_busy_tb"
 files = ["tb/ece_tb_pkg.sv", "tests/slot_busy/slot_busy_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
+
+# a first beat that waits for a free bank: row count, slot, geometry and commands as at its acceptance
+[[extra_bench]]
+top = "held_beat_tb"
+files = ["tb/ece_tb_pkg.sv", "tests/held_beat/held_beat_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
