@@ -118,6 +118,36 @@ proc report_slack {stage} {
   close $stream
 }
 
+# cut resistances of the technology LEF in place of the platform's RC script's
+proc use_lef_cut_resistance {} {
+  global tech_lef
+  set tech [ord::get_db_tech]
+  set stream [open $tech_lef r]
+  set layer ""
+  set cut 0
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr count
+      set cut 0
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $stream
+  if {$count == 0} {
+    error "no cut resistance found in $tech_lef"
+  }
+  return $count
+}
+
 # The kit's extraction rules are nominal. Each corner reads the extracted wires with its own
 # scale on capacitance (maximum RC at the slow corner, minimum at the fast one), written into
 # the unit line of a copy of the SPEF file.
@@ -240,6 +270,18 @@ proc slow_slew_faults {} {
   global sdc_max_slew sdc_clock_slew flow_max_slew flow_clock_slew
   set_max_transition $sdc_max_slew [current_design]
   set_max_transition -clock_path $sdc_clock_slew [all_clocks]
+  set count [sta::max_slew_violation_count]
+  set_max_transition $flow_max_slew [current_design]
+  set_max_transition -clock_path $flow_clock_slew [all_clocks]
+  return $count
+}
+
+# the same at the SDC's limits with the clock paths left out, which the clock-slew check judges on
+# sign-off's parasitics
+proc slow_data_slew_faults {} {
+  global sdc_max_slew flow_max_slew flow_clock_slew
+  set_max_transition $sdc_max_slew [current_design]
+  set_max_transition -clock_path 100 [all_clocks]
   set count [sta::max_slew_violation_count]
   set_max_transition $flow_max_slew [current_design]
   set_max_transition -clock_path $flow_clock_slew [all_clocks]

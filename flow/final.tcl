@@ -29,6 +29,27 @@ if {$setup_slack < 0 || $hold_slack < 0 || $capacitance_faults > 0 || $slew_faul
   puts [format "after the routed ECO: setup %.3f ns, hold %.3f ns, %d slew faults at the slow corner" \
     [worst_slack -max] [worst_slack -min] $slew_faults]
 }
+
+# Sign-off extracts with the cut resistances of the technology LEF, ten times the platform's, which
+# leaves long nets over the SDC's slew limit that the view above does not see. They are counted
+# in that view, and where one of them is on a data pin, a routed repair of slew alone follows.
+puts "extraction: [use_lef_cut_resistance] cut layers at the technology LEF's resistance"
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/11_final_lef_cuts.spef
+read_corner_parasitics $build_dir/11_final_lef_cuts.spef {slow fast}
+set data_slew_faults [slow_data_slew_faults]
+puts [format "LEF cuts: setup %.3f ns, hold %.3f ns, %d slew faults on data pins at the slow corner" \
+  [worst_slack -max] [worst_slack -min] $data_slew_faults]
+if {$data_slew_faults > 0} {
+  routed_timing_eco -skip_hold -setup_margin $routed_setup_margin -route_args [list -droute_time_limit $droute_time_limit] \
+    -extract_args [list -ext_model_file $extraction_rules]
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/11_final_lef_cuts.spef
+  read_corner_parasitics $build_dir/11_final_lef_cuts.spef {slow fast}
+  set data_slew_faults [slow_data_slew_faults]
+  puts [format "after the slew repair: setup %.3f ns, hold %.3f ns, %d slew faults on data pins at the slow corner" \
+    [worst_slack -max] [worst_slack -min] $data_slew_faults]
+}
 restore_capacitance_limits
 
 # checks of the routed layout, then the hand-off files
