@@ -46,6 +46,8 @@ release  ID      layout                                                         
 2.1      0xec02  commit b5ef67a, run 28, new layout with clock gates on idle registers     stops at 0xffff until a core reset
 2.2      0xec02  commit 571b73e, run 31, 1.5:1 as 2.1, new 2,050 x 1,720 um derivative     stops at 0xffff until a core reset
 2.3      0xec02  commit 7117163, run 33, layouts of 2.2 with the CDL and shift models     stops at 0xffff until a core reset
+main     0xec02  runs 35 and 36, not released: held first beat mended, new layouts of     stops at 0xffff until a core reset
+                 both outlines
 ======== ======= ======================================================================== =====================================
 
 Release 2.0 keeps the outline, the pins and their places, the supply straps and the ports' cycle behaviour of release 1.2,
@@ -54,6 +56,11 @@ Release 2.1 keeps all of that and the function of release 2.0, and so its ID. It
 stand idle on most cycles and is again a new layout, with new masks and timing models.
 Release 2.2 keeps the 1.5:1 block of release 2.1 as it is, the same layout, masks and models, and adds the derivative
 outline, a new layout of the same netlist and function with its own pins, masks and models.
+After release 2.3, main changes the ingest so that a first beat that waits for a free bank takes its slot state and geometry
+check at the edge that accepts it (Interface specification of ec_engine, Requests that meet). Both outlines are new layouts
+with the same outlines, pin script and supply straps, and every hand-off view is new. The ID stays 0xec02, so software cannot
+tell this function from release 2.3's by the ID. The figures of these notes are those of the runs that they name and were
+not measured again on these layouts, except where a table names run 35 or 36.
 
 Pins
 ----
