@@ -67,7 +67,11 @@ d93c6be5febffcd08b69a76c4d899c9f and is signed off at both grades. Its own check
 equivalence, four-state, scan shift, grid, clock-path slew, slices, path classes, density report, netlist bench, reset race),
 the hand-off read back 18 views and the CDL, and the integration trial passed. The LVS of the CDL with the SRAMs extracted
 failed in the kit's SRAM as before (27:22 wall, 2.4 GB). The last part, the LVS with the SRAMs as black boxes, was stopped
-by hand with its make run when the derivative's run was stopped, and ran again on its own in the same clone (run 36).
+by hand with its make run when the derivative's run was stopped, and ran again on its own in the same clone, 17:06 to
+17:33 beside the derivative's sign-off runs of run 36::
+
+   lvs_blackbox: ec_engine.gds matches ec_engine.cdl (deep mode, 27:07.82 wall, 2.5 GB peak,
+                 RM_IHPSG13_1P_256x64_c2_bm_bist as black boxes)
 
 =================================== ==================== ==================== ====================
 figure, 1.5:1 block                 release 2.3          run 35, 180 MHz      run 35, 155 MHz
