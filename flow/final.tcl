@@ -49,6 +49,11 @@ if {$data_slew_faults > 0} {
   set data_slew_faults [slow_data_slew_faults]
   puts [format "after the slew repair: setup %.3f ns, hold %.3f ns, %d slew faults on data pins at the slow corner" \
     [worst_slack -max] [worst_slack -min] $data_slew_faults]
+
+  # the hand-off parasitics come from the first view, so they are extracted again for the repaired netlist
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/11_final.spef
 }
 restore_capacitance_limits
 
