@@ -574,8 +574,8 @@ The platform's RC script gives each via cut 2 ohms, while sign-off extracts with
 so a long net with many cuts has about twice the resistance at sign-off. Setup hardly moves with it, but the far pins of
 such nets lose their transition. After its routed ECO the final stage therefore extracts again with the LEF's cut
 resistances, counts the data transitions over 0.75 ns on that slow view, and repairs any by a routed ECO of slew that keeps
-setup to the routed margin. The derivative's bank B enable of pairs 0 and 1 (about 1,400 um, 0.77 ns at sign-off, 0.39 ns
-in the first view) is the case that showed it; the 1.5:1 block has none.
+setup to the routed margin. In the derivative the bank B enable of pairs 0 to 2, about 1,400 um of wire, is such a net;
+the 1.5:1 block has none.
 
 Clock tree
 ----------

@@ -44,6 +44,8 @@ Run                           Stage reached     WNS     TNS    Hold    Overflow 
 32_integration_views          hand-off views    -       -      -       -         -    layouts of runs 28 and 31
 33_release_2_3                sign-off          +0.422  0      +0.071  1         0    1,469,911 (66%)
 34_lvs_blackbox               LVS               -       -      -       -         -    layouts of runs 28 and 31
+35_held_first_beat            sign-off          +0.227  0      +0.082  3         0    1,469,370 (66%)
+36_derivative_slew            sign-off          +0.328  0      +0.026  2         0    1,467,521 (66%)
 ============================  ================  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -122,3 +124,10 @@ the four configurations at that commit, which is release 2.3. Run 34 is the thir
 deck with the SRAM macros as black boxes matches both outlines and fails on a CDL with two SRAM address nets swapped; it
 also records ``make signoff`` of the 1.5:1 block at caf1b17 with that target, and the layout copy that keeps the fill cells as
 shapes from 3907a63.
+
+Runs 35 and 36 lay out both outlines again after the mend of the held first beat. Run 35 is ``make signoff`` of both
+outlines at 6f99db4, each from a fresh clone with ``--record``: the 1.5:1 block is signed off at both grades, and its row
+gives that block's sign-off figures at 180 MHz and its sign-off cell area without fill; the derivative failed the electrical
+check on two slew faults. Run 36 gives the final stage a view with the technology LEF's cut resistances and signs off the
+derivative at 0db5052; its row gives the derivative's figures at 180 MHz (its hold at the fast corner in shift mode), its
+global route overflow and its sign-off cell area without fill.
