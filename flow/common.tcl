@@ -92,7 +92,7 @@ proc load_corners {odb {tree_built 1}} {
 proc keep_clock_branch {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match macro_clock_* $name] || [string match register_clock_delay_* $name]} {
+    if {[string match macro_clock_* $name] || [string match register_clock_delay_* $name] || $name eq "core_clock_input"} {
       set_dont_touch [get_cells $name]
       set_dont_touch [get_nets ${name}_out]
     }

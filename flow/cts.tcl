@@ -59,7 +59,11 @@ set_dont_touch [get_cells channel_clock_*]
 
 # register trees of both clocks, leaves within the fanout limit
 set_cts_config -sink_clustering_size $clock_max_fanout
-clock_tree_synthesis -max_skew $clock_tree_skew
+set tree_options [list -max_skew $clock_tree_skew]
+if {$clock_buffer_distance ne "none"} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # The tree puts one buffer behind each clock gate, and each gate moves beside its buffer. The gate
@@ -185,6 +189,13 @@ proc delay_loads {net keep name master x y} {
   }
 }
 
+# The clock port drives one buffer beside it, which feeds the register tree and the macro branch.
+# With both roots on the port net (58 fF of pins) the assumed sg13g2_buf_4 driver gave 0.150 ns at
+# their inputs in the sign-off timer, against the 0.14 ns clock-path limit.
+delay_loads $clock_net "" core_clock_input $clock_input_cell $entry_x $entry_y
+set tree_net [$block findNet core_clock_input_out]
+detailed_placement
+
 estimate_parasitics -placement
 set lead [measure_macro_lead]
 puts [format "macro lead at the slow corner: %.3f ns" $lead]
@@ -196,7 +207,7 @@ while {$macro_delays + $register_delays < $lead_delay_limit} {
     set root_net [$block findNet macro_clock_root_out]
     delay_loads $root_net "" macro_clock_delay_[incr macro_delays] $macro_delay_cell $entry_x $entry_y
   } elseif {$lead < $lead_low && !$macro_delays} {
-    delay_loads $clock_net macro_clock_root register_clock_delay_[incr register_delays] $register_delay_cell $entry_x $entry_y
+    delay_loads $tree_net macro_clock_root register_clock_delay_[incr register_delays] $register_delay_cell $entry_x $entry_y
   } else {
     break
   }

@@ -18,3 +18,7 @@ set copies_per_row 5
 
 # the farthest register lies about 100 um farther from the clock pin than in the 1.5:1 block
 set clock_max_insertion 2.2
+
+# The builder joined clock gates up to 920 um apart on one net of this tree, and the far gates read
+# 0.146 ns of clock slew at slow in the sign-off timer, so no tree wire may run over 400 um.
+set clock_buffer_distance 400.0

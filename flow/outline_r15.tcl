@@ -16,3 +16,6 @@ set copies_per_row 6
 
 # clock tree insertion limit at the slow corner
 set clock_max_insertion 2.1
+
+# tree wires as long as the builder draws them
+set clock_buffer_distance none

@@ -115,6 +115,7 @@ set spare_tie_fanout 8
 set clock_max_fanout 8
 set clock_tree_skew 0.050
 set macro_lead_target {0.95 1.10}
+set clock_input_cell sg13g2_buf_16
 set macro_trunk_cell sg13g2_inv_16
 set macro_branch_cell sg13g2_buf_16
 set macro_leaf_cell sg13g2_buf_8
