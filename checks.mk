@@ -2,6 +2,7 @@
 
 CHECK_DIR ?= build/checks$(OUTLINE_TAG)
 FINAL_ODB ?= $(BUILD)/11_final.odb
+FINAL_DEF ?= $(BUILD)/11_final.def
 FINAL_GDS ?= $(BUILD)/11_final.gds
 STITCH_REPORT ?= $(BUILD)/reports/scan_chains.rpt
 SIGNOFF_DIR ?= build/signoff/$(BLOCK)_f180
@@ -66,15 +67,18 @@ check_grid:
 	  status=$$?; [ $$status = 0 ] && [ "`cat $(CHECK_DIR)/grid/status`" = 0 ]
 
 # slew at every clock-tree pin against the SDC's clock-path limit, at each corner and mode, on the
-# extracted parasitics of the sign-off run (placement estimates where none exist)
-check_clock_slew:
-	@test -f $(FINAL_ODB) || { echo "FAIL: $(FINAL_ODB) does not exist"; exit 1; }; \
+# sign-off run's extracted parasitics of the final DEF
+# The check runs in OpenROAD, whose timer sign-off uses. The layout tool's own timer gives each load
+# its driver's slew, and it read 0.125 ns at the tree root where this one reads 0.150.
+check_clock_slew: $(MACRO_LIBS)
+	@test -f $(FINAL_DEF) || { echo "FAIL: $(FINAL_DEF) does not exist"; exit 1; }; \
 	mkdir -p $(CHECK_DIR)/clock_slew; failed=0; \
 	for corner in slow typ fast; do for mode in func shift; do \
 	  spef=`ls $(SIGNOFF_DIR)/parasitics/$$corner*.spef 2>/dev/null | head -1`; \
 	  log=$(CHECK_DIR)/clock_slew/$$corner.$$mode.log; \
-	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_SPEF=$$spef \
-	    $(PNR) scripts/check_clock_slew.tcl > $$log 2>&1 || failed=1; \
+	  CHECK_DEF=$(abspath $(FINAL_DEF)) CHECK_MACRO_LIB_DIR=$(abspath build/lib) FLOW_HOME=$(FLOW_HOME) \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc CHECK_SPEF=$$spef \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_slew.tcl > $$log 2>&1 || failed=1; \
 	  grep "^$$corner $$mode\|^FAIL" $$log | head -6; \
 	done; done; exit $$failed
 

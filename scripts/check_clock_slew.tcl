@@ -1,27 +1,41 @@
-set odb_file $::env(CHECK_ODB)
+set def_file $::env(CHECK_DEF)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set sdc_file $::env(CHECK_SDC)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_lib_dir $::env(CHECK_MACRO_LIB_DIR)
 
 if {$corner eq "slow"} {
-  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+  set libraries [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $macro_lib_dir/${macro_master}_slow_1p08V_125C.lib]
 } elseif {$corner eq "typ"} {
-  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit/sg13g2_sram/lib/${macro_master}_typ_1p20V_25C.lib]
+  set libraries [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $macro_lib_dir/${macro_master}_typ_1p20V_25C.lib]
 } elseif {$corner eq "fast"} {
-  set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+  set libraries [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $macro_lib_dir/${macro_master}_fast_1p32V_m55C.lib]
 } else {
   puts "FAIL: unknown corner $corner"
   exit 1
 }
 foreach library $libraries {
+  if {![file exists $library]} {
+    puts "FAIL: $corner $mode: $library does not exist"
+    exit 1
+  }
   read_liberty $library
 }
-read_db $odb_file
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/${macro_master}.lef
+read_def $def_file
+
+# parasitics extracted from the final layout by the sign-off run
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef eq "" || ![file exists $spef]} {
+  puts "FAIL: $corner $mode: no extracted parasitics of the $corner corner"
+  exit 1
+}
+read_spef $spef
+set source "extracted ($spef)"
 
 # Record every clock-path limit while the mode's SDC is read, so that the value is the one the
 # SDC computes, whatever variables it uses.
@@ -46,20 +60,11 @@ proc set_max_transition {args} {
 read_sdc $sdc_file
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
+set_propagated_clock [all_clocks]
 if {![llength $clock_limits]} {
   puts "FAIL: $corner $mode: $sdc_file sets no clock-path slew limit"
   exit 1
 }
-
-# parasitics extracted from the final layout by the sign-off run
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-if {$spef eq "" || ![file exists $spef]} {
-  puts "FAIL: $corner $mode: no extracted parasitics of the $corner corner"
-  exit 1
-}
-read_spef $spef
-set source "extracted ($spef)"
 
 # limit of each clock, the tightest where several apply
 set limit_of [dict create]
@@ -74,36 +79,44 @@ foreach entry $clock_limits {
   }
 }
 
-# every pin on a clock net: ports, buffers, gates and clock pins of registers and macros
+# every pin in a clock network: the ports, buffers, gates and clock pins of registers and macros
+set pins [get_pins *]
+set ports [[sta::top_instance] pin_iterator]
+while {[$ports has_next]} {
+  lappend pins [$ports next]
+}
+$ports finish
+
 set checked 0
 set over {}
 set worst 0.0
 set worst_pin ""
-foreach net [sta::find_all_clk_nets] {
-  foreach pin [get_pins -of_objects $net] {
-    set limit ""
-    foreach clock [lmap object [get_property $pin clocks] { get_full_name $object }] {
-      if {[dict exists $limit_of $clock] && [dict get $limit_of $clock] ne ""} {
-        set value [dict get $limit_of $clock]
-        set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
-      }
+foreach pin $pins {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  set limit ""
+  foreach clock [lmap object [get_property $pin clocks] { get_full_name $object }] {
+    if {[dict exists $limit_of $clock] && [dict get $limit_of $clock] ne ""} {
+      set value [dict get $limit_of $clock]
+      set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
     }
-    if {$limit eq ""} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    incr checked
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-    if {$slew > $limit} {
-      lappend over [format "%s %.3f ns against %.3f ns" [get_full_name $pin] $slew $limit]
-    }
+  }
+  if {$limit eq ""} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  incr checked
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $limit} {
+    lappend over [format "%s %.4f ns against %.3f ns" [get_full_name $pin] $slew $limit]
   }
 }
 
-puts [format "%s %s: %d clock-tree pins, worst slew %.3f ns at %s, %d over the limit, %s" \
+puts [format "%s %s: %d clock-tree pins, worst slew %.4f ns at %s, %d over the limit, %s" \
   $corner $mode $checked $worst $worst_pin [llength $over] $source]
 foreach line [lrange $over 0 19] {
   puts "FAIL: $line"
