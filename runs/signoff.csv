@@ -62,35 +62,35 @@ ec_engine_r12,bench_equal_beats_per_cycle,1
 ec_engine_r12,bench_offset_latency_cycles,4
 ec_engine_r12,bench_saturation_groups,65826
 ec_engine_r12,bench_sustained_beats_per_cycle,1
-ec_engine_r12,cell_area_um2,1.46752e+06
+ec_engine_r12,cell_area_um2,1.47208e+06
 ec_engine_r12,core_area_um2,3.47775e+06
 ec_engine_r12,die_area_um2,3.526e+06
 ec_engine_r12,excepted_endpoints,2436
 ec_engine_r12,exceptions,10
-ec_engine_r12,hold_slack_ns,0.025846
+ec_engine_r12,hold_slack_ns,0.069197
 ec_engine_r12,max_delays_ns,6.451
 ec_engine_r12,period_ns,6.451
-ec_engine_r12,power_mw,91.5826
-ec_engine_r12,setup_slack_ns,1.22394
+ec_engine_r12,power_mw,91.6966
+ec_engine_r12,setup_slack_ns,1.17183
 ec_engine_r12,synth_cells,66371
 ec_engine_r12,timed_endpoints,50874
-ec_engine_r12,wire_length_um,4.2857e+06
+ec_engine_r12,wire_length_um,4.28378e+06
 ec_engine_r12_f180,bench_decode_build_cycles,706
 ec_engine_r12_f180,bench_delta_beats_per_cycle,1
 ec_engine_r12_f180,bench_equal_beats_per_cycle,1
 ec_engine_r12_f180,bench_offset_latency_cycles,4
 ec_engine_r12_f180,bench_saturation_groups,65826
 ec_engine_r12_f180,bench_sustained_beats_per_cycle,1
-ec_engine_r12_f180,cell_area_um2,1.46752e+06
+ec_engine_r12_f180,cell_area_um2,1.47208e+06
 ec_engine_r12_f180,core_area_um2,3.47775e+06
 ec_engine_r12_f180,die_area_um2,3.526e+06
 ec_engine_r12_f180,excepted_endpoints,2436
 ec_engine_r12_f180,exceptions,10
-ec_engine_r12_f180,hold_slack_ns,0.025846
+ec_engine_r12_f180,hold_slack_ns,0.069197
 ec_engine_r12_f180,max_delays_ns,5.555
 ec_engine_r12_f180,period_ns,5.555
-ec_engine_r12_f180,power_mw,101.127
-ec_engine_r12_f180,setup_slack_ns,0.327941
+ec_engine_r12_f180,power_mw,101.275
+ec_engine_r12_f180,setup_slack_ns,0.275833
 ec_engine_r12_f180,synth_cells,66371
 ec_engine_r12_f180,timed_endpoints,50874
-ec_engine_r12_f180,wire_length_um,4.2857e+06
+ec_engine_r12_f180,wire_length_um,4.28378e+06
