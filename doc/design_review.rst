@@ -519,3 +519,25 @@ timing-model writer's behaviour.
        antenna deck on its merged GDS.
      - antenna read-back in ``make handoff`` and CI, seen to fail on an abstract with one input's statements taken out;
        the kit's antenna deck on the trial's merged GDS (runs 32 and 33)
+
+One more fault came to light on the layouts that followed release 2.3. It changed the clock tree and its check, not the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-33
+     - The core_clk port drove the register tree's root and the macro trunk inverter (58 fF of pins) from the SDC's assumed
+       sg13g2_buf_4, and sign-off's timer read 0.1496 and 0.1489 ns at their inputs, and 0.148 ns at the port, against the
+       0.14 ns clock-path limit (run 35's 1.5:1 layout). The slew check ran in the layout tool's timer, which gives each
+       load its driver's slew, and read 0.125 ns, so it passed.
+     - serious
+     - The port drives one sg13g2_buf_16 beside the pin, which feeds both roots. The slew check runs in OpenROAD's timer, as
+       sign-off does. In the derivative no tree wire runs over 400 um, because the builder had joined clock gates 920 um
+       apart on one net (0.146 ns at the far gates).
+     - ``make check_clock_slew``, seen to fail on run 35's layout with the three pins; run 37

@@ -46,8 +46,8 @@ release  ID      layout                                                         
 2.1      0xec02  commit b5ef67a, run 28, new layout with clock gates on idle registers     stops at 0xffff until a core reset
 2.2      0xec02  commit 571b73e, run 31, 1.5:1 as 2.1, new 2,050 x 1,720 um derivative     stops at 0xffff until a core reset
 2.3      0xec02  commit 7117163, run 33, layouts of 2.2 with the CDL and shift models     stops at 0xffff until a core reset
-main     0xec02  runs 35 and 36, not released: held first beat mended, new layouts of     stops at 0xffff until a core reset
-                 both outlines
+main     0xec02  run 37, not released: held first beat mended, clock input buffer, new     stops at 0xffff until a core reset
+                 layouts of both outlines
 ======== ======= ======================================================================== =====================================
 
 Release 2.0 keeps the outline, the pins and their places, the supply straps and the ports' cycle behaviour of release 1.2,
@@ -59,8 +59,9 @@ outline, a new layout of the same netlist and function with its own pins, masks 
 After release 2.3, main changes the ingest so that a first beat that waits for a free bank takes its slot state and geometry
 check at the edge that accepts it (Interface specification of ec_engine, Requests that meet). Both outlines are new layouts
 with the same outlines, pin script and supply straps, and every hand-off view is new. The ID stays 0xec02, so software cannot
-tell this function from release 2.3's by the ID. The figures of these notes are those of the runs that they name and were
-not measured again on these layouts, except where a table names run 35 or 36.
+tell this function from release 2.3's by the ID. The core_clk port drives a single buffer beside its pin (sg13g2_buf_16, 16
+fF of pin capacitance), which feeds the register tree and the SRAM branch, so the chip's clock driver sees one cell input. The
+figures of these notes are those of the runs that they name and were not measured again on these layouts.
 
 Pins
 ----

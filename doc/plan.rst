@@ -581,7 +581,9 @@ Clock tree
 ----------
 
 The core clock enters on the north edge near the middle, runs on a trunk to the centre band and is balanced over the lane array
-and the channels. The nine macro clock pins hang on a shorter branch that leaves the trunk early: an inverter at the clock
+and the channels. The port drives one buffer beside the pin (core_clock_input, sg13g2_buf_16), which feeds the register tree
+and the macro branch, so the chip's driver sees one cell input of 16 fF. With both roots on the port net (58 fF of pins) the
+SDC's assumed driver, sg13g2_buf_4, gave 0.150 ns at their inputs in sign-off's timer. The nine macro clock pins hang on a shorter branch that leaves the trunk early: an inverter at the clock
 entry, a repeater halfway down the millimetre to the coefficient channel, a second inverter at that channel's mouth, one feed
 for the two northern channels, one for the two southern ones and one for the coefficient channel, and in each channel a leaf
 halfway between its mouth and the clock pins, which drives the two macros of the channel. The ring clock has its own small
@@ -627,8 +629,9 @@ therefore reach 0.064 + 0.034 / 0.44 = 0.14 ns. The buffers, inverters and clock
 0.14 ns on core_clk and ring_clk (set_max_transition -clock_path), which also covers the macro pins. The tree builder and the
 flow's repairs aim at 0.13 ns, so that the limit holds on the slow corner's wider wires (Transitions at the slow corner). ``make check_clock_slew`` reads the slew at every pin of both trees (ports, buffers, inverters, clock gates, register and
 macro clock pins) on the extracted final layout at the slow, typical and fast corners in both modes, and fails where one is over
-the limit. Run 13, before the limit was set, measured at most 0.112 ns at slow, at the clock port with the assumed driver, and
-0.092 ns at a register clock pin.
+the limit. It runs in OpenROAD, whose timer sign-off uses, on the final DEF and the sign-off run's parasitics. The layout
+tool's own timer gives each load on a net its driver's slew, and on run 35's layout it read 0.125 ns at the tree root where
+sign-off's timer reads 0.150 ns.
 
 Clock gates (sg13g2_slgcp_1 behind ece_clock_gate) sit on every group of eight accumulator, hold, write data or capture
 registers and on the idle register groups of Power, so no gate drives more than the kit's fanout limit of eight. Their test
@@ -935,7 +938,10 @@ has no pins.
 With the slices spread, the farthest register lies about 2,700 um from the clock pin against about 2,600 um in the 1.5:1 block,
 which adds about 0.1 ns to a tree that measured 2.04 ns in release 2.1. The derivative's insertion limit is therefore 2.2 ns,
 set in flow/outline_r12.tcl before its first run. Register skew within 150 ps, the SRAM lead of 0.85 to 1.15 ns and clock-path
-slew within 0.14 ns stand as in Clock tree.
+slew within 0.14 ns stand as in Clock tree. The slices reach 1,720 um north to south, and the tree builder joined clock gates
+up to 920 um apart on one net, whose far gates read 0.146 ns at slow in sign-off's timer. No tree wire of the derivative may
+therefore run over 400 um (``clock_buffer_distance`` in flow/outline_r12.tcl). The 1.5:1 block's tree meets the slew limit
+without that rule, and its trial with the rule left one net partly extracted by sign-off (run 37).
 
 The grid follows the rules of Power grid: Metal5 straps every 20 rows, TopMetal1 pairs every 100 um counted from the column's
 east edge, and via arrays over each macro. Its feed points are

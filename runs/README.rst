@@ -46,6 +46,7 @@ Run                           Stage reached     WNS     TNS    Hold    Overflow 
 34_lvs_blackbox               LVS               -       -      -       -         -    layouts of runs 28 and 31
 35_held_first_beat            sign-off          +0.227  0      +0.082  3         0    1,469,370 (66%)
 36_derivative_slew            sign-off          +0.328  0      +0.026  2         0    1,467,521 (66%)
+37_clock_port_slew            sign-off          +0.272  0      +0.072  3         0    1,468,399 (66%)
 ============================  ================  ======  =====  ======  ========  ===  ===============
 
 Run 04 shows the figures after repair on the first global route; its later settings reached no
@@ -131,3 +132,8 @@ gives that block's sign-off figures at 180 MHz and its sign-off cell area withou
 check on two slew faults. Run 36 gives the final stage a view with the technology LEF's cut resistances and signs off the
 derivative at 0db5052; its row gives the derivative's figures at 180 MHz (its hold at the fast corner in shift mode), its
 global route overflow and its sign-off cell area without fill.
+
+Run 37 gives the core clock port a single buffer and cuts the derivative's tree wires at 400 um, after sign-off's timer read
+three clock-tree pins of run 35's layout over the 0.14 ns clock-path limit, and moves the clock-slew check to that timer. It
+is ``make signoff`` of both outlines from fresh clones with ``--record``; its row gives the 1.5:1 block's sign-off figures at
+180 MHz, its global route overflow and its sign-off cell area without fill.

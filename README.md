@@ -13,23 +13,23 @@ cycles, which takes the power at 180 MHz from 116.7 to 101.2 mW. Release 2.2 add
 stays release 2.1's layout. Release 2.3 keeps both layouts and adds an LVS netlist and shift-mode timing models to the hand-off
 views of each, with an integration trial that reads every view as a chip would. After release 2.3 a first beat that waits at
 ingest for a free bank takes its slot state and geometry check at the edge that accepts it; both outlines are laid out again
-from that RTL and signed off at both grades by `make signoff` (runs 35 and 36), which is not yet a release.
+from that RTL, and the core clock port drives a single input buffer; both outlines are laid out again and signed off at both
+grades by `make signoff` (run 37), which is not yet a release.
 
 <img src="runs/layout.png" width="460" alt="routed layout of ec_engine">
 
 ## Targets and results
 
-Figures come from run 35, `make signoff SIGNOFF_FLAGS=--record` of the 1.5:1 block at commit `6f99db4` (final DEF md5
-d93c6be5febffcd08b69a76c4d899c9f, which `make flow` gives unchanged at `db0305c`), unless a row says otherwise; the
-derivative's figures are in the next section. The specification's core clock is 155 MHz; the 180 MHz grade changes only the
+Figures come from run 37, `make signoff SIGNOFF_FLAGS=--record` of the 1.5:1 block at commit `72b7a17` (final DEF md5
+8d7cec6c42cf88a7a4169cbef4821050), unless a row says otherwise; the derivative's figures are in the next section. The specification's core clock is 155 MHz; the 180 MHz grade changes only the
 core period, and every other target is the same for both.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 180 MHz grade | 5.555 ns (180 MHz) | setup slack +0.227 ns | sign-off slack, signoff/ec_engine_f180.toml |
-| core clock, specification's grade | 6.451 ns (155 MHz) | setup slack +1.123 ns | sign-off slack, signoff/ec_engine.toml |
-| hold, slow and fast corners | >= 0 | +0.082 ns (180 MHz), +0.082 ns (155 MHz), both at fast | sign-off slack |
-| power at the sustained workload, slow corner, 180 MHz | <= 102.8 mW (the grade's goal) | 100.97 mW (155 MHz: 91.46 mW) | sign-off power and goals |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 180 MHz grade | 5.555 ns (180 MHz) | setup slack +0.272 ns | sign-off slack, signoff/ec_engine_f180.toml |
+| core clock, specification's grade | 6.451 ns (155 MHz) | setup slack +1.168 ns | sign-off slack, signoff/ec_engine.toml |
+| hold, slow and fast corners | >= 0 | +0.072 ns (180 MHz), +0.072 ns (155 MHz), both at fast | sign-off slack |
+| power at the sustained workload, slow corner, 180 MHz | <= 102.8 mW (the grade's goal) | 101.01 mW (155 MHz: 91.49 mW) | sign-off power and goals |
 | ring clock / scan shift | 20 ns / 40 ns | met in both modes at both grades | sign-off slack |
 | sustained throughput, 24+8 encode | 1 beat per cycle | 1.000 | bench `+test=workload` |
 | throughput with n = k, 8+8 encode, and delta update | 1 beat per cycle | 1.000 and 1.000 | bench `+test=encode`, `+test=delta`, sign-off goals |
@@ -37,22 +37,22 @@ core period, and every other target is the same for both.
 | decode build, eight failures | <= 4,000 cycles | 706 | bench `+test=decode` |
 | cells | about 92,000 estimated | 66,371 synthesized at 32 lanes (the maximum) | sign-off size |
 | die | 1.5:1, long side east-west | 2,300 x 1,535 um (3.53 mm2), the outline at RTL freeze | sign-off goals |
-| starting utilization | 62% | 61.7% with the 0.04 mm2 clock and hold allowance (`make outline` on release 2.1's netlist, run 29), 60.7% by the floorplan check and 66.3% final with spares and trees (run 35) | sign-off placement, `make check_floorplan` |
-| clock insertion / register skew | <= 2.1 ns (2.0 ns up to release 2.0, see the plan) / <= 150 ps | 1.929 ns / 139 ps at slow | `make check_clock` |
-| SRAM clock lead | 0.85 to 1.15 ns | 1.001 to 1.061 ns at slow | `make check_clock` |
-| clock-path slew, every tree pin | <= 0.14 ns | 0.125 ns at slow, at the clock tree's root | `make check_clock_slew` |
+| starting utilization | 62% | 61.7% with the 0.04 mm2 clock and hold allowance (`make outline` on release 2.1's netlist, run 29), 60.7% by the floorplan check and 66% final with spares and trees (run 37) | sign-off placement, `make check_floorplan` |
+| clock insertion / register skew | <= 2.1 ns (2.0 ns up to release 2.0, see the plan) / <= 150 ps | 1.912 ns / 133 ps at slow | `make check_clock` |
+| SRAM clock lead | 0.85 to 1.15 ns | 0.971 to 1.032 ns at slow | `make check_clock` |
+| clock-path slew, every tree pin | <= 0.14 ns | 0.128 ns at slow (a leaf buffer's input), in OpenROAD's timer on sign-off's parasitics | `make check_clock_slew` |
 | data transition | <= 0.75 ns (SDC of both grades) | met at slow with 1.12 times the wire capacitance | sign-off electrical |
 | slice placement | no register over two rows | 0 rows | `make check_slices` |
 | static IR drop per rail | <= 2% (21.6 mV) | 1.53 mV (0.14%, VSS) at 180 MHz and 101.0 mW, 1.32 mV at 155 MHz (estimate) | sign-off ir, power |
-| DC current per grid segment | technology LEF limits | 36% of the Metal1 limit at worst | `make check_grid` |
+| DC current per grid segment | technology LEF limits | 37.5% of the Metal1 limit at worst | `make check_grid` |
 | slew, capacitance, fanout | Liberty and SDC limits | met, SRAM outputs against 64 fF | sign-off electrical |
 | routing | Metal1 to Metal5, no violation | 0 violations; global route after its repair with 3 gcell edges 3 tracks over their adjusted capacity (edges with free tracks) | sign-off routing, flow |
 | DRC and LVS | clean | clean, with the kit's extra rules; density rules not met (metal left to the chip's fill) | sign-off drc, lvs, `make density_report` |
 | reset near a clock edge, each flip-flop cleared before or after it | no wrong SRAM word, command, answer or result beat | 0 of 6,650 trials at 5.555 ns | `make reset_race` |
-| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both grades, pin order, scan chains | 19 views read back, with the CDL and the shift models (run 35; the derivative's at `db0305c`, run 36) | `make handoff` in `make signoff` |
+| hand-off views | GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both grades, pin order, scan chains | 18 views and the CDL read back, the shift models among them (run 37, both outlines) | `make handoff` in `make signoff` |
 | LVS of the hand-off GDS against the CDL (release 2.3) | match | no match with the SRAMs extracted, in two of the kit's own SRAM leaf cells (runs 32 to 36); match with the SRAMs as black boxes (runs 34 and 36) | `make lvs`, `make lvs_blackbox` |
 
-## After release 2.3: held first beat
+## After release 2.3
 
 A first beat that is accepted while both banks hold unread groups waits at ingest. The ingest takes each beat's geometry
 check, and a first beat's row count and slot validity, at the edge that accepts the beat and carries them with it; a first
@@ -62,30 +62,44 @@ its other statements of `4219959`). The extra bench tests/held_beat, which CI ru
 of the six held cases before the mend and passes after it ([runs/35_held_first_beat.rst](runs/35_held_first_beat.rst)).
 The final stage of the flow also times a second view with the technology LEF's cut resistances, as sign-off extracts, and
 repairs the slew faults that it finds on data pins (commit `0db5052`,
-[runs/36_derivative_slew.rst](runs/36_derivative_slew.rst)). Each run below started from a fresh clone with an empty build
+[runs/36_derivative_slew.rst](runs/36_derivative_slew.rst)).
+
+The core_clk port drives one sg13g2_buf_16 beside its pin (core_clock_input), which feeds the register tree and the SRAM
+branch, and no clock tree wire of the derivative runs over 400 um (commit `496d441`). The detailed route routes a net with a
+ring or stub again with other seeds and its vias inside the pins (commit `fa5addd`), which cleared a ring that the
+derivative's new layout had left at a lane register's pin. `make check_clock_slew` times every
+clock-tree pin in OpenROAD, whose timer sign-off uses, on sign-off's parasitics (commit `72b7a17`). On run 35's 1.5:1 layout
+it fails at the slow corner in both modes with three pins over the 0.14 ns clock-path limit: clkbuf_0_core_clk/A at 0.1496
+ns, macro_clock_root/A at 0.1489 ns and the port at 0.1480 ns, which the layout tool's timer, where the check used to run,
+read as 0.1246 ns. On run 36's derivative layout it fails with two tree pins at 0.1408 ns
+([runs/37_clock_port_slew.rst](runs/37_clock_port_slew.rst)). Each run below started from a fresh clone with an empty build
 folder:
 
 | run | commit, time | result |
 |---|---|---|
-| 35, `make signoff SIGNOFF_FLAGS=--record` | `6f99db4`, 2026-12-27 15:12 to 17:05 | final DEF md5 d93c6be5febffcd08b69a76c4d899c9f; **SIGNOFF PASS** ec_engine_f180 and ec_engine, 28 checks each (lock not applicable outside the checkout); every own check, 19 hand-off views and the trial pass; LVS of the CDL fails (kit's SRAM, 27 min 22 s, 2.4 GB); the black-box LVS was stopped by hand and ran again on its own (below) |
-| 35, `make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record` | `6f99db4`, 16:06 to 17:04, stopped | **SIGNOFF FAIL** ec_engine_r12_f180, electrical: two bank B enables at 0.772 and 0.751 ns against 0.75 ns; the layout was replaced by run 36 |
-| 35, `make lvs_blackbox` in the 1.5:1 clone | `6f99db4`, 17:06 to 17:33, beside run 36's sign-off runs | match with the SRAMs as black boxes, 27 min 8 s, 2.5 GB |
-| 36, `make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record` | `0db5052`, 17:06 to 18:49 | final DEF md5 d4ec15b5f08a74cd26f5ca2a850bd9de; **SIGNOFF PASS** ec_engine_r12_f180 and ec_engine_r12, 28 checks each; every own check passes; the hand-off read-back fails on the final SPEF, written before the slew repair (84,675 nets for 84,676), which `db0305c` writes again after it, and `make handoff OUTLINE=r12` at `db0305c` on the same layout then passes (19 views, the CDL, the probe and the trial); LVS of the CDL fails (kit's SRAM, 21 min 45 s, 2.4 GB); black-box LVS matches (22 min 19 s, 2.3 GB) |
+| 37, `make signoff SIGNOFF_FLAGS=--record` | `72b7a17`, 2026-12-28 02:41 to 06:15 | final DEF md5 8d7cec6c42cf88a7a4169cbef4821050; **SIGNOFF PASS** ec_engine_f180 and ec_engine, 28 checks each (lock not applicable outside the checkout); every own check, 18 hand-off views with the CDL, the probe and the trial pass; clock-path slew 0.1277 ns at worst; LVS of the CDL fails (kit's SRAM, 46 min 9 s, 2.5 GB); black-box LVS matches (44 min 21 s, 2.4 GB), both beside the derivative's sign-off runs |
+| 37, `make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record` | `fa5addd`, 05:48 to the landing, unfinished | final DEF md5 7350ce7c5e47e6cb93d75ba749086a02; **SIGNOFF PASS** ec_engine_r12_f180, 29 checks (the lock among them, since the clone stood beside the project's lock); the hand-off read back 18 views and the CDL, with the probe and the trial passing; **SIGNOFF PASS** ec_engine_r12 at 155 MHz, 29 checks; the own checks and both LVS parts, which follow it, had not run when this was written |
+| 35 and 36 | `6f99db4`, `0db5052` | the layouts of the held-first-beat mend before the clock input buffer (DEF md5 d93c6be5... and d4ec15b5...), signed off at both grades by sign-off; each fails the clock-slew check as it now runs |
 
 | figure | 1.5:1, 180 MHz | 1.5:1, 155 MHz | derivative, 180 MHz | derivative, 155 MHz |
 |---|---|---|---|---|
-| setup, slow | +0.227 ns | +1.123 ns | +0.328 ns | +1.224 ns |
-| hold, fast | +0.082 ns | +0.082 ns | +0.026 ns (shift mode) | +0.026 ns (shift mode) |
-| power at the workload, slow | 100.97 mW (goal 102.8) | 91.46 mW | 101.13 mW (goal 102.8) | 91.58 mW |
-| IR drop, worst rail | 1.53 mV | 1.32 mV | 1.37 mV | 1.18 mV |
-| clock insertion, register skew, slow | 1.929 ns, 139 ps | same layout | 1.890 ns, 133 ps | same layout |
-| synthesized cells, final cell area | 66,371, 1,469,370 um2 | same layout | 66,371, 1,467,521 um2 | same layout |
+| setup, slow | +0.272 ns | +1.168 ns | +0.276 ns | +1.172 ns |
+| hold, fast | +0.072 ns | +0.072 ns | +0.069 ns | +0.069 ns |
+| power at the workload, slow | 101.01 mW (goal 102.8) | 91.49 mW | 101.28 mW (goal 102.8) | 91.70 mW |
+| IR drop, worst rail | 1.53 mV | 1.32 mV | 1.84 mV | 1.59 mV |
+| clock insertion, register skew, slow | 1.912 ns, 133 ps | same layout | 1.965 ns, 115 ps | same layout |
+| clock-path slew, worst, slow | 0.1277 ns | same layout | 0.1288 ns | same layout |
+| synthesized cells, final cell area | 66,371, 1,468,399 um2 | same layout | 66,371, 1,472,077 um2 | same layout |
+
+The derivative's clock insertion, skew and clock-path slew come from `make check_clock` and `make check_clock_slew` in the
+working checkout on the same DEF (the latter on that run's sign-off parasitics), since its own run had not reached them. The
+flow gives the 1.5:1 block's DEF of `72b7a17` unchanged at `fa5addd` and later.
 
 The outlines, pins, clocks, modes and ports are those of release 2.3; the layouts of both outlines are new, so every
-hand-off view is new and must be taken from these runs. The flow holds no ECO script or metal patch keyed to a layout: the
-routed repairs of the final stage run on whatever layout the flow builds, and release 1.2's metal ECO left main earlier and
-runs at its own commit. runs/signoff.csv holds the figures of runs 35 and 36 (commits `bda885d` and `a6c9367`). Release 2.3 stays the last
-release; `signoff run --release` has not run on these layouts.
+hand-off view is new and must be taken from these runs. The core_clk port's load is now one cell input (16 fF). The flow
+holds no ECO script or metal patch keyed to a layout: the routed repairs of the final stage run on whatever layout the flow
+builds, and release 1.2's metal ECO left main earlier and runs at its own commit. runs/signoff.csv holds the figures of run
+37 (commits `40261c5` and `4ba34d0`). Release 2.3 stays the last release; `signoff run --release` has not run on these layouts.
 
 ## Release 2.3
 
@@ -325,8 +339,8 @@ Changed since release 1.2 (runs 22 and 23):
 | 1.1 | `a35b11b` | the layout of run 17 | 155 MHz (run 18) |
 | 1.0 | `a5bb5de` | the layout of run 14 | not signed off, gate simulation open (run 15) |
 
-Main after release 2.3 holds the new layouts of runs 35 and 36 (held first beat), signed off by `make signoff` but not
-released. Each release is rebuilt by `make signoff` at its own commit. Release 2.0 is an exception for its record: the rows of run 24
+Main after release 2.3 holds the new layouts of run 37 (held first beat, clock input buffer), signed off by `make signoff`
+but not released. Each release is rebuilt by `make signoff` at its own commit. Release 2.0 is an exception for its record: the rows of run 24
 in runs/signoff.csv were committed after the release, in `ae34c27`, whose design files are those of `dd7cb47`. At `dd7cb47`
 itself runs/signoff.csv has no ec_engine_f180 rows and the respin's ec_engine rows (run 21), so `make signoff` there rebuilds
 run 24's layout and every figure of both grades and still ends in SIGNOFF FAIL at both grades, on the record check alone. At
@@ -373,10 +387,10 @@ resets, scan, supplies, fill and spare cells, are in [doc/integration.rst](doc/i
 ## Status
 
 The full design is built and laid out: 32 lanes, nine SRAM macros, every unit of the plan, to a routed GDS, in two outlines.
-The layouts of main, with the mend of the held first beat, are signed off at both grades: the 1.5:1 block by run 35
-(SIGNOFF PASS for signoff/ec_engine_f180.toml and signoff/ec_engine.toml, every own check, the hand-off and the trial
-passing) and the derivative by run 36 (SIGNOFF PASS for signoff/ec_engine_r12_f180.toml and signoff/ec_engine_r12.toml, every own check passing, and the hand-off and trial passing once its final SPEF was written after the slew repair). Only the LVS with the SRAMs extracted fails, as in release 2.3, and
-no `--release` run has been made on these layouts. Release 2.3 (run 33) is both outlines signed off at both grades: `signoff run --release` ends in SIGNOFF PASS with 30 checks
+The layouts of main, with the mend of the held first beat and the clock input buffer, are signed off at both grades by run
+37: the 1.5:1 block (SIGNOFF PASS for signoff/ec_engine_f180.toml and signoff/ec_engine.toml, every own check, the
+hand-off and the trial passing) and the derivative (SIGNOFF PASS for signoff/ec_engine_r12_f180.toml and signoff/ec_engine_r12.toml, with the hand-off and the trial passing, while its own checks and LVS parts had not run at the landing). Only the LVS with the SRAMs extracted fails, as in release
+2.3, and no `--release` run has been made on these layouts. Release 2.3 (run 33) is both outlines signed off at both grades: `signoff run --release` ends in SIGNOFF PASS with 30 checks
 passed for each of the four configurations, `make signoff` of each outline gives the released DEF, every own check, 19
 hand-off views and the integration trial pass, and only the LVS of the CDL with the SRAMs extracted fails (below). The derivative of release 2.2 (2,050 x 1,720 um) is signed off at both grades: its release run (run 31) ends in SIGNOFF PASS
 for signoff/ec_engine_r12_f180.toml, with both goals met, and for signoff/ec_engine_r12.toml, 29 checks passed each, and every
@@ -395,14 +409,13 @@ Open, each with its reason:
 - The LVS of the CDL with the kit's KLayout deck and the SRAMs extracted fails on both outlines in two leaf cells of the kit's
   SRAM, whose own layout fails against its own netlist in the same cells (runs 32 and 33). After three attempts it stays
   open, and the release says so. The same deck with the SRAMs as black boxes matches both outlines (`make lvs_blackbox`,
-  runs 34 to 36), and the CDL read-back passes. `make signoff` therefore ends with `lvs FAIL`. Runs 35 and 36 ran both
-  targets on the new layouts, with the fill cells as shapes; the 1.5:1 block's black-box LVS ran on its own after its
-  `make signoff` had been stopped in that last part.
-- `make signoff` has not run as a whole at `db0305c` or later for either outline. Run 35 ran at `6f99db4` and run 36 at
-  `0db5052`; the final stage of `db0305c` differs from run 36's only in the SPEF that it writes after the slew repair, and
-  `make flow` there gives the DEFs of both runs (d93c6be5... and d4ec15b5...), with the derivative's hand-off, probe and trial
-  passing (run 36).
+  runs 34 to 37), and the CDL read-back passes. `make signoff` therefore ends with `lvs FAIL`. Run 37 ran both targets on
+  the layouts of both outlines, with the fill cells as shapes.
 
+- `make signoff OUTLINE=r12` at `fa5addd` (run 37) had passed both sign-off runs and the hand-off but not yet run the
+  derivative's own checks (floorplan, clock tree, equivalence, four-state, scan shift, grid, clock-path slew, slices, path
+  classes, density, netlist bench, reset race) or its two LVS parts when main landed; CI runs the floorplan, equivalence and
+  slice checks of that flow, and the clock checks ran in the working checkout on the same DEF.
 - The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 28) measures 8.2% on
   TopMetal1 against the kit's 25% minimum and 13.0 to 30.5% on Metal1 to Metal5 against 35%. Activ and GatPoly meet theirs in
   the 1.5:1 block. In the derivative (run 31) Activ is 34.2% against 35% as well (AFil.g), because the column's back-to-back
@@ -429,8 +442,12 @@ Weaknesses, written down here:
   half their sign-off resistance there (run 35). The hand-off SPEF and timing models are written from the first view's
   extraction. Taking the LEF's cuts in every stage changes both layouts (a trial moved the 1.5:1 block's routed setup from
   +0.300 to +0.199 ns before repair) and is left to their next layout.
-- The derivative's hold is +0.026 ns at the fast corner, in shift mode from s_axis_tdata[124] to the ingest's input
-  register, against +0.070 ns in release 2.2 (run 36); functional hold is +0.139 ns or more.
+- `make check_clock` (insertion, register skew, SRAM lead) still runs in the layout tool's timer, which gives each load of a
+  net its driver's slew. Its figures were not compared with sign-off's timer; sign-off's own clocks check, which judges clock
+  pin slew at typical and the port registers' spread, passes. `make check_clock_slew` runs in OpenROAD (run 37).
+- The derivative's tree wires are cut at 400 um and the 1.5:1 block's are not. The same rule on the 1.5:1 block met the slew
+  limit (0.120 ns) but left one data net (net19908) in two pieces in sign-off's extraction, which the router's own wiring
+  check joins; the cause was not traced (run 37).
 
 - The LVS of the CDL reads a copy of the hand-off GDS with the fill and via cells flattened into the top cell, because the
   kit's deck does not finish on the GDS as it is within an hour. Every shape stays, but the copy is not the hand-off file
@@ -440,7 +457,7 @@ Weaknesses, written down here:
   delay and takes no OCV, so its port slack lies up to about 0.2 ns from sign-off's, mostly above it (run 32).
 - Each probe run of the kit's antenna deck takes 16 to 22 minutes and 6 GB; `make handoff` runs two per outline.
 
-- The derivative's register skew is 133 ps at slow against the 150 ps limit (run 36; 133 ps in release 2.2), and a row
+- The derivative's register skew is 115 ps at slow against the 150 ps limit (run 37; 133 ps in release 2.2), and a row
   budget that moved 9 rows from the south band to the north gave 153 ps (run 30), so its margin depends on the draw.
 - The derivative's hot spots are those of the 1.5:1 block: the west accumulator columns between the slice groups of pairs 0
   and 1 read 93 to 97% by cell origin at global route, where the copy rows meet the ring node and the crossing, which the
@@ -453,23 +470,23 @@ Weaknesses, written down here:
 
 - The clock insertion of release 2.1 was 2.037 ns at slow, over the 2.0 ns that the plan held up to release 2.0; the limit
   moved to 2.1 ns with its reason (plan, Clock tree). New gate groups whose registers lie far apart (the three tail bits of a
-  FIFO entry over 471 um) gave the tree two more levels than earlier draws had (run 27). Run 35 gives 1.929 ns.
-- Register skew is 139 ps at slow against the plan's 150 ps in the 1.5:1 block of run 35 (114 ps in release 2.1). It moves
+  FIFO entry over 471 um) gave the tree two more levels than earlier draws had (run 27). Run 37 gives 1.912 ns.
+- Register skew is 133 ps at slow against the plan's 150 ps in the 1.5:1 block of run 37 (114 ps in release 2.1). It moves
   by some 20 ps from draw to draw, so the margin depends on the draw.
-- Hold at sign-off is +0.082 ns at the fast corner in the 1.5:1 block (run 35). The worst hold paths are port paths, which the flow, timing both corners in
+- Hold at sign-off is +0.072 ns at the fast corner in the 1.5:1 block and +0.069 ns in the derivative (run 37). The worst hold paths are port paths, which the flow, timing both corners in
   one session, can read more generous than sign-off; the flow's hold margins of 0.1 ns at the tree and 0.05 ns after route
   cover that so far.
 - Power draws vary by about 1 mW: the same function gave 100.15 mW at 180 MHz before the gated entries were renamed and 101.15
-  mW after, on a new placement (run 27), the difference all in the clock tree. The goal has 1.83 mW of margin on the layout
-  of run 35.
+  mW after, on a new placement (run 27), the difference all in the clock tree. The goal has 1.79 mW of margin on the 1.5:1
+  layout of run 37.
 - A gated register whose D input still changes keeps part of its power, since its master latch is open while the clock is
   held low: the idle FIFO entries read 3.9 uW a bit under the changing input register.
 - The worst setup path at 180 MHz in the 1.5:1 block runs from the ingest's FIFO count through take to a bank B address of the
-  stripe buffer (+0.227 ns at sign-off, run 35), 0.195 ns less than in release 2.3, on a new placement of the same path.
+  stripe buffer (+0.272 ns at sign-off, run 37), 0.150 ns less than in release 2.3, on a new placement of the same path.
 - Bytes of one register written from several gated processes draw Verilator's MULTIDRIVEN warning; simulation and synthesis
   read them as intended.
-- The global route after its repair has 3 gcell edges 3 tracks over their adjusted capacity in the 1.5:1 block and 2 in the
-  derivative, all with free tracks (runs 35 and 36); detailed routing is clean.
+- The global route after its repair has 3 gcell edges 3 tracks over their adjusted capacity in each outline, all with free
+  tracks (run 37); detailed routing is clean.
 - The trees on long nets are chosen by a threshold (24 loads over 400 um); a net just under it is still left to repair.
 - Before the tree the macros' ideal lead is the slow corner's, so hold into the macros at the fast corner reads optimistic at
   placement; it is judged from the tree stage on.
