@@ -87,7 +87,7 @@ IR drop, worst rail, 180 MHz        1.53 mV              1.53 mV              1.
 clock insertion, skew, slow         1.929 ns, 139 ps     1.912 ns, 133 ps     1.890 ns, 133 ps     1.965 ns, 115 ps
 SRAM clock lead, slow               1.001 to 1.061 ns    0.971 to 1.032 ns    0.969 to 1.038 ns    1.016 to 1.090 ns
 clock-path slew, sign-off's timer   0.1496 ns (over)     0.1277 ns            0.1408 ns (over)     0.1288 ns
-grid current, worst Metal1          36.1%                37.5%                37.7%                not run
+grid current, worst Metal1          36.1%                37.5%                37.7%                36.2%
 final cell area                     1,469,370 um2        1,468,399 um2        1,467,521 um2        1,472,077 um2
 final DEF md5                       d93c6be5...          8d7cec6c...          d4ec15b5...          7350ce7c...
 =================================== ==================== ==================== ==================== ====================
@@ -113,7 +113,8 @@ The LVS with the SRAMs extracted fails in the kit's SRAM leaf cells as in runs 3
 The derivative's clone stood beside the project's lock, so its lock check ran and passed. Its 180 MHz run passed with setup
 +0.276 ns (u_ingest.fifo_count_q[1] to u_stripe_buffer.g_pair[0].addr_a_q[7]) and hold +0.069 ns (s_axis_tdata[230] to the
 ingest's input register, in both modes), and its hand-off read back 18 views and the CDL, with the probe and the trial
-passing. Its 155 MHz run passed at 07:17 (setup +1.172 ns, 91.70 mW). Its own checks and the two LVS parts come after that run and had not run when this record was written;
-the derivative's clock insertion, skew, SRAM lead and clock-path slew in the table are ``make check_clock`` and ``make
-check_clock_slew`` in the working checkout on the same DEF (md5 7350ce7c...), the latter on the run's sign-off parasitics,
-and its grid current was not measured.
+passing. Its 155 MHz run passed at 07:17 (setup +1.172 ns, 91.70 mW). By 07:35 its own floorplan, clock tree, equivalence, four-state, scan shift, grid, clock-path slew
+(0.1288 ns), slice and path-class checks had passed; the netlist bench, the reset race and the two LVS parts had not run
+when main landed, and the stop ends them. The derivative's clock insertion, skew, SRAM lead and clock-path slew in the table
+are ``make check_clock`` and ``make check_clock_slew`` in the working checkout on the same DEF (md5 7350ce7c...), the latter
+on the run's sign-off parasitics, which the run's own checks then repeated with the same results.

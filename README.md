@@ -78,7 +78,7 @@ folder:
 | run | commit, time | result |
 |---|---|---|
 | 37, `make signoff SIGNOFF_FLAGS=--record` | `72b7a17`, 2026-12-28 02:41 to 06:15 | final DEF md5 8d7cec6c42cf88a7a4169cbef4821050; **SIGNOFF PASS** ec_engine_f180 and ec_engine, 28 checks each (lock not applicable outside the checkout); every own check, 18 hand-off views with the CDL, the probe and the trial pass; clock-path slew 0.1277 ns at worst; LVS of the CDL fails (kit's SRAM, 46 min 9 s, 2.5 GB); black-box LVS matches (44 min 21 s, 2.4 GB), both beside the derivative's sign-off runs |
-| 37, `make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record` | `fa5addd`, 05:48 to the landing, unfinished | final DEF md5 7350ce7c5e47e6cb93d75ba749086a02; **SIGNOFF PASS** ec_engine_r12_f180, 29 checks (the lock among them, since the clone stood beside the project's lock); the hand-off read back 18 views and the CDL, with the probe and the trial passing; **SIGNOFF PASS** ec_engine_r12 at 155 MHz, 29 checks; the own checks and both LVS parts, which follow it, had not run when this was written |
+| 37, `make signoff OUTLINE=r12 SIGNOFF_FLAGS=--record` | `fa5addd`, 05:48 to the landing, unfinished | final DEF md5 7350ce7c5e47e6cb93d75ba749086a02; **SIGNOFF PASS** ec_engine_r12_f180 and ec_engine_r12, 29 checks each (the lock among them, since the clone stood beside the project's lock); the hand-off read back 18 views and the CDL, with the probe and the trial passing; the own floorplan, clock, equivalence, four-state, scan, grid, clock-slew, slice and path-class checks passed by 07:35; the netlist bench, reset race and both LVS parts had not run at the landing |
 | 35 and 36 | `6f99db4`, `0db5052` | the layouts of the held-first-beat mend before the clock input buffer (DEF md5 d93c6be5... and d4ec15b5...), signed off at both grades by sign-off; each fails the clock-slew check as it now runs |
 
 | figure | 1.5:1, 180 MHz | 1.5:1, 155 MHz | derivative, 180 MHz | derivative, 155 MHz |
@@ -412,10 +412,9 @@ Open, each with its reason:
   runs 34 to 37), and the CDL read-back passes. `make signoff` therefore ends with `lvs FAIL`. Run 37 ran both targets on
   the layouts of both outlines, with the fill cells as shapes.
 
-- `make signoff OUTLINE=r12` at `fa5addd` (run 37) had passed both sign-off runs and the hand-off but not yet run the
-  derivative's own checks (floorplan, clock tree, equivalence, four-state, scan shift, grid, clock-path slew, slices, path
-  classes, density, netlist bench, reset race) or its two LVS parts when main landed; CI runs the floorplan, equivalence and
-  slice checks of that flow, and the clock checks ran in the working checkout on the same DEF.
+- `make signoff OUTLINE=r12` at `fa5addd` (run 37) had passed both sign-off runs, the hand-off and the derivative's own
+  floorplan, clock tree, equivalence, four-state, scan shift, grid, clock-path slew (0.1288 ns), slice and path-class checks
+  when main landed, but not yet its netlist bench, reset race or two LVS parts, which the stop ends.
 - The kit's density rules are not met and are left to the chip's fill: `make density_report` (run 28) measures 8.2% on
   TopMetal1 against the kit's 25% minimum and 13.0 to 30.5% on Metal1 to Metal5 against 35%. Activ and GatPoly meet theirs in
   the 1.5:1 block. In the derivative (run 31) Activ is 34.2% against 35% as well (AFil.g), because the column's back-to-back
